@@ -60,3 +60,7 @@ output_ns = [0.0, 3.4]
 [[goal]]
 figure = "bench_span_rate"
 min = 0.9
+
+[[goal]]
+figure = "die_area_um2"
+max = 4379500
