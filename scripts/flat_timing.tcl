@@ -16,11 +16,16 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design gcr
 
+# The top's SPEF is read first. A net that crosses a tile's edge is one net in
+# the flat netlist, and a later read_spef replaces its network. The tile's
+# reading joins its part to the top's at the tile pin, whereas the top's
+# network alone never reaches the driver inside the tile, and the net is then
+# timed with no wire at all.
 proc read_parasitics {} {
+    read_spef $::env(FLAT_TOP_SPEF)
     foreach tile $::tiles {
         read_spef -path $tile $::env(FLAT_TILE_SPEF)
     }
-    read_spef $::env(FLAT_TOP_SPEF)
 }
 read_parasitics
 
@@ -49,6 +54,29 @@ proc fail {message} {
     global failures corner
     puts "FLAT FAIL $corner: $message"
     incr failures
+}
+
+# Wire on the tiles' edges
+# Every net through a tile pin must carry wire from both SPEFs. A net left
+# with none shows that the two readings were not joined.
+set edge_nets 0
+set bare_nets {}
+foreach tile $tiles {
+    foreach pin [get_pins $tile/*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        set wire [$net wire_capacitance [sta::cmd_scene] max]
+        incr edge_nets
+        if {$wire == 0} {
+            lappend bare_nets [get_full_name $pin]
+        }
+    }
+}
+puts "FLAT $corner: [llength $bare_nets] of $edge_nets nets on the tiles' pins have no wire"
+if {[llength $bare_nets] > 0} {
+    fail "nets without wire at [lrange $bare_nets 0 4]"
 }
 
 # Owner of a pin: a tile instance or the top
