@@ -69,10 +69,12 @@ testbench run (``+test=NAME``) or the flow run that covers the finding.
    * - R8
      - The SRAM's slow view asks up to 1.09 ns of hold on address and data.
      - moderate
-     - The macros' clock runs about 0.5 ns ahead of the slice registers, and
-       rows beside the pins are kept for delay cells.
-     - sign-off timing, hold at both corners, with the macro clock skew in the
-       run record
+     - The macros' clock leads the slice registers by a window that the
+       specification derives from the macro's views and the routed paths into
+       and out of the macros, with a margin for the tree (SRAM clock lead).
+       Rows beside the pins are kept for the address inputs' delay cells.
+     - ``check-targets`` (the lead at both corners against the window), and
+       sign-off hold at both corners
    * - R9
      - The kit ships the SRAM's fast view only at ``fast_1p32V_m55C``.
      - moderate

@@ -141,9 +141,10 @@ Other targets
      - the same, at the top's registers, each tile's registers and the SRAM
        clock pins
      - at the slow corner the tiles' register mean lies within 0.15 ns of the
-       top's (the flow's leaf tolerance), and the SRAM pins lead the
-       accumulation slice registers by 0.5 +/- 0.15 ns (the flow's advance
-       and tolerance), both read from ``flow/gcr/back_end.tcl``
+       top's (the flow's leaf tolerance, read from ``flow/gcr/back_end.tcl``),
+       and at each corner the SRAM pins lead the accumulation slice registers
+       by a figure inside that corner's window from the specification's
+       section on the SRAM clock lead
 
 Before the top is routed its clock wires are estimated as the top's flow
 estimates them, on Metal4 and Metal5. The tile's figures alone include the
@@ -367,5 +368,5 @@ What the checks leave out
   boundary (``rst_n``, ``scan_*``). Until both levels are final it is an
   estimate, and with ideal clocks its hold figures mean little.
 * The outline is held to the specification's rounded figure until the frozen
-  outline stands in the limits, and the clock rules are the flow's own
-  tolerances, because the specification gives no number for either.
+  outline stands in the limits, and the tiles' clock offset to the flow's own
+  leaf tolerance, because the specification gives no number for either.

@@ -579,3 +579,137 @@ Timing risks
 
 Flat timing across both levels, from each level's final netlist and parasitics,
 is the project's own check of the stall and broadcast paths at both corners.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The macro asks for a long hold and a negative setup on its address and data
+inputs, so its clock pins are clocked ahead of the accumulation slice
+registers. We call the lead L the mean rise arrival at the slice registers'
+clock pins minus the mean at the 16 macro clock pins, each taken midway
+between early and late, as ``check-targets`` measures it. A larger L takes
+time from the paths into the macro at setup and gives it to their hold. On the
+path from ``B_DOUT`` into its capture register it does the opposite.
+``B_DOUT`` feeds that register through no logic, so the saturating add and the
+forward select lie on the ``A_DIN`` paths, where they bound L from above.
+
+The terms below come from OpenSTA on the flat netlist of the fourth full pass
+of the top, with sign-off's extracted parasitics, the functional SDC and ideal
+clocks at about the slew of the macro pins (0.08 ns slow, 0.04 ns fast). The
+library figures are the macro's and the capture register's at the path's
+slews. Path delays run from the launching clock pin and carry the 5% derate,
+late for setup and early for hold. Each bound takes the 7.5 ns period, 0.225
+ns of setup and 0.05 ns of hold uncertainty. Setup counts at the slow corner
+and hold at both, as at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Path
+     - Check
+     - Library figure (ns)
+     - Path delay (ns)
+     - Bound on L (ns)
+   * - ``A_ADDR``
+     - ``add_addr`` through two delay cells
+     - slow setup
+     - setup -0.514
+     - 1.739
+     - at most 6.050
+   * - ``A_DIN``
+     - ``add_buffer`` through its fanout buffers, the word and forward
+       select, the add and the saturation
+     - slow setup
+     - setup -0.664
+     - 6.090
+     - at most 1.849
+   * - ``A_WEN``, ``A_MEN``
+     - ``stall_q`` through its buffer tree and the write enable
+     - slow setup
+     - setup 0.491
+     - 4.529
+     - at most 2.255
+   * - ``B_ADDR``
+     - buffer state through the select between the slice's and the
+       resolve's address
+     - slow setup
+     - setup -0.583
+     - 6.204
+     - at most 1.654
+   * - ``B_REN``, ``B_MEN``
+     - ``stall_q`` through the read enable
+     - slow setup
+     - setup 0.593
+     - 4.782
+     - at most 1.900
+   * - ``A_DIN``
+     - ``add_contrib`` through two gates of the add
+     - slow hold
+     - hold 0.764
+     - 0.789
+     - at least 0.025
+   * - ``A_DIN``
+     - the same
+     - fast hold
+     - hold 0.311
+     - 0.315
+     - at least 0.046
+   * - ``B_DOUT``
+     - capture register, through two repair buffers
+     - slow setup
+     - clock to ``B_DOUT`` 5.313, register setup 0.341
+     - 6.087
+     - at least -0.847
+   * - ``B_DOUT``
+     - capture register, direct
+     - fast hold
+     - clock to ``B_DOUT`` 1.886, register hold -0.091
+     - 1.793
+     - at most 1.834
+
+The other inputs need less lead for their hold. At the fast corner ``A_ADDR``
+needs 0.042 ns, ``B_ADDR`` -0.005 ns and the enables -0.037 ns or less. The
+hold of ``B_DOUT`` at the slow corner allows up to 5.093 ns. The shortest
+paths into 66 of the 416 macro inputs carry delay cells from hold repair, all
+of them addresses (52 ``A_ADDR``, 14 ``B_ADDR``), and the figures include
+them. Without those cells the addresses would need a lead of 0.49 ns at slow
+and 0.24 ns at fast. The paths alone therefore allow 0.025 to 1.654 ns at slow
+and 0.046 to 1.834 ns at fast.
+
+The tree narrows each bound by two terms. The macros' branch leaves the clock
+port on its own, so the two branches share no buffer and the 5% derate acts on
+both whole latencies. With the fourth pass's latencies this is 0.05 x (2.738 +
+1.857) = 0.230 ns at slow and 0.05 x (1.205 + 0.822) = 0.101 ns at fast. The
+registers at the ends of a path also sit off the slice mean, and we allow 0.15
+ns for that, which is the flow's leaf tolerance. The windows below are rounded
+inwards to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Bounds from the paths (ns)
+     - Tree margin (ns)
+     - Window (ns)
+     - Fourth pass (ns)
+   * - slow
+     - 0.025 to 1.654
+     - 0.380
+     - 0.41 to 1.27
+     - 0.880
+   * - fast
+     - 0.046 to 1.834
+     - 0.251
+     - 0.30 to 1.58
+     - 0.383
+
+The measured leads of the fourth pass lie inside the windows. As a check of
+the margin, the same netlist timed with propagated clocks, with its real
+spread and derates, allows 0.350 to 1.326 ns at slow (``A_DIN`` hold and
+``B_ADDR`` setup) and 0.186 to 1.685 ns at fast, which contain the windows.
+The lead shrinks with the tree's delays at the fast corner, to 0.44 of the
+slow lead on the fourth pass. The fast lower bound is therefore the one that
+binds a tree built at the slow corner, because a slow lead under about 0.69 ns
+leaves less than 0.30 ns at fast. ``check-targets`` holds the lead of each
+corner to its own window.

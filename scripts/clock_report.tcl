@@ -32,13 +32,16 @@ if {$level eq "gcr"} {
 }
 link_design $level
 
+# The top's SPEF goes first, because a later read_spef replaces the network
+# of a net that crosses a tile's edge, and only the tile's reading joins its
+# part to the top's at the tile pin.
 proc read_parasitics {} {
     global level tiles
     if {$level eq "gcr"} {
+        read_spef $::env(CLOCK_TOP_SPEF)
         foreach tile $tiles {
             read_spef -path $tile $::env(CLOCK_TILE_SPEF)
         }
-        read_spef $::env(CLOCK_TOP_SPEF)
     } else {
         read_spef $::env(CLOCK_TILE_SPEF)
     }
@@ -132,7 +135,12 @@ if {$level eq "gcr_tile"} {
         fail [format "the tiles' registers are %+.3f ns from the top's, beyond %.3f ns" $tile_offset $leaf_tolerance]
     }
 
-    # Macro clock advance over the accumulation slice registers
+    # SRAM clock lead over the accumulation slice registers
+    # The window of each corner, low and high in ns, is derived in the
+    # specification's section on the SRAM clock lead. The lead shrinks at
+    # the fast corner with the tree's delays, so both corners are held.
+    set sram_lead_window {slow {0.41 1.27} fast {0.30 1.58}}
+    lassign [dict get $sram_lead_window $corner] lead_low lead_high
     set macro_pins {}
     foreach macro [get_cells -hierarchical -filter "ref_name == $sram_master" *] {
         lappend macro_pins [get_pins [get_full_name $macro]/A_CLK] [get_pins [get_full_name $macro]/B_CLK]
@@ -145,11 +153,11 @@ if {$level eq "gcr_tile"} {
     }
     set macro_figures [report "clk SRAM pins" $macro_pins]
     set slice_figures [report "clk slice registers" $slice_pins]
-    set advance [expr {[lindex $slice_figures 2] - [lindex $macro_figures 2]}]
-    puts [format "TARGET clock gcr %s SRAMs lead the slice registers by %.3f ns (target %.2f +/- %.2f at slow)" \
-        $corner $advance $sram_clock_advance $sram_advance_tolerance]
-    if {$corner eq "slow" && abs($advance - $sram_clock_advance) > $sram_advance_tolerance} {
-        fail [format "the SRAM clock leads by %.3f ns, not %.2f +/- %.2f ns" $advance $sram_clock_advance $sram_advance_tolerance]
+    set lead [expr {[lindex $slice_figures 2] - [lindex $macro_figures 2]}]
+    puts [format "TARGET clock gcr %s SRAMs lead the slice registers by %.3f ns (window %.2f to %.2f)" \
+        $corner $lead $lead_low $lead_high]
+    if {$lead < $lead_low || $lead > $lead_high} {
+        fail [format "the SRAM clock leads by %.3f ns, outside %.2f to %.2f ns" $lead $lead_low $lead_high]
     }
 }
 
