@@ -16,7 +16,7 @@ GCR_ENV = GCR_RESULTS=$(CURDIR)/$(GCR_RESULTS) GCR_REPORTS=$(CURDIR)/$(GCR_REPOR
     PLATFORM_DIR=$(CURDIR)/$(GCR_PLATFORM) TILE_ABSTRACT=$(abspath $(GCR_TILE_ABSTRACT))
 
 .PHONY: gcr gcr-synth gcr-floorplan gcr-global-place gcr-place gcr-check-floorplan \
-    gcr-cts gcr-hold gcr-route gcr-eco gcr-finish gcr-gds
+    gcr-cts gcr-clock-route gcr-hold gcr-route gcr-eco gcr-finish gcr-gds
 
 # One openroad session: script flow/gcr/$(1).tcl, log $(1).log
 define gcr_stage
@@ -96,8 +96,18 @@ $(GCR_RESULTS)/4_1_cts.odb: $(GCR_STAMPS)/cts
 
 gcr-cts: $(GCR_RESULTS)/4_1_cts.odb
 
-# Hold repair at the fast corner
-$(GCR_STAMPS)/hold: $(GCR_RESULTS)/4_1_cts.odb stamp-force
+# Clock tree balanced on global routes at the slow corner
+$(GCR_STAMPS)/clock_route: $(GCR_RESULTS)/4_1_cts.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< flow/gcr/clock_route.tcl $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/4_2_clock.odb: $(GCR_STAMPS)/clock_route
+	rm -f $@
+	$(call gcr_stage,clock_route)
+
+gcr-clock-route: $(GCR_RESULTS)/4_2_clock.odb
+
+# Hold repair at the fast corner on global routes
+$(GCR_STAMPS)/hold: $(GCR_RESULTS)/4_2_clock.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/hold.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/4_cts.odb: $(GCR_STAMPS)/hold

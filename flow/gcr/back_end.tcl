@@ -13,8 +13,14 @@ set clock_layer_min Metal4
 set clock_layer_max Metal5
 set leaf_tolerance 0.15
 set branch_tolerance 0.05
-set sram_clock_advance 0.5
+# The SRAM clock leads the slice registers by the middle of the window that
+# the specification derives from the macro's views (0.41 to 1.27 ns at the
+# slow corner).
+set sram_clock_advance 0.85
 set sram_advance_tolerance 0.15
+set clock_leaf_distance 50
+set fabric_tolerance 0.15
+set clock_slew_target 0.15
 
 # Timing repair
 set setup_margin 0.1
@@ -44,6 +50,7 @@ proc read_corner_views {args} {
                   $lib/${::sram_master}_typ_1p20V_25C.lib \
                   $::env(TILE_ABSTRACT)/gcr_tile_typ.lib]]
     define_corners {*}$args
+    set ::loaded_corners $args
     foreach corner $args {
         foreach file [dict get $corner_libraries $corner] {
             puts "$corner corner: [file tail $file]"
@@ -243,4 +250,129 @@ proc check_clock_fanout {} {
 
 proc iterm_pin {iterm} {
     return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock leaf buffers further than limit from the centroid of their
+# registers' clock pins move to that centroid, so that the output net is
+# short and the input net, which has one load, is long instead.
+proc relocate_clock_leaves {limit} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver NULL
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::antenna_cell]} continue
+                if {[[$iterm getMTerm] getName] ni {CLK GATE_CLK}} {
+                    set leaf 0
+                }
+                lappend loads $iterm
+            }
+        }
+        if {!$leaf || $driver eq "NULL" || [llength $loads] == 0} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni $::clock_buffers} continue
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance <= $limit} continue
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        puts [format "clock leaf %s moved %.0f um to its %d registers" [$inst getName] $distance [llength $loads]]
+        incr moved
+    }
+    return $moved
+}
+
+# Clock buffers made by these stages are numbered on from the highest
+# clkbuf_gcr_ in the database.
+proc clock_buffer_start {} {
+    set highest 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^clkbuf_gcr_(\d+)$} [$inst getName] -> number]} {
+            set highest [expr {max($highest, $number)}]
+        }
+    }
+    return $highest
+}
+
+# Worst clock slew at the register clock pins of each leaf net, by driver
+proc leaf_clock_slews {} {
+    set slews {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} continue
+        set worst 0
+        set leaf 0
+        foreach iterm [clock_net_loads $net] {
+            if {[[$iterm getMTerm] getName] ni {CLK GATE_CLK}} continue
+            set leaf 1
+            set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
+        }
+        if {$leaf} {
+            dict set slews $driver $worst
+        }
+    }
+    return $slews
+}
+
+proc slow_clock_leaves {limit} {
+    set slow {}
+    dict for {driver slew} [leaf_clock_slews] {
+        if {$slew > $limit} {
+            lappend slow $driver
+        }
+    }
+    return $slow
+}
+
+# A leaf buffer is sized up a step, and a leaf on the largest buffer has its
+# loads split between it and a second buffer, by x.
+proc strengthen_clock_leaf {inst} {
+    set sizes [list $::clock_delay_buffer {*}$::clock_buffers]
+    set step [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$step < [llength $sizes] - 1} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$step + 1}]]]
+        return
+    }
+    set net [[$inst findITerm X] getNet]
+    set by_x [lsort -integer -index 1 [lmap iterm [clock_net_loads $net] {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+    set half [lrange $by_x [expr {[llength $by_x] / 2}] end]
+    if {[llength $half] == 0} return
+    set input [[$inst findITerm A] getNet]
+    set new [insert_clock_buffer $net [lmap entry $half {lindex $entry 0}] [[$inst getMaster] getName]]
+    [$new findITerm A] disconnect
+    [$new findITerm A] connect $input
+}
+
+# Clock slew at the register clock pins, worst leaves first
+proc report_clock_slew {corner file} {
+    set slews [lsort -real -decreasing -stride 2 -index 1 [leaf_clock_slews]]
+    set channel [open $file w]
+    puts $channel "$corner corner, worst register clock slew by leaf buffer (ns)"
+    foreach {driver slew} [lrange $slews 0 39] {
+        puts $channel [format "  %-40s %-14s %.3f" [$driver getName] [[$driver getMaster] getName] $slew]
+    }
+    close $channel
+    puts [format "worst register clock slew at the %s corner: %.3f ns" $corner [lindex $slews 1]]
 }

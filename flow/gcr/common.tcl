@@ -31,6 +31,7 @@ proc read_slow_views {} {
     read_liberty $::env(PLATFORM_DIR)/lib/${::sram_master}_slow_1p08V_125C.lib
     read_liberty $::env(TILE_ABSTRACT)/gcr_tile_slow.lib
     set_dont_use $::dont_use_cells
+    set ::loaded_corners slow
 }
 
 # Any warning while the SDC is read means a constraint matched nothing or
@@ -44,6 +45,47 @@ proc read_constraints {} {
         }
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    calibrate_wire_rc
+}
+
+# Wire estimates against extraction
+# On the routed fourth pass, nets of over 50 fF extracted at a median of 1.09
+# times their placement estimate and 1.31 times their global route estimate
+# (221 and 223 nets of a sample from the CTS database). The slow corner's
+# estimates are scaled by these factors, so that repair before routing sees
+# the wires that sign-off extracts. The fast corner keeps the kit's values,
+# which overestimate short nets and so leave hold repair no less to do.
+set rc_placement_scale 1.09
+set rc_route_scale 1.31
+proc calibrate_wire_rc {} {
+    if {![info exists ::loaded_corners]} {
+        error "calibrate_wire_rc: no corner views read yet"
+    }
+    if {"slow" ni $::loaded_corners} {
+        return
+    }
+    set corner {}
+    if {[llength $::loaded_corners] > 1} {
+        set corner [list -corner slow]
+    }
+    set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set layers 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            if {$layer eq "Metal1"} continue
+            set_layer_rc -layer $layer -resistance $resistance \
+                -capacitance [expr {$capacitance * $::rc_route_scale}] {*}$corner
+            incr layers
+        } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind resistance capacitance]} {
+            set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $::rc_placement_scale}] {*}$corner
+            incr layers
+        }
+    }
+    if {$layers != 6} {
+        error "calibrate_wire_rc: found $layers of the 6 layer and wire settings in setRC.tcl"
+    }
 }
 
 # check_setup prints nothing on a clean design.

@@ -58,56 +58,10 @@ set before [net_signatures]
 global_route -start_incremental -allow_congestion
 
 # Clock leaf buffers beside their registers
-# The tree builder left some leaf buffers of the gated clocks hundreds of
-# microns from their registers (one at the tile row's lower edge for
-# registers in the north band), and those leaf nets broke the clock slew
-# limit at the registers on the routed top. Each leaf buffer further than
-# clock_leaf_distance from the centroid of its registers' clock pins moves to
-# that centroid, so that its output net is short and its input net, which
-# has one load, is long instead.
+# The clock stage moves every leaf buffer that lies over 50 um from its
+# registers before routing. A leaf that the repair here left further than
+# clock_leaf_distance moves too, and the run record counts them.
 set clock_leaf_distance 100
-proc relocate_clock_leaves {limit} {
-    set block [ord::get_db_block]
-    set moved 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set driver NULL
-        set loads {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[$iterm isInputSignal]} {
-                if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::antenna_cell]} continue
-                if {[[$iterm getMTerm] getName] ni {CLK GATE_CLK}} {
-                    set leaf 0
-                }
-                lappend loads $iterm
-            }
-        }
-        if {!$leaf || $driver eq "NULL" || [llength $loads] == 0} continue
-        set inst [$driver getInst]
-        if {[[$inst getMaster] getName] ni $::clock_buffers} continue
-        set x 0
-        set y 0
-        foreach iterm $loads {
-            lassign [$iterm getAvgXY] found load_x load_y
-            incr x $load_x
-            incr y $load_y
-        }
-        set x [expr {$x / [llength $loads]}]
-        set y [expr {$y / [llength $loads]}]
-        lassign [$driver getAvgXY] found driver_x driver_y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double([$block getDbUnitsPerMicron])}]
-        if {$distance <= $limit} continue
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        puts [format "clock leaf %s moved %.0f um to its %d registers" [$inst getName] $distance [llength $loads]]
-        incr moved
-    }
-    return $moved
-}
 
 # Clock leaves driven by the tree stage's small buffers
 # On the third pass seven registers' clock pins broke the clock slew limit

@@ -1,0 +1,228 @@
+# gcr clock tree balanced on global routes at the slow corner
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join $flow_dir back_end.tcl]
+
+read_db $::env(GCR_RESULTS)/4_1_cts.odb
+read_corner_views slow
+read_tile_clock_latency
+read_tree_constraints
+set block [ord::get_db_block]
+set reports $::env(GCR_REPORTS)
+set clock_buffer_count [clock_buffer_start]
+
+# Leaf buffers beside their registers
+# The tree stage legalizes some leaf buffers far from their registers, and on
+# the fourth pass the routed repair moved 80 of them. They move here, before
+# any route exists.
+puts "clock leaves moved to their registers: [relocate_clock_leaves $clock_leaf_distance]"
+detailed_placement
+
+# Global route
+set ::env(MIN_ROUTING_LAYER) $signal_layer_min
+set ::env(MAX_ROUTING_LAYER) $signal_layer_max
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+global_route -allow_congestion
+estimate_parasitics -global_routing
+report_clock_tree slow $reports/clock_route_before.rpt
+report_corner_slack "global route, before balancing, scan_en free" slow
+
+# Block branches
+# A trunk is found from a block's clock pin, through its branch buffer, up
+# past any delay buffers with a single load, to the buffer that hangs on a
+# shared net. Delaying a branch puts a buffer in front of that head.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc trunk_head {pin_iterm} {
+    set branch [net_driver [$pin_iterm getNet]]
+    set head [net_driver [[$branch findITerm A] getNet]]
+    while {1} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [clock_net_loads $net]] > 1} {
+            return $head
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} {
+            return $head
+        }
+        set head $driver
+    }
+}
+
+set tile_clock_pins {}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $tile_master} {
+        lappend tile_clock_pins [$inst findITerm clk]
+    } elseif {$master eq $sram_master} {
+        lappend sram_clock_pins [$inst findITerm A_CLK] [$inst findITerm B_CLK]
+    }
+}
+
+set tile_head [trunk_head [lindex $tile_clock_pins 0]]
+set sram_head [trunk_head [lindex $sram_clock_pins 0]]
+puts "tile trunk [$tile_head getName], SRAM trunk [$sram_head getName]"
+
+proc branch_state {} {
+    global tile_clock_pins sram_clock_pins tile_clock_latency sram_clock_advance
+    set arrivals [register_arrivals slow]
+    set slice {}
+    dict for {pin time} $arrivals {
+        if {[string match u_accum.g_slice* [get_full_name $pin]]} {
+            lappend slice $time
+        }
+    }
+    set tiles [mean [lmap iterm $tile_clock_pins {clock_arrival [iterm_pin $iterm] slow}]]
+    set srams [mean [lmap iterm $sram_clock_pins {clock_arrival [iterm_pin $iterm] slow}]]
+    set tile_target [expr {[mean [dict values $arrivals]] - [dict get $tile_clock_latency slow]}]
+    set sram_target [expr {[mean $slice] - $sram_clock_advance}]
+    return [list [expr {$tile_target - $tiles}] [expr {$sram_target - $srams}]]
+}
+
+# Early registers of one clock
+# Registers more than the tolerance ahead of the target get a delay buffer in
+# front of them on their leaf net, grouped by net.
+proc early_leaves {clock target tolerance} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set early {}
+    dict for {pin corners} $pins {
+        set time [expr {[dict get $corners slow] * 1e9}]
+        if {$time < $target - $tolerance} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict lappend early [$iterm getNet] $iterm
+        }
+    }
+    return $early
+}
+
+proc fabric_mean {} {
+    lassign [::clock_arrival::measure fabric_clk] name pins means
+    return [mean [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]]
+}
+
+# Balancing rounds
+# Each round makes one kind of change, routes the changed nets again and
+# measures on the new routes: early core registers first, then early fabric
+# port registers, clock nets over the fanout limit, slow clock edges at the
+# registers, then the tile and SRAM branches.
+set arrivals [register_arrivals slow]
+set sorted [lsort -real [dict values $arrivals]]
+set leaf_target [lindex $sorted [expr {[llength $sorted] / 2}]]
+puts [format "registers on global routes from %.3f to %.3f ns, median %.3f ns" \
+    [lindex $sorted 0] [lindex $sorted end] $leaf_target]
+
+set converged 0
+for {set round 0} {$round < 30} {incr round} {
+    set action ""
+    set early [early_leaves clk $leaf_target $leaf_tolerance]
+    if {[dict size $early] > 0} {
+        set action "early core leaves: [dict size $early] nets delayed"
+    } else {
+        set early [early_leaves fabric_clk [fabric_mean] $fabric_tolerance]
+        if {[dict size $early] > 0} {
+            set action "early fabric port registers: [dict size $early] nets delayed"
+        }
+    }
+    set crowded 0
+    if {$action eq ""} {
+        foreach net [$block getNets] {
+            if {[$net getSigType] eq "CLOCK" && [llength [clock_net_loads $net]] > 8} {
+                incr crowded
+            }
+        }
+        if {$crowded > 0} {
+            set action "clock nets over the fanout limit: $crowded split"
+        }
+    }
+    set slow_leaves {}
+    if {$action eq ""} {
+        set slow_leaves [slow_clock_leaves $clock_slew_target]
+        if {[llength $slow_leaves] > 0} {
+            set action "clock leaves over [format %.3f $clock_slew_target] ns of slew: [llength $slow_leaves]"
+        }
+    }
+    set branch ""
+    if {$action eq ""} {
+        lassign [branch_state] tile_short sram_short
+        set state [format "tiles %+.3f ns, SRAMs %+.3f ns from their targets" $tile_short $sram_short]
+        if {$tile_short < -$branch_tolerance} {
+            set branch others
+        } elseif {$tile_short > $branch_tolerance} {
+            set branch tiles
+        } elseif {$sram_short > $sram_advance_tolerance} {
+            set branch srams
+        } elseif {$sram_short < -$sram_advance_tolerance} {
+            fail [format "the SRAM branch is %.3f ns later than its target" [expr {-$sram_short}]]
+            break
+        } else {
+            puts "balancing, round $round: $state, done"
+            set converged 1
+            break
+        }
+        set action "$state, delaying $branch"
+    }
+    puts "balancing, round $round: $action"
+
+    global_route -start_incremental -allow_congestion
+    dict for {net loads} $early {
+        insert_clock_buffer $net $loads $clock_delay_buffer
+    }
+    if {$crowded > 0} {
+        split_clock_nets
+    }
+    foreach inst $slow_leaves {
+        strengthen_clock_leaf $inst
+    }
+    switch $branch {
+        tiles {
+            insert_clock_buffer [[$tile_head findITerm A] getNet] [list [$tile_head findITerm A]] $clock_delay_buffer
+        }
+        srams {
+            insert_clock_buffer [[$sram_head findITerm A] getNet] [list [$sram_head findITerm A]] $clock_delay_buffer
+        }
+        others {
+            set shared [[$tile_head findITerm A] getNet]
+            set loads [lsearch -all -inline -not -exact [clock_net_loads $shared] [$tile_head findITerm A]]
+            insert_clock_buffer $shared $loads $clock_delay_buffer
+        }
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+if {!$converged} {
+    fail "the clock did not balance on the global routes"
+}
+if {[catch {check_placement -verbose -report_file_name $reports/clock_route_legality.rpt} message]} {
+    fail "check_placement: $message"
+}
+
+# Reports
+estimate_parasitics -global_routing
+report_clock_tree slow $reports/clock_route.rpt
+report_corner_slack "global route, after balancing, scan_en free" slow
+set_case_analysis 0 [get_ports scan_en]
+report_corner_slack "global route, after balancing, scan_en low" slow
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {fanout cap slew} -digits 3 > $reports/clock_route_setup_slow.rpt
+unset_case_analysis [get_ports scan_en]
+puts [format "fabric_clk port registers: mean %.3f ns" [fabric_mean]]
+report_clock_slew slow $reports/clock_route_slew.rpt
+
+# Checks
+check_clock_fanout
+check_macros
+check_supply_connections
+check_constraints
+
+finish_stage clock_route $::env(GCR_RESULTS)/4_2_clock.odb
