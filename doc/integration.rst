@@ -1,0 +1,457 @@
+Integration notes
+=================
+
+``gcr`` is handed to chip integration as one hardened block of
+2,960.96 x 1,479.08 um (4.379 mm2) in IHP SG13G2. Inside it are four placed
+copies of the coverage tile ``gcr_tile``, eight two-port 256x32 SRAM macros in
+two rows and the top's own logic, all on one core clock of 133.33 MHz (7.5 ns).
+The segment input and the AXI4-Lite slave are on the north edge, the coverage
+output is on the south edge, and the GPU's frame-buffer read-return bus runs
+straight across the block from west to east. The function is given in the
+*Glyph coverage rasterizer specification* and every port and register in the
+*Glyph coverage rasterizer interface*. The pin figures below are read from the
+routed database that the top's fourth sign-off run (``top-signoff-4``, run
+record *gcr fourth full pass: ECO stages with sign-off's margins*) judged, and
+the timing and power figures name the run that made them.
+
+.. image:: floorplan.png
+   :width: 900
+
+The picture is drawn from that database by ``scripts/floorplan_picture.py``.
+The top's own cells are coloured by unit. The synthesized top is flat, so only
+registers keep their unit's name, and the script gives every other logic cell
+the unit of the registers that it feeds. The tiles and the SRAMs are drawn as
+boxes, and the tiles' own cells are not shown.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze (*Glyph coverage rasterizer specification*,
+section *Outline at RTL freeze*) and will not grow. Every pin side below
+assumes that the block is placed in R0. The block uses every layer from Metal1
+to TopMetal2, with signals on Metal1 to Metal5 and its power grid on Metal5,
+TopMetal1 and TopMetal2. The obstructions in the LEF view say what is left for
+chip routing over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pin centres along the edge (um)
+   * - north
+     - ``seg_valid``, ``seg_ready``, ``seg_data[111:0]``
+     - Metal4
+     - x = 604.32 to 2,950.56
+   * - north
+     - ``s_axil_*`` (99 pins, ``s_axil_aresetn`` among them)
+     - Metal4
+     - x = 330.72 to 2,958.24
+   * - north
+     - ``clk``
+     - Metal4
+     - x = 2,876.64
+   * - north
+     - ``fabric_phase``
+     - Metal4
+     - x = 1,484.64
+   * - north
+     - ``rst_n``
+     - Metal4
+     - x = 766.56
+   * - north
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - Metal4
+     - x = 170.40 to 2,954.40
+   * - south
+     - ``cov_valid``, ``cov_ready``, ``cov_data[63:0]``
+     - Metal4
+     - x = 1,181.28 to 1,780.32
+   * - west
+     - ``fb_in_side[7:0]``, ``fb_in_data[127:0]``
+     - Metal3
+     - y = 501.48 to 558.18
+   * - east
+     - ``fb_out_side[7:0]``, ``fb_out_data[127:0]``
+     - Metal3
+     - y = 501.48 to 558.18
+   * - west and east
+     - ``VDD``, ``VSS``
+     - TopMetal2
+     - straps across the whole width, see *Power*
+
+The north and south pins were placed by the flow along the whole edge, so the
+exact place of each one is taken from the LEF view. The 257 north pins, 66
+south pins and 136 pins on each side edge were counted in the routed database
+and each lies on the edge that the specification gives it.
+
+Pass-through pin order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The memory controller drives ``fb_in_*`` on our west edge, and the display
+engine takes ``fb_out_*`` on our east edge. Both edges carry the bus in the same
+order, ``side[0]`` to ``side[7]`` and then ``data[0]`` to ``data[127]`` from
+south to north, on adjacent Metal3 tracks 0.42 um apart. Each pin is a
+0.8 x 0.2 um Metal3 shape at the die edge, and each east pin is at the height
+of its west pin. The neighbours must put their pins in this order, so that the
+bus runs straight across without a crossing.
+
+Between the two edges the bus passes exactly two register stages, placed in the
+spine at about a third and two thirds of the width. ``fb_out_*`` at core edge n
+is ``fb_in_*`` sampled at edge n-2, through either of our resets, because the
+stages have no reset and no enable. The stages are scan flops in the top's
+chains, so in shift mode the bus carries scan data instead.
+
+The tables are generated from the routed database by ``scripts/pin_order.py``.
+Positions count from the south end of the edge.
+
+.. include:: pin_order_west.rst
+
+.. include:: pin_order_east.rst
+
+Clocks
+------
+
+The block has one clock input, ``clk``, with a period of 7.5 ns in the
+functional mode (``func``) and 40 ns in scan shift (``shift``). There is no
+fabric clock port. The AXI4-Lite slave runs on ``fabric_clk``, which we make
+inside the block by gating ``clk`` with the registered ``fabric_phase``, so
+that it rises at the same core edges as the GPU's fabric clock. The GPU's
+clock controller sends ``fabric_phase`` as a core-clock signal that is 1 in each
+core cycle that begins at a rising edge of the fabric clock. We register it as
+``phase_q``, and the clock gate passes the ``clk`` pulse that follows each cycle
+in which ``phase_q`` is 1.
+
+::
+
+   core edge                0       1       2       3       4       5       6
+   clk             ~~~~\___/~~~\___/~~~\___/~~~\___/~~~\___/~~~\___/~~~\___/~~~
+   GPU fabric clk  ________/~~~~~~~\_______/~~~~~~~\_______/~~~~~~~\_______/~~~
+   fabric_phase    ~~\_______/~~~~~~~\_______/~~~~~~~\_______/~~~~~~~\_______/~
+   phase_q         _/~~~~~~~\_______/~~~~~~~\_______/~~~~~~~\_______/~~~~~~~\__
+   fabric_clk      ________/~~~\___________/~~~\___________/~~~\___________/~~~
+
+For example, the GPU's fabric clock rises at core edges 0, 2 and 4.
+``fabric_phase`` is 1 from just after edge 0 to just after edge 1, ``phase_q``
+takes it at edge 1, and ``fabric_clk`` rises at edge 2 together with the
+master's clock. Our ``fabric_clk`` is high for half a core cycle (3.75 ns of
+its 15 ns period), and every fabric register takes its rising edge. The
+constraints define it as a clock generated on the gate's output with
+``-edges {1 2 5}`` (*Implementation*, section *Clocks* under *Constraints*). In
+``shift`` the gate is held open by ``scan_en``, the fabric registers shift on
+``clk`` and the AXI4-Lite ports are timed against ``clk``.
+
+Integration must keep these rules:
+
+* ``fabric_phase`` is driven from a register on the same core clock, is 1 in
+  the core cycles that begin at a rising edge of the GPU's fabric clock and in
+  no others, and arrives within its 3.5 ns budget. It is never 1 in two cycles
+  in a row, because every such cycle lets one more ``clk`` pulse through, and a
+  phase one cycle off puts our fabric edges 7.5 ns away from the master's.
+* The GPU's fabric clock is ``clk`` divided by two from the same root, so the
+  AXI4-Lite paths are synchronous and are timed as such. The block has no
+  synchronizer and no crossing between clock domains.
+* ``clk`` runs and ``fabric_phase`` keeps toggling while either reset is held.
+  Both resets are synchronous, and ``phase_q`` has no reset, so the fabric
+  clock keeps the GPU's phase through our resets and a fabric reset acts only
+  on fabric clock edges.
+
+Port budgets count from the mean clock arrival at our registers. For the
+budgets to hold as written, the chip's clock tree must deliver ``clk`` to our
+pin earlier than to the neighbours' registers by the insertion delay below.
+The figures are from ``top-signoff-4``, with the run's extracted parasitics.
+The port skew is the largest distance of a port register's clock arrival from
+that mean, against a limit of 0.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival (ns)
+     - ``fabric_clk`` mean arrival (ns)
+     - ``clk`` port skew (ns)
+     - ``fabric_clk`` port skew (ns)
+   * - ``slow_1p08V_125C``
+     - 2.882
+     - 3.092
+     - 0.257
+     - 0.501 (open)
+   * - ``typ_1p20V_25C``
+     - 1.858
+     - 2.003
+     - 0.210
+     - 0.324
+   * - ``fast_1p32V_m40C``
+     - 1.281
+     - 1.385
+     - 0.188
+     - 0.219
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axil_aresetn`` the fabric domain. Both
+are synchronous and active low, and neither passes through a synchronizer
+inside the block, so each must come from the chip's reset logic already in step
+with its own clock. Each reset can be applied alone, and the other domain keeps
+working. No port offers or accepts a transfer while the logic behind it is in
+reset. The full rules are in the *Glyph coverage rasterizer specification*,
+section *Resets*, and the cases where requests meet are in the *Glyph coverage
+rasterizer interface*, section *When requests meet*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Held low for
+     - What it does alone
+     - First transfer after it
+   * - ``rst_n``
+     - 4 core cycles or more
+     - Clears the pipeline, ``stall_q``, the buffer states, the written-word
+       flags, the resolve and the core counters. ``seg_ready`` and
+       ``cov_valid`` are low from the first edge at which ``rst_n`` is sampled
+       low. Segments and beats in flight are lost. The register file,
+       ``fabric_clk`` and AXI4-Lite keep running, and counter reads return 0
+       once the reset has acted.
+     - ``seg_ready`` rises at the second edge at which ``rst_n`` is sampled
+       high, so a segment offered at once is taken at the third. It starts a
+       new bin in buffer 0.
+   * - ``s_axil_aresetn``
+     - 4 fabric cycles or more
+     - Returns the register file to its reset values (``CTRL.enable`` set).
+       The AXI4-Lite ready and valid outputs are low from the first fabric edge
+       at which it is sampled low, and a transaction in progress is dropped
+       without a response. The core domain keeps running and counting.
+     - The ready outputs rise at the first fabric edge at which
+       ``s_axil_aresetn`` is sampled high, so a request is taken at the second.
+
+Neither reset touches the pass-through stages or ``phase_q``. With both resets
+low together, each domain behaves as under its own reset.
+
+Port budgets
+------------
+
+Each budget below is the share of the cycle that the neighbour may use outside
+our pin, counted from the mean clock arrival at our registers. An input budget
+of 2.7 ns, for example, means that the neighbour's clock to output and its wire
+to our pin must together take at most 2.7 ns after the clock edge at our
+registers. Every hold budget is 0 ns, so the neighbour's data must not change
+before that edge. The figures are set in the constraint files for both modes,
+and ``scan_*``, ``fabric_phase`` and ``rst_n`` keep the same budgets in
+``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``seg_valid``, ``seg_data``, ``seg_ready``
+     - ``clk``
+     - 2.7
+     - 2.7
+   * - ``cov_valid``, ``cov_data``, ``cov_ready``
+     - ``clk``
+     - 3.0
+     - 3.0
+   * - ``s_axil_*``, ``s_axil_aresetn`` included
+     - ``fabric_clk`` (``clk`` in ``shift``)
+     - 7.5
+     - 7.5
+   * - ``fb_in_*``, ``fb_out_*``
+     - ``clk``
+     - 3.4
+     - 3.4
+   * - ``fabric_phase``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 3.5
+     - 3.5
+
+Our constraints drive every input, the clock included, from an
+``sg13g2_buf_4``, and load every port, input or output, with 10 fF. That load
+is one ``sg13g2_buf_4`` input (3.5 fF) and 35 um of wire at 0.17 fF/um,
+rounded up. The neighbours must therefore register or buffer each of our
+outputs, and drive each of our inputs, from a cell no weaker than
+``sg13g2_buf_4`` within about 35 um of our pin. The Liberty views of both
+levels are written from the same constraints with one exception. The clock
+port is left without its driving cell, because ``write_timing_model`` would add
+that cell's delay to every arc. The arcs carry the routed clock tree's
+latency.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are both joined to ``VDD``. The supply pins are the
+top's TopMetal2 straps, which run horizontally across the whole die and reach
+both the west and the east edge. There are 19 straps of each net, 2.2 um wide,
+every 75.6 um. ``VSS`` straps are centred at y = 36.28 + 75.6 k um and ``VDD``
+straps at y = 74.08 + 75.6 k um, for k = 0 to 18. The IR-drop figures below
+assume that the chip grid holds every one of them at the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Use
+     - Width, pitch (um)
+   * - Metal1
+     - horizontal
+     - cell rails
+     - 0.44, every row
+   * - Metal5
+     - horizontal
+     - straps over each SRAM, crossing its Metal4 supply pins
+     - 2.0, 20
+   * - Metal5
+     - horizontal
+     - straps over each tile, crossing its Metal4 straps
+     - 2.0, 30
+   * - TopMetal1
+     - vertical
+     - straps over the core
+     - 2.2, 75.6
+   * - TopMetal2
+     - horizontal
+     - straps to the die edge, the supply pins
+     - 2.2, 75.6
+
+Inside the tile the grid is Metal1 rails and Metal4 straps, 2.2 um wide every
+50.4 um, which the top's Metal5 straps join. The figures were read from the
+routed databases and agree with the *Glyph coverage rasterizer
+specification*, section *Power*, and the *Implementation*, section *Power
+grid*.
+
+The requirements allow 3% of static IR drop on each rail. Because the drops of
+the two levels add, the specification shares that limit out as 1.2% inside the
+tile and 1.8% in the top, and leaves no share for the chip's grid in front of
+our pins. The measured drops are well inside both shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - ``gcr`` (top)
+     - 1.8%
+     - 0.34% (4.11 mV)
+     - 0.25% (3.01 mV)
+     - ``top-signoff-4``
+   * - ``gcr_tile``
+     - 1.2%
+     - 0.06% (0.72 mV)
+     - 0.06% (0.72 mV)
+     - ``tile-signoff-1``
+
+The tile's figure comes from its sign-off run in the run record *gcr_tile first
+full pass*, and the clean rebuild on commit ``641300b`` (``tile-signoff-2``)
+gave the same. Added up at their worst points, which are not at the same place,
+the block takes about 0.40% of ``VDD`` and 0.31% of ``VSS``. Both analyses are
+static, at the typical corner with the activity of the sustained workload, and
+hold the supply pins of their own level ideal. At the top those pins are the
+whole TopMetal2 straps, so the drop along the straps from where the chip feeds
+them is not part of the figure. The block draws 159.1 mW at the typical corner
+on that workload (``top-signoff-4``), which is about 133 mA from 1.2 V.
+
+Estimates
+---------
+
+Some figures rest on an abstract view or on the SRAM's Liberty model rather
+than on a layout of every level, and they are estimates:
+
+* The top's timing, port budgets included, sees each tile through its Liberty
+  view. Timed flat across both levels, hold from the tiles into the
+  accumulation slices misses by up to 0.256 ns at the fast corner where the
+  view shows it met (*Design review*, finding O9). The two do not agree yet,
+  and the cause is not found.
+* The kit has no fast view of the SRAM at -40 C, so every fast-corner figure
+  that involves the macros takes their ``fast_1p32V_m55C`` view beside the
+  cells' ``fast_1p32V_m40C`` view.
+* The power of 159.1 mW and the top's IR drop take each tile, through its
+  abstract, as one load of 26.95 mW, the figure of its own run. They take the
+  SRAMs' 17.9 mW from the kit's Liberty model of the macro at the typical
+  corner. The activity comes from a simulation without cell delays, so glitch
+  power is left out.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level into ``build/<level>/views/``,
+for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
+``gcr_tile`` set serves a flat analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - the final layout, with the layouts of every cell and block that it places
+   * - ``<level>.lef``
+     - abstract: outline, pins and obstructions
+   * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``, one corner each, with ``scan_en`` free so that
+       one model serves both modes
+   * - ``<level>.v``
+     - netlist without supply connections, and without the cells that have no
+       signal pin (fill)
+   * - ``<level>_pg.v``
+     - netlist with supply connections and every cell of the layout
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - parasitics of each corner. The kit's extraction rules are nominal, so
+       the slow and fast files take 1.12 and 0.88 times the extracted
+       capacitance, as sign-off does
+   * - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - constraints of each mode, as used by the flow and sign-off
+
+Open items
+----------
+
+The block is not signed off. The tile gives ``SIGNOFF PASS``. The top goes to
+GDS, and its last whole sign-off run (``top-signoff-4``) met setup and hold at
+every corner in both modes and passed DRC, LVS, antennas and the power grid,
+but the electrical and clock checks are still open. Every miss stands with its
+figure in the pending list, ``signoff/pending``. The rows are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - What it means for integration
+   * - capacitance on buffers added by the repair after routing
+     - 31 pins over 300 fF at the slow corner (worst 454 fF), 16 at the
+       typical and 4 at the fast corner
+     - internal nets only
+   * - slew at antenna diodes beside the tiles' pins
+     - 10 pins at the slow corner, worst 2.914 ns against 2.507 ns
+     - internal nets only
+   * - ``fabric_clk`` port skew
+     - 0.50094 ns against 0.5 ns at one AXI4-Lite register at the slow corner
+     - none, the AXI4-Lite ports meet their budgets at sign-off
+   * - clock slew
+     - 164.6 ps against 150 ps at 2 register clock pins, typical corner
+     - internal
+   * - flat timing of both levels
+     - hold from the tiles into the slices misses by 0.256 ns at the fast corner
+       and 0.259 ns at the slow corner (finding O9)
+     - a flat analysis of the chip will show these paths
+   * - SRAM clock lead over the slice registers
+     - 0.880 ns at the slow corner against 0.50 +/- 0.15 ns (finding R8)
+     - internal
+   * - tiles' registers against the top's
+     - 0.158 ns early against a tolerance of 0.150 ns
+     - internal
+
+None of these rows changes a port budget or the outline. The pass-through
+pins are fixed by the floorplan script and stay where the tables put them. The
+north and south pins are placed by the flow and can move if the top is placed
+again, so the LEF view of each hand-off is the one to use.
