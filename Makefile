@@ -33,6 +33,7 @@ function-tile:
 
 -include flow/gcr_tile.mk
 -include flow/gcr.mk
+-include flow/views.mk
 -include flow/checks.mk
 
 # Constraints and taps of each level on the database that CI placed
@@ -52,10 +53,10 @@ ci: model cases function function-tile gcr_tile-place early-tile
 	$(MAKE) GCR_BUILD=build/gcr-early GCR_TILE_ABSTRACT=build/gcr_tile/abstract_place \
 	    gcr-global-place early-gcr gcr-check-floorplan
 
-# Both levels to GDS, sign-off of each and the own checks
+# Both levels to GDS and their views, sign-off of each and the own checks
 # Every step runs, so that one miss does not hide another, and the target
 # fails when any of them failed. The top's run reads the tile's report.
-signoff: gcr_tile gcr
+signoff: gcr_tile gcr views
 	@status=0; \
 	$(SIGNOFF) run signoff/gcr_tile.toml -j 4 || status=1; \
 	$(SIGNOFF) run signoff/gcr.toml -j 4 || status=1; \

@@ -178,7 +178,7 @@ content of the stage's inputs changes, so touching a file rebuilds nothing.
      - ``flow/gcr_tile/place.tcl``, ``scan_chains.tcl``
      - ``results/3_place.odb``
    * - ``gcr_tile-abstract``
-     - ``flow/gcr_tile/abstract.tcl``, once per corner
+     - ``flow/common/write_views.tcl``, rules in ``flow/views.mk``
      - ``abstract/gcr_tile.lef``, ``gcr_tile_{slow,typ,fast}.lib``
 
 ``make gcr_tile`` runs all of them.
@@ -320,14 +320,13 @@ extraction.
 Views
 ~~~~~
 
-``make gcr_tile-abstract`` writes the LEF and the Liberty view of each corner
-from the final database, one corner a session, because with several corners
-loaded every view gets the slow corner's clock to output. The SDC for the views
-leaves out the clock port's driving cell, which ``write_timing_model`` would
-otherwise add to every arc, and the arcs carry the routed tree's latency.
-``make gcr_tile-abstract-early`` writes the same views from the placed
-database, with ideal clocks, for CI, which places the top without a routed
-tile.
+The top reads the tile's LEF and Liberty views from ``build/gcr_tile/abstract``.
+``make gcr_tile-abstract`` copies them there from the tile's hand-off views
+(see Hand-off views), so the top is built against the same views that
+integration gets. ``make gcr_tile-abstract-early`` writes the same four files
+into ``build/gcr_tile/abstract_place`` from the placed database, with wires
+estimated from placement and ideal clocks, for CI, which places the top
+without a routed tile.
 
 Results
 ~~~~~~~
@@ -879,3 +878,141 @@ database and check the copy:
 
 The command exits with 1. On the unmodified database it prints
 ``check_floorplan: every floorplan and scan target holds`` and exits with 0.
+
+Hand-off views
+--------------
+
+``make views`` writes the views that chip integration takes into
+``build/gcr_tile/views/`` and ``build/gcr/views/``, and ``make views-gcr_tile``
+or ``make views-gcr`` writes one level. The rules are in ``flow/views.mk``.
+Every view but the GDS comes from ``flow/common/write_views.tcl``, one kind of
+view an OpenROAD session, from the level's final database, and each hangs on a
+stamp of its inputs' content like the flow's stages. ``VIEW_BUILD`` (default
+``build``) moves the views, their stamps and logs and the tile's abstract
+folders elsewhere. ``make signoff`` builds them after both levels. On the
+current databases the tile's views took about 40 s, the top's about 50 s and
+the early tile abstract about 15 s, one session after the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File (``LEVEL`` is ``gcr_tile`` or ``gcr``)
+     - How it is made
+   * - layout
+     - ``LEVEL.gds``
+     - a copy of ``final/6_final.gds``
+   * - abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins with
+       their layers, supply pins, and every layer that the level uses obstructed
+   * - timing models
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model``, one corner a session, on that corner's SPEF with
+       the built tree's propagated clocks
+   * - netlist
+     - ``LEVEL.v``
+     - ``write_verilog`` without the fill and decap cells
+   * - netlist with supplies
+     - ``LEVEL_pg.v``
+     - ``write_verilog -include_pwr_gnd`` with every cell
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - OpenRCX with the kit's rules, once, then scaled by ``adjust_rc``
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - each mode's file with the common file in place of its ``source`` line
+
+Parasitics
+~~~~~~~~~~
+
+The kit's OpenRCX rules hold one nominal model. We extract once with them and
+the kit's via resistances and write the typical SPEF. Capacitance, coupling
+included, is then scaled by 1.12 for the slow corner and by 0.88 for the fast
+one, with resistance left alone, which is how sign-off derives its corners.
+The via resistances are set from the technology LEF first, because
+``setRC.tcl`` writes a tenth of them into the database. On the current
+layouts that changes nothing, since the routed vias carry their own
+resistance. Our SPEFs agree with sign-off's on every net to within the sixth
+digit that both print. A few nets for example:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Slow (fF)
+     - Typical (fF)
+     - Fast (fF)
+     - Sign-off, slow / typical / fast (fF)
+   * - ``gcr_tile``
+     - ``clk``
+     - 57.852
+     - 51.653
+     - 45.455
+     - 57.852 / 51.653 / 45.455
+   * - ``gcr_tile``
+     - ``upd_contrib[19]``
+     - 3.067
+     - 2.739
+     - 2.410
+     - 3.067 / 2.739 / 2.410
+   * - ``gcr``
+     - ``clk``
+     - 396.52
+     - 354.04
+     - 311.55
+     - 396.52 / 354.04 / 311.55
+   * - ``gcr``
+     - ``stall_q``
+     - 6.567
+     - 5.863
+     - 5.160
+     - 6.567 / 5.863 / 5.160
+
+The own checks time the final databases on the slow and fast SPEFs.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each corner is written in a session of its own, because with several corners
+loaded the fast view gets the slow corner's clock to output, which hides hold
+misses at the top. The session reads the functional SDC with ``timing_model``
+set, so the clock port has no driving cell, and with ``scan_en`` free, so the
+view keeps the arcs of both modes. The top's models read the SRAM's views of
+the corner and the tile's views from the abstract that the top was built
+against (``GCR_TILE_ABSTRACT``).
+
+The tile's clock to ``upd_contrib[19]`` at the smallest load is 1.671 ns in
+the slow view, 1.053 ns in the typical one and 0.715 ns in the fast one.
+
+``write_timing_model`` gives no arcs for paths of a clock that is generated on
+an inner pin, so the top's models carry none for the AXI4-Lite ports, which
+are timed against ``fabric_clk``. Integration must time those ports from the
+netlist and SPEF. Written with ``fabric_clk`` left out, so that the fabric
+registers are clocked by ``clk`` through their gate, the model did get those
+arcs.
+
+Constraints
+~~~~~~~~~~~
+
+The views hold each mode's SDC with the common file inlined, so they read the
+same from any folder. They still source ``/opt/signoff/sdc.tcl`` for the port
+budgets' reference register (see Port budgets), which comes with the
+``signoff`` command. The tile's views were read, with its netlist and slow
+SPEF, by a plain ``sta`` session in a folder of its own.
+
+Layout
+~~~~~~
+
+The top's GDS is streamed with the tile's, the SRAM's and the cells' layouts
+merged, so its view is a plain copy. It has one top cell, ``gcr``, with four
+``gcr_tile`` instances whose cell holds the same 160,982 instances as the
+tile's own GDS, and eight SRAM macros. The only empty cells are four bit-cell
+kit cells that the SRAM's LEF lists and the design never places. The cells
+that both GDS files define (the cells and generated vias that the tile uses,
+53 in all) hold every shape twice after the merge. One of them,
+``VIA_via3_4_2200_440_1_5_410_410``, has a Metal4 enclosure of 0.185 um in the
+tile's DEF and of 0.005 um in the top's, so the top's copies of that via get
+the tile's wider Metal4 shape as well. Sign-off's DRC and LVS passed on this
+GDS.

@@ -38,10 +38,15 @@ missing. Outputs go to ``build/checks/``, and every tool runs with
 The databases default to ``build/gcr_tile`` and ``build/gcr`` and can be
 overridden (``CHECK_TILE_DB``, ``CHECK_TOP_DB`` and the same with
 ``TIMING_DB`` and ``CLOCK_DB``, ``CHECK_TILE_SPEF``, ``CHECK_TOP_SPEF``). A final
-database is always timed with extracted parasitics, from sign-off's
-``parasitics/CORNER.spef`` when it exists and else from the flow's
-``6_final.spef``. Any other database gets parasitics estimated from its
-placement, and the check then says that its figures are an estimate.
+database is always timed with the flow's own extracted parasitics of each
+corner, which ``make views`` writes into the level's hand-off views
+(``build/gcr_tile/views/gcr_tile_CORNER.spef`` and
+``build/gcr/views/gcr_CORNER.spef``, where the scripts put ``slow`` or
+``fast`` in place of ``CORNER``). They are extracted as sign-off extracts its
+own, with the slow corner at 1.12 and the fast corner at 0.88 times the
+nominal capacitance, and a check fails when one of them is missing. Any other
+database gets parasitics estimated from its placement, and the check then
+says that its figures are an estimate.
 ``make check-own`` runs all four and fails if any of them failed.
 
 Four-state start
@@ -167,10 +172,11 @@ levels final and sign-off's parasitics given by path, ``check-xprop`` and
 setup at the slow corner) and on tile updates into the slices (-0.123 ns hold
 at the fast corner, -0.093 ns at the slow); ``check-targets`` fails on the
 SRAM clock lead (0.885 ns at the slow corner) and on the tiles' registers
-(0.167 ns early against the top's mean). The default inputs do not find
-sign-off's parasitics, which sign-off names by the full corner
-(``slow_1p08V_125C.spef``), so without ``CHECK_TOP_SPEF`` and
-``CHECK_TILE_SPEF`` the checks take the flow's nominal ``6_final.spef``.
+(0.167 ns early against the top's mean). The default inputs of that time
+did not find sign-off's parasitics, which sign-off names by the full corner
+(``slow_1p08V_125C.spef``), and took the flow's nominal ``6_final.spef``
+instead. The defaults are now the flow's own SPEF of each corner, whose
+values equal sign-off's.
 
 The figures below are from the first run of the checks, on the top's CTS
 database.

@@ -6,9 +6,9 @@ export CHECK_THREADS ?= 2
 # Inputs
 # Each level's final database, or its placed one until the final exists.
 # Flat timing takes the CTS database before the placed one, because its
-# clocks can then be propagated, and the clock figures need a tree. Parasitics
-# come from sign-off's extraction, else from the flow's final stage, and only
-# with a final database.
+# clocks can then be propagated, and the clock figures need a tree. A final
+# database is timed with the parasitics of each corner from its level's views
+# (make views), and the scripts put slow or fast in place of CORNER.
 CHECK_TILE_FINAL := build/gcr_tile/final/6_final.odb
 CHECK_TOP_FINAL := build/gcr/final/6_final.odb
 CHECK_TILE_DB ?= $(firstword $(wildcard $(CHECK_TILE_FINAL)) build/gcr_tile/results/3_place.odb)
@@ -19,8 +19,8 @@ CHECK_TILE_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TILE_FINAL) build/gcr_tile
 CHECK_TOP_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TOP_FINAL) build/gcr/results/4_cts.odb))
 CHECK_TILE_FLOORPLAN ?= build/gcr_tile/results/2_floorplan.odb
 CHECK_RTL ?= rtl
-CHECK_TILE_SPEF ?= $(if $(wildcard $(CHECK_TILE_FINAL)),$(if $(wildcard build/signoff/gcr_tile/parasitics/slow.spef),build/signoff/gcr_tile/parasitics/CORNER.spef,build/gcr_tile/final/6_final.spef))
-CHECK_TOP_SPEF ?= $(if $(wildcard $(CHECK_TOP_FINAL)),$(if $(wildcard build/signoff/gcr/parasitics/slow.spef),build/signoff/gcr/parasitics/CORNER.spef,build/gcr/final/6_final.spef))
+CHECK_TILE_SPEF ?= $(TILE_VIEW_DIR)/gcr_tile_CORNER.spef
+CHECK_TOP_SPEF ?= $(GCR_VIEW_DIR)/gcr_CORNER.spef
 
 .PHONY: check-scan check-xprop check-flat check-targets check-own
 

@@ -1,4 +1,4 @@
-# gcr_tile: platform copy, ORFS synthesis, own stages to GDS and the views for the top
+# gcr_tile: platform copy, ORFS synthesis and own stages to GDS
 
 TILE_BUILD := build/gcr_tile
 TILE_RESULTS := $(TILE_BUILD)/results
@@ -10,7 +10,7 @@ STAMP := sh flow/common/stamp.sh
 OPENROAD_RUN := openroad -threads 4 -exit -no_init -no_splash
 
 .PHONY: platform gcr_tile gcr_tile-synth gcr_tile-floorplan gcr_tile-place gcr_tile-cts gcr_tile-grt gcr_tile-route \
-    gcr_tile-final gcr_tile-gds gcr_tile-abstract gcr_tile-abstract-early gcr_tile-views stamp-force
+    gcr_tile-final gcr_tile-gds stamp-force
 
 stamp-force:
 
@@ -131,33 +131,7 @@ $(TILE_FINAL)/6_final.gds: $(TILE_FINAL)/6_final.odb
 
 gcr_tile-gds: $(TILE_FINAL)/6_final.gds
 
-# Views for the top, one corner a session
-# The final views come from the routed tile. The early views come from the
-# placed tile, whose chains are already stitched, so that CI can place the
-# top without routing the tile.
-TILE_ABSTRACT := $(TILE_BUILD)/abstract
-TILE_ABSTRACT_EARLY := $(TILE_BUILD)/abstract_place
-
-# Views of one database: $(1) stamp name, $(2) database, $(3) folder
-define tile_views
-$(TILE_STAMPS)/$(1): $(2) stamp-force
-	@$$(STAMP) $$@ $$< flow/gcr_tile/abstract.tcl flow/common/views.tcl $$(TILE_SDC)
-
-$(3)/gcr_tile.lef: $(TILE_STAMPS)/$(1)
-	rm -rf $(3)
-	mkdir -p $(3)
-	$$(call tile_stage,abstract,$(1)_fast,CORNER=fast TILE_DB=$(2) VIEW_DIR=$(3))
-	$$(call tile_stage,abstract,$(1)_typ,CORNER=typ TILE_DB=$(2) VIEW_DIR=$(3))
-	$$(call tile_stage,abstract,$(1)_slow,CORNER=slow TILE_DB=$(2) VIEW_DIR=$(3))
-endef
-
-$(eval $(call tile_views,abstract,$(TILE_FINAL)/6_final.odb,$(TILE_ABSTRACT)))
-$(eval $(call tile_views,abstract_place,$(TILE_RESULTS)/3_place.odb,$(TILE_ABSTRACT_EARLY)))
-
-gcr_tile-abstract: $(TILE_ABSTRACT)/gcr_tile.lef
-
-gcr_tile-abstract-early: $(TILE_ABSTRACT_EARLY)/gcr_tile.lef
-
-gcr_tile-views: gcr_tile-abstract gcr_tile-gds
-
-gcr_tile: gcr_tile-views
+# Views for the top
+# flow/views.mk writes the tile's abstract for the top, from the routed tile
+# and from the placed one, with the same generator as the hand-off views.
+gcr_tile: gcr_tile-abstract gcr_tile-gds

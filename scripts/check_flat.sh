@@ -33,15 +33,19 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Parasitics of each level
-# A final database is timed with its extracted parasitics, which must then be
-# given. Any other database gets parasitics estimated from its placement, and
-# the whole run is then an estimate.
+# A final database is timed with its extracted parasitics at each corner,
+# which must then be given and exist. Any other database gets parasitics
+# estimated from its placement, and the whole run is then an estimate.
 estimate=0
 for level in gcr_tile gcr; do
     if [ $level = gcr_tile ]; then database=$tile_db; spef=$tile_spef; else database=$top_db; spef=$top_spef; fi
     case $database in
         *6_final.odb)
             [ -n "$spef" ] || fail "the final database $database needs its extracted parasitics"
+            for corner in slow fast; do
+                corner_spef=$(echo "$spef" | sed "s/CORNER/$corner/g")
+                [ -f "$corner_spef" ] || fail "parasitics $corner_spef of $database do not exist (make views writes them)"
+            done
             ;;
         *)
             [ -z "$spef" ] || fail "parasitics $spef are given for $database, which is not final"
@@ -79,9 +83,6 @@ failed=0
 for corner in slow fast; do
     tile_corner_spef=$(echo "$tile_spef" | sed "s/CORNER/$corner/g")
     top_corner_spef=$(echo "$top_spef" | sed "s/CORNER/$corner/g")
-    for spef in $tile_corner_spef $top_corner_spef; do
-        [ -f "$spef" ] || fail "parasitics $spef do not exist"
-    done
     status=0
     FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=${CHECK_FLAT_SDC:-constraints/gcr_func.sdc} \
         FLAT_TILE_NETLIST=$out/gcr_tile.v FLAT_TOP_NETLIST=$out/gcr.v FLAT_ESTIMATE=$estimate \

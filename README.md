@@ -56,10 +56,6 @@ Open items, each with its figure in `signoff/pending`:
 - Targets (`check-targets`): the SRAM clock leads the slice registers by
   0.880 ns at the slow corner against 0.5 +/- 0.15 ns (R8), and the tiles'
   registers are 0.158 ns early against the top's mean (tolerance 0.150 ns).
-- The own checks find sign-off's parasitics only under explicit paths
-  (`CHECK_TOP_SPEF`, `CHECK_TILE_SPEF`), because sign-off names its files by
-  the full corner name; by default they take the flow's nominal
-  `6_final.spef`.
 
 ## Targets and results
 
@@ -92,7 +88,8 @@ Icarus Verilog, KLayout and Python 3.11.
 | `make test` | CI: model, cases, bench with coverage and mutants at both levels, tile through placement, top through placement against the placed tile's views, early sign-off of both levels, floorplan check |
 | `make gcr_tile` | tile to GDS, with LEF and Liberty views at three corners |
 | `make gcr` | top to GDS, after the tile |
-| `make signoff` | both levels to GDS, `signoff run` of each and the own checks |
+| `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode) in `build/*/views/` |
+| `make signoff` | both levels to GDS and their views, `signoff run` of each and the own checks |
 | `make check-own` | the own checks on the built databases |
 
 The build area is `build/`. Every stage writes a database and runs again only
