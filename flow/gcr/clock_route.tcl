@@ -18,6 +18,20 @@ set clock_buffer_count [clock_buffer_start]
 puts "clock leaves moved to their registers: [relocate_clock_leaves $clock_leaf_distance]"
 detailed_placement
 
+# Clock root beside the port
+# The port's loads, the register tree's root and the tile and SRAM trunks,
+# lie far apart, and on a first trial of this stage the port drove 0.95 pF with 0.84 ns
+# of slew on global routes. One root buffer beside the pin drives them all.
+set clock_port [$block findBTerm clk]
+set clock_port_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_loads [clock_net_loads $clock_port_net]
+set root [insert_clock_buffer $clock_port_net $root_loads $clock_root_buffer]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$pin_box yMin] - [dbu 20]}]
+puts "clock root [$root getName] beside the clk pin for [llength $root_loads] loads"
+detailed_placement
+
 # Global route
 set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
@@ -71,6 +85,51 @@ foreach inst [$block getInsts] {
 set tile_head [trunk_head [lindex $tile_clock_pins 0]]
 set sram_head [trunk_head [lindex $sram_clock_pins 0]]
 puts "tile trunk [$tile_head getName], SRAM trunk [$sram_head getName]"
+
+# A delay buffer goes in front of the branch's head, and becomes its head.
+proc delay_branch {head} {
+    return [insert_clock_buffer [[$head findITerm A] getNet] [list [$head findITerm A]] $::clock_delay_buffer]
+}
+
+# A branch is made earlier by removing the delay buffer at its head, or,
+# where there is none, by a delay buffer in front of every other load of the
+# net that it hangs on.
+proc hasten_branch {head} {
+    set input [[$head findITerm A] getNet]
+    if {[[$head getMaster] getName] eq $::clock_delay_buffer} {
+        set output [[$head findITerm X] getNet]
+        set loads [clock_net_loads $output]
+        foreach iterm [$output getITerms] {
+            if {$iterm ne [$head findITerm X]} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $output
+        puts "delay buffer removed ahead of [llength $loads] loads"
+        return [trunk_head_from [lindex $loads 0]]
+    }
+    set others [lsearch -all -inline -not -exact [clock_net_loads $input] [$head findITerm A]]
+    insert_clock_buffer $input $others $::clock_delay_buffer
+    return $head
+}
+
+# The head above a buffer input on a branch, walking up as trunk_head does
+proc trunk_head_from {iterm} {
+    set head [$iterm getInst]
+    while {1} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [clock_net_loads $net]] > 1} {
+            return $head
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} {
+            return $head
+        }
+        set head $driver
+    }
+}
 
 proc branch_state {} {
     global tile_clock_pins sram_clock_pins tile_clock_latency sram_clock_advance
@@ -155,20 +214,19 @@ for {set round 0} {$round < 30} {incr round} {
         lassign [branch_state] tile_short sram_short
         set state [format "tiles %+.3f ns, SRAMs %+.3f ns from their targets" $tile_short $sram_short]
         if {$tile_short < -$branch_tolerance} {
-            set branch others
+            set branch "hasten tiles"
         } elseif {$tile_short > $branch_tolerance} {
-            set branch tiles
+            set branch "delay tiles"
         } elseif {$sram_short > $sram_advance_tolerance} {
-            set branch srams
+            set branch "delay srams"
         } elseif {$sram_short < -$sram_advance_tolerance} {
-            fail [format "the SRAM branch is %.3f ns later than its target" [expr {-$sram_short}]]
-            break
+            set branch "hasten srams"
         } else {
             puts "balancing, round $round: $state, done"
             set converged 1
             break
         }
-        set action "$state, delaying $branch"
+        set action "$state, $branch"
     }
     puts "balancing, round $round: $action"
 
@@ -183,16 +241,17 @@ for {set round 0} {$round < 30} {incr round} {
         strengthen_clock_leaf $inst
     }
     switch $branch {
-        tiles {
-            insert_clock_buffer [[$tile_head findITerm A] getNet] [list [$tile_head findITerm A]] $clock_delay_buffer
+        "delay tiles" {
+            set tile_head [delay_branch $tile_head]
         }
-        srams {
-            insert_clock_buffer [[$sram_head findITerm A] getNet] [list [$sram_head findITerm A]] $clock_delay_buffer
+        "delay srams" {
+            set sram_head [delay_branch $sram_head]
         }
-        others {
-            set shared [[$tile_head findITerm A] getNet]
-            set loads [lsearch -all -inline -not -exact [clock_net_loads $shared] [$tile_head findITerm A]]
-            insert_clock_buffer $shared $loads $clock_delay_buffer
+        "hasten tiles" {
+            set tile_head [hasten_branch $tile_head]
+        }
+        "hasten srams" {
+            set sram_head [hasten_branch $sram_head]
         }
     }
     detailed_placement
