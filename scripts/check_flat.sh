@@ -10,7 +10,6 @@ out=$3
 tile_spef=${4:-}
 top_spef=${5:-}
 threads=${CHECK_THREADS:-2}
-kit=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
 platform=${CHECK_PLATFORM:-build/platform/ihp-sg13g2}
 
 fail() {
@@ -22,7 +21,7 @@ fail() {
 for tool in openroad sta timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/setRC.tcl; do
+for file in $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/setRC.tcl; do
     [ -f "$file" ] || fail "$file does not exist"
 done
 for database in "$tile_db" "$top_db"; do
@@ -60,7 +59,7 @@ for level in gcr_tile gcr; do
     if [ $level = gcr_tile ]; then database=$tile_db; spef=$tile_spef; else database=$top_db; spef=$top_spef; fi
     status=0
     NETLIST_DB=$database NETLIST_OUT=$out/$level NETLIST_ESTIMATE=$([ -z "$spef" ] && echo 1 || echo 0) \
-        NETLIST_LIBERTY=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib NETLIST_PLATFORM=$platform \
+        NETLIST_LIBERTY=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib NETLIST_PLATFORM=$platform \
         timeout 900 openroad -threads "$threads" -exit -no_init -no_splash scripts/flat_netlist.tcl \
         > "$out/netlist_$level.log" 2>&1 || status=$?
     if [ $status -ne 0 ] || [ ! -s "$out/$level.v" ] || [ ! -f "$out/$level.tree" ]; then
@@ -84,7 +83,7 @@ for corner in slow fast; do
     tile_corner_spef=$(echo "$tile_spef" | sed "s/CORNER/$corner/g")
     top_corner_spef=$(echo "$top_spef" | sed "s/CORNER/$corner/g")
     status=0
-    FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_SDC=${CHECK_FLAT_SDC:-constraints/gcr_func.sdc} \
+    FLAT_CORNER=$corner FLAT_CLOCKS=$clocks FLAT_PLATFORM=$platform FLAT_SDC=${CHECK_FLAT_SDC:-constraints/gcr_func.sdc} \
         FLAT_TILE_NETLIST=$out/gcr_tile.v FLAT_TOP_NETLIST=$out/gcr.v FLAT_ESTIMATE=$estimate \
         FLAT_TILE_SPEF=$tile_corner_spef FLAT_TOP_SPEF=$top_corner_spef \
         timeout 1800 sta -no_init -no_splash -exit -threads "$threads" scripts/flat_timing.tcl \

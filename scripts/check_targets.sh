@@ -13,9 +13,8 @@ out=$5
 tile_spef=${6:-}
 top_spef=${7:-}
 threads=${CHECK_THREADS:-2}
-kit=${PDK_ROOT:-/nonexistent}/ihp-sg13g2/libs.ref
 platform=${CHECK_PLATFORM:-build/platform/ihp-sg13g2}
-cell_liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+cell_liberty=$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 fail() {
     echo "check-targets: FAIL, $*"
@@ -95,7 +94,7 @@ for corner in slow fast; do
             [ -f "$spef" ] || fail "parasitics $spef do not exist"
         done
         status=0
-        CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_SDC=$sdc CLOCK_WIRES="wires${wires%,}" \
+        CLOCK_LEVEL=$level CLOCK_CORNER=$corner CLOCK_PLATFORM=$platform CLOCK_SDC=$sdc CLOCK_WIRES="wires${wires%,}" \
             CLOCK_TILE_NETLIST=$out/gcr_tile.v CLOCK_TOP_NETLIST=$out/gcr.v \
             CLOCK_TILE_SPEF=$tile_corner_spef CLOCK_TOP_SPEF=$top_corner_spef \
             timeout 1800 sta -no_init -no_splash -exit -threads "$threads" scripts/clock_report.tcl \

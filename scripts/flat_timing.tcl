@@ -5,10 +5,12 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 
 # Libraries
-# The kit's only fast SRAM view is at -55 C, paired with the cells' -40 C view.
+# The cells' views are the flow's platform copy, which the flow and sign-off
+# read and whose figures differ slightly from the kit's own. The kit's only
+# fast SRAM view is at -55 C, paired with the cells' -40 C view.
 set cell_views {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C}
 set sram_views {slow slow_1p08V_125C fast fast_1p32V_m55C}
-read_liberty $kit/sg13g2_stdcell/lib/[dict get $cell_views $corner].lib
+read_liberty $::env(FLAT_PLATFORM)/lib/[dict get $cell_views $corner].lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_[dict get $sram_views $corner].lib
 
 # Netlists and parasitics
