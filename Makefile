@@ -65,3 +65,20 @@ signoff: gcr_tile gcr views
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Pass-through pin order tables and floorplan picture of the routed top
+.PHONY: pin-order floorplan-picture cell-breakdown
+pin-order: $(GCR_FINAL)/6_final.odb
+	openroad -python -no_init -no_splash -exit scripts/pin_order.py $< doc
+
+floorplan-picture: $(GCR_FINAL)/6_final.odb
+	openroad -python -no_init -no_splash -exit scripts/floorplan_picture.py $< doc/floorplan.png
+
+# Instances of each level by kind, synthesized and final
+BREAKDOWN_DBS ?= $(wildcard build/gcr_tile/results/1_synth.odb build/gcr/results/1_synth.odb) \
+    build/gcr_tile/final/6_final.odb build/gcr/final/6_final.odb
+
+cell-breakdown:
+	for database in $(BREAKDOWN_DBS); do \
+	    BREAKDOWN_DB=$$database openroad -exit -no_init -no_splash scripts/cell_breakdown.tcl | grep -v '^\[INFO'; \
+	done
