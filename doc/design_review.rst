@@ -182,9 +182,15 @@ testbench run (``+test=NAME``) or the flow run that covers the finding.
        through the tile's timing view (second pass), so the top's hold repair,
        which sees the view, leaves real misses.
      - serious
-     - Still open; the cause of the difference is not found. Two ways of
-       adding the margin in the hold repair after routing failed (third pass
-       record). On the fourth pass sign-off meets hold through the view,
-       while flat timing misses by up to 0.259 ns; the flat misses are listed
-       in ``signoff/pending`` under ``check-flat``.
-     - ``check-flat`` (update paths at the fast corner)
+     - The difference lay in the flat check, not in the view. It read the
+       tiles' SPEF before the top's, and a later ``read_spef`` replaces the
+       network of a net that crosses a tile's edge, so every net on a tile
+       pin was timed with no wire (0.19 pF missing on the worst update
+       path). Read top first, the fourth pass's update hold is +0.130 ns at
+       the fast corner, and the view's figure (+0.062 ns) is the more
+       pessimistic. The check now fails when a net on a tile pin has no wire,
+       and did so on the old order (174 of 920 nets). The tile's Liberty
+       views had no wires either (clock latency 1.087 ns at slow, 1.310 ns
+       with wires), and are now written from each corner's parasitics.
+     - ``check-flat`` (update paths at both corners, wire on every tile pin
+       net); fifth pass record

@@ -160,11 +160,18 @@ Results
 
 On the fourth full pass (``runs/gcr-route-4.rst``), with sign-off's
 parasitics given by path, ``check-xprop`` and ``check-scan`` pass;
-``check-flat`` passes the stall paths (+0.762 ns setup into the top at the
-slow corner) and fails on tile updates into the slices (-0.256 ns hold at the
-fast corner, -0.259 ns at the slow); ``check-targets`` fails on the SRAM clock
-lead (0.880 ns at the slow corner) and on the tiles' registers (0.158 ns
-early against the top's mean).
+``check-flat`` passed the stall paths (+0.762 ns setup into the top at the
+slow corner) and failed on tile updates into the slices (-0.256 ns hold at the
+fast corner, -0.259 ns at the slow); ``check-targets`` failed on the SRAM clock
+lead (0.880 ns at the slow corner, against the estimate of 0.5 +/- 0.15 ns of
+that time) and on the tiles' registers (0.158 ns early against the top's
+mean). Both checks then read the tiles' SPEF before the top's, which left
+every net on a tile pin without wire. With the top's SPEF read first and the
+derived SRAM window, the same database and parasitics pass both checks: the
+worst update hold is +0.130 ns at the fast corner, the SRAM lead 0.880 ns at
+slow and 0.383 ns at fast, and the tiles' registers sit 0.080 ns early at
+slow. These runs still read the kit's cell Liberty, which the checks have
+since replaced by the flow's platform copy that sign-off reads.
 
 On the third full pass of the top (``runs/gcr-route-3.rst``), with both
 levels final and sign-off's parasitics given by path, ``check-xprop`` and
