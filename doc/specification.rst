@@ -479,6 +479,19 @@ gets a tie cell on its reset pin (2,359 per tile) and the clock tree and timing
 repair add buffers. The placed counts are in the README with the run that
 made them.
 
+Known redundant logic
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile's divider input stage in ``gcr_tile`` has a branch for d >= den, which
+loads a zero denominator so that every restoring step fits and t = 65535. This
+branch never changes a result. The lanes ignore t on a row that the segment
+does not cross. On a crossed row the exact root t = d / (by + sqrt(disc)) lies
+below 1, so by + sqrt(disc) is above d. Because den is that value rounded down
+and d is an integer, den is still at least d. The branch is therefore taken
+only at d = den, and there the restoring steps of d / den fit at every step on
+their own and give 65535 as well. The RTL is frozen and the tile is not rebuilt for
+this, so the branch and its comparator stay in the netlist.
+
 Floorplan
 ---------
 

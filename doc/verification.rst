@@ -215,7 +215,8 @@ t = 65535 and x = 3688, and span 3 gets the contributions 0, 0, 10 and 16.
 On a row that a segment crosses, den rounds down a value above d, so d >= den
 only ever holds as d = den. The restoring steps then give 65535 on their own,
 so this bin catches a wrong quotient at d = den but not a missing special
-case.
+case. The specification lists that branch as known redundant logic, in its
+section on size.
 
 Workload
 ~~~~~~~~
@@ -289,8 +290,8 @@ A run passes when its last line is ``BENCH PASS``. A failed check prints
 ``BENCH ERROR`` with the core cycle. A beat mismatch also names the case, the
 beat index, its bin and word, and the expected and received ``cov_data``. The
 run ends with ``BENCH FAIL`` after the last step or at the 20th error, and also
-when no segment, beat or AXI transfer happens for 6,000 cycles or the run passes
-2,000,000 cycles.
+when a wait on the design times out, when no segment, beat or AXI transfer
+happens for 6,000 cycles, or when the run passes 2,000,000 cycles.
 
 Cycles and clocks
 ~~~~~~~~~~~~~~~~~
@@ -306,6 +307,15 @@ samples only before even edges, whatever the DUT's own ``fabric_clk`` does.
 Both resets are low from the start. ``s_axil_aresetn`` is released at edge 8
 and ``rst_n`` at edge 12, so that ``CTRL.enable`` is already set when the core
 leaves reset. No output is judged before the reset rules below allow it.
+
+Where a step needs the design in a given state, the bench waits for that state
+rather than for a number of cycles. It reads the condition at the sample point
+(``seg_ready``, ``cov_valid``) or as a ``STATUS`` field over AXI4-Lite, and
+each such wait has a time-out that ends the run with ``BENCH FAIL``. A netlist,
+whose outputs may settle later in the cycle, therefore runs the same steps as
+the RTL, and only the checks judge the cycle at which something happens. A run
+starts once ``seg_ready`` is high with no segment offered, which must happen
+within 64 cycles of the end of the core reset.
 
 Checks in every run
 ~~~~~~~~~~~~~~~~~~~
@@ -362,9 +372,10 @@ appear. It then reads ``SEG_COUNT``, ``JOB_COUNT`` and ``BIN_COUNT``, which
 must hold their values from before the run's last case plus that case's
 figures, and ``STATUS``, which must read 0. The figures are the count file's,
 plus those of any bin the bench adds to the case. Then ``rst_n`` is held low
-for eight cycles with nothing in flight, and after another 640 idle cycles
-without a beat the three counters and ``STALL_COUNT`` must read 0, as the
-interface requires after a core reset.
+for eight cycles with nothing in flight, and the bench waits for ``seg_ready``
+as at the start. After another 640 idle cycles without a beat the three
+counters and ``STALL_COUNT`` must read 0, as the interface requires after a
+core reset.
 
 A bin that the block makes up by itself, for example from a segment left in a
 stage register, has to wait for the drain of the bin before it. It therefore
@@ -430,16 +441,20 @@ Runs
        updates, 3 bins) must match
      - R1, R3, R6, a stall with setup empty
    * - ``core_reset``
-     - case ``random_a`` up to beat 356, then ``cov_ready`` held low so that
-       beats wait, ``SEG_COUNT`` read and ``CTRL`` written, and the input left
-       idle until ``seg_ready`` is high. ``rst_n`` is then low for 24 cycles,
-       with a ``SEG_COUNT`` write whose core edge falls in the reset (lost), a
-       ``JOB_COUNT`` read (0) and an ``ID`` read. In the first cycle after the
-       reset, case ``short`` is offered and a ``CTRL`` write and a
-       ``BIN_COUNT`` read (0) start together. The first segment must be taken at
-       the third edge that samples ``rst_n`` high, and the counters at the end
-       are those of ``short`` alone
-     - R7, core reset rules
+     - case ``random_a`` up to the first segment of bin 3, with ``cov_ready``
+       high in 80% of cycles. After beat 356 ``cov_ready`` is held low,
+       ``SEG_COUNT`` is read and ``CTRL`` written. Bin 2 then fills buffer 0
+       and the first slot of bin 3 waits for buffer 1, so the bench reads
+       ``STATUS`` until ``stall``, both ``held`` bits and ``cov_valid`` are
+       set (at most 4,000 cycles) and then waits for ``seg_ready``. ``rst_n``
+       is then low for at least 24 cycles, until a ``SEG_COUNT`` write whose
+       core edge falls in the reset (lost), a ``JOB_COUNT`` read (0) and an
+       ``ID`` read have completed. In the first cycle after the reset, case
+       ``short`` is offered and a ``CTRL`` write and a ``BIN_COUNT`` read (0)
+       start together. The first segment must be taken at the third edge that
+       samples ``rst_n`` high, and the counters at the end are those of
+       ``short`` alone
+     - R7, core reset rules, a stall and a core reset together
    * - ``fabric_reset``
      - case ``random_b`` with ``cov_ready`` high in 70% of cycles. After beat
        300, ``CTRL`` is cleared, a ``STATUS`` read is left with ``rready`` low
@@ -553,7 +568,7 @@ Results on the RTL
 ``signoff run signoff/gcr.toml --only lock,design,bench`` passed the lock,
 design and bench checks (12 of 12 bench items) and ended with SIGNOFF PARTIAL,
 because the other checks were left out. It reported ``bench_span_rate`` =
-0.999 and 2.19 s of simulation for the nine runs together. The command builds
+0.999 and 7.09 s of simulation for the nine runs together. The command builds
 the RTL with Verilator 5.046 and the kit's cell and SRAM models. The core cycles
 below are those at which each run ended, from its log.
 
@@ -586,8 +601,9 @@ below are those at which each run ended, from its log.
      - 1,074 stall cycles, then 768 beats of the held bins
    * - ``core_reset``
      - pass
-     - 5,948
-     - 356 beats of ``random_a`` before the reset
+     - 7,168
+     - 356 beats of ``random_a`` and ``STATUS`` = 0x1E before the reset,
+       which lasted from edge 4,776 to 4,800
    * - ``fabric_reset``
      - pass
      - 16,788
@@ -606,10 +622,11 @@ Coverage and mutants
 
 Both levels were run with the same bench on the RTL:
 
-* ``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 2``
-* ``signoff run signoff/gcr_tile.toml --only lock,design,bench,coverage,mutants -j 2``
+* ``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 4``
+* ``signoff run signoff/gcr_tile.toml --only lock,design,bench,coverage,mutants -j 4``
 
-Both ended with SIGNOFF PARTIAL, with all five checks passed.
+Both ended with SIGNOFF PARTIAL, with all five checks passed. The tile's runs
+judge all four instances through ``gcr``.
 
 .. list-table::
    :header-rows: 1
@@ -619,22 +636,26 @@ Both ended with SIGNOFF PARTIAL, with all five checks passed.
      - Branches
      - Mutants caught
      - Control mutants caught
+     - Survivors
    * - ``gcr``
      - 556 of 556
      - 192 of 192
      - 30 of 30
      - 19 of 20
+     - 1 (number 91)
    * - ``gcr_tile``
      - 159 of 159
      - 37 of 37
      - 30 of 30
      - 19 of 20
+     - 1 (number 105)
 
 At the top the command also set aside one draw without proof and drew another
 in its place (mutant 12, the test pin of a clock gate stuck at 0, which shows
-only in scan mode). An earlier run of the same draw, before the end-of-run
-checks, the held bins and the counter wrap were added, left mutants 6, 91 and
-93 alive at the top.
+only in scan mode). The same two survivors were left before and after the
+change to the ``core_reset`` run, and every other mutant was caught in both.
+An earlier run of the same draw, before the end-of-run checks, the held bins
+and the counter wrap were added, also left mutants 6 and 93 alive at the top.
 
 .. list-table::
    :header-rows: 1
@@ -655,35 +676,66 @@ checks, the held bins and the counter wrap were added, left mutants 6, 91 and
    * - ``gcr`` 91
      - ``gcr_bin_buffer.sv`` line 154, ``drain_capture_buffer == b`` stuck at 1
        in the capture enable of macro (0, 2)
-     - equivalent, see below
+     - survivor, extra loads of a capture register that nothing reads
    * - ``gcr_tile`` 105
      - ``gcr_tile.sv`` line 397, the reset of ``divide_stage[1].valid`` lost
-     - equivalent under the interface's reset rule, see below
+     - survivor, reachable only by a core reset shorter than the interface
+       allows
+
+We list both survivors rather than test them, for the reasons below. They are
+our reasoning from the RTL and the interface, not a proof.
 
 Mutant 91 makes the capture register of macro (0, 2) load whenever the resolve
-captures a word of buffer 1 while buffer 0 waits in ``DRAIN``. Port B of a
-macro in ``DRAIN`` reads only when the resolve reads that buffer, and the kit's
-model keeps ``B_DOUT`` while ``B_REN`` is low, so these extra loads take the
-word last read once more. The resolve uses ``captured[0]`` only in the cycle
-after one of its own captures from buffer 0, which sets ``capture_buffer`` and
-the register together. The accumulation uses it only while buffer 0 is
-``FREE`` or ``ACCUM``, after its own capture, because the last write of a bin
-lands at the edge at which the buffer becomes ``FULL``. No output can differ.
-The tool's proof found no difference in the frames it reached and stopped
-undecided.
+captures a word of buffer 1 while buffer 0 waits in ``DRAIN``. Only two units
+read that register. The resolve reads ``captured[0]`` in the first cycle in
+which its word register advances after one of its own captures from buffer 0.
+While the word register waits, ``advance`` is low and the resolve captures
+nothing, so no extra load can fall between its capture and its use. The
+accumulation reads the register only while buffer 0 is ``FREE`` or ``ACCUM``,
+after its own capture, and the last write of a bin lands at the edge at which
+the buffer becomes ``FULL``, so none of its values is still waiting when buffer
+0 reaches ``DRAIN``. The extra loads therefore overwrite a value that nobody
+reads again. The command's proof found no difference in the frames it reached
+and stopped undecided.
 
 Mutant 105 lets ``divide_stage[1].valid`` follow ``divide_stage[0].valid`` at
 reset edges too. The tile's reset is the top's registered core reset, which is
-low for at least four edges, and ``stall_q`` is cleared at the first of them,
-so the tile sees at least three enabled reset edges. After the first,
+low for at least four edges, and the tile's registers change only at edges
+where ``stall`` is low. ``stall_q`` is cleared at the first of those edges, so
+the tile sees at least three enabled reset edges. After the first,
 ``divide_stage[0].valid`` is 0, after the second ``divide_stage[1].valid`` is
 0 too, and every later stage clears itself at each of those edges. A job left
 in ``divide_stage[1]`` never reaches ``upd_valid``, and the state after the
-reset is the same as with the reset. Only a reset of a single enabled edge
-would show the change, and the interface does not allow one. Bin 0x0C of
-``format`` (d >= den on every sample row) was added for the divider's other
-path, and it does not touch this mutant.
+reset is the same as with the reset. Only a core reset of one or two cycles
+would show the change, and the interface does not allow one, so the bench does
+not apply it. The ``core_reset`` run resets the block during a stall with jobs
+in the tiles, and the mutant passes it too. Bin 0x0C of ``format``
+(d >= den on every sample row) was added for the divider's other path, and it
+does not touch this mutant.
 
 A caught mutant is a run of the bench that failed, and the command's
-``mutants/mutants.csv`` names that run. Not run here: the netlist runs
-(``gatesim``) and the four-state simulation.
+``mutants/mutants.csv`` names that run.
+
+Time-outs on a broken design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two new time-outs, on ``seg_ready`` and on ``STATUS``, never fire on the
+RTL. We saw each of them fail once on a copy of the RTL, kept outside the
+project, in which ``seg_ready`` was held low or ``STATUS.stall`` read 0. With ``seg_ready``
+held low the run stopped at cycle 76 with ``seg_ready not high within 64 cycles
+after the first core reset``, and with ``STATUS.stall`` at 0 it stopped at
+cycle 7,486 with ``STATUS reads 0x0000001c, not 0x0000001e under mask
+0x0000001e within 4000 cycles before the core reset``. Both runs ended with
+``BENCH FAIL``.
+
+Netlist runs
+~~~~~~~~~~~~
+
+``signoff run signoff/gcr.toml --only gatesim -j 4`` and the same for
+``signoff/gcr_tile.toml`` passed 18 of 18 items each, on the synthesized and
+final netlists then in the build area. Each netlist ran the nine runs from three
+random starts and from all ones. The ``core_reset`` run reached the same state
+on every netlist and start as on the RTL, with ``STATUS`` = 0x1E and the reset
+from edge 4,776 to 4,800.
+
+Not run here: the four-state simulation.

@@ -13,6 +13,8 @@ module gcr_tb;
   localparam int TailCycles = 640;
   localparam int RunLimit = 2000000;
   localparam int AxiWaitLimit = 64;
+  localparam int ReadyWaitLimit = 64;
+  localparam int StatusWaitLimit = 4000;
   localparam int ErrorLimit = 20;
   localparam int Never = 32'h7fff_ffff;
 
@@ -774,6 +776,24 @@ module gcr_tb;
     while (seg_transfers < start + count) @(control_point);
   endtask
 
+  // Input ready
+  // seg_ready is read at the sample point like every other output, where a
+  // netlist has settled too. The time-out ends the run, because every later
+  // step needs the input.
+  task automatic wait_input_ready(input string what);
+    int start;
+    start = edge_index;
+    forever begin
+      @(sample_point);
+      if (seg_ready && !seg_valid) break;
+      if (edge_index - start >= ReadyWaitLimit) begin
+        report_error($sformatf("seg_ready not high within %0d cycles %s", ReadyWaitLimit, what));
+        finish_run();
+      end
+    end
+    @(control_point);
+  endtask
+
   // AXI4-Lite master
   //
   // The master drives after fabric edges and samples before them. Every
@@ -966,6 +986,22 @@ module gcr_tb;
     end
   endtask
 
+  // STATUS polled until its masked fields match
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] expected,
+                             input string what, output logic [31:0] status);
+    int start;
+    start = edge_index;
+    forever begin
+      read_register(AddrStatus, status);
+      if ((status & mask) == expected) break;
+      if (edge_index - start >= StatusWaitLimit) begin
+        report_error($sformatf("STATUS reads 0x%08h, not 0x%08h under mask 0x%08h within %0d cycles %s",
+                               status, expected, mask, StatusWaitLimit, what));
+        finish_run();
+      end
+    end
+  endtask
+
   // Case traffic
   task automatic start_case(input int index);
     @(control_point);
@@ -1075,6 +1111,7 @@ module gcr_tb;
       waited = edge_index - beat_edge[sink_hold_after];
     end
     if (!stalled) report_error($sformatf("no stall within %0d cycles of holding word 255", waited));
+    @(sample_point);
     if (!cov_valid || cov_data[55:48] != 8'd255) begin
       report_error($sformatf("word 255 of bin %0d not offered while held", held_bin));
     end
@@ -1148,9 +1185,13 @@ module gcr_tb;
   endtask
 
   // Core reset alone in mid-traffic, then case short from the first cycle after it
+  //
+  // The source stops after the first segment of bin 3 and the output is held
+  // in bin 1. Bin 2 then fills buffer 0 and the first slot of bin 3 waits for
+  // buffer 1, so the reset meets a stall, jobs in the tiles, two held buffers
+  // and a waiting beat, whatever the cycle timing of the design.
   task automatic run_core_reset();
     int traffic;
-    int waited;
     int fresh;
     int reset_start;
     int release_edge;
@@ -1158,14 +1199,17 @@ module gcr_tb;
     int accept_edge;
     int seg_before;
     logic [31:0] value;
+    logic [31:0] status;
     load_case("random_a", traffic);
     load_case("short", fresh);
+    if (case_bins[traffic] < 4) begin
+      report_error("case random_a needs at least four bins for the core reset");
+      finish_run();
+    end
     sink_ready_percent = 80;
     start_case(traffic);
-    while (expect_next < case_beat_base[traffic] + ((case_beats[traffic] / 2 < 356)
-                                                    ? case_beats[traffic] / 2 : 356)) begin
-      @(control_point);
-    end
+    source_end = bin_first_seg[case_bin_base[traffic] + 3] + 1;
+    while (expect_next < case_beat_base[traffic] + 356) @(control_point);
 
     // Beats held at the output, AXI traffic before the reset
     sink_hold = 1'b1;
@@ -1176,19 +1220,14 @@ module gcr_tb;
                              seg_before));
     end
     write_register(AddrCtrl, 32'h1);
-    if (!cov_valid) report_error("no beat held when the core reset starts");
 
-    // The reset starts with seg_ready high, so that its fall is seen. The
-    // source stops after the segment it offers until the input has room.
-    source_end = source_next + 1;
-    waited = 0;
-    do begin
-      wait_fabric_control();
-      waited += 2;
-    end while (!(seg_ready && !seg_valid) && waited < 4000);
-    if (waited >= 4000) report_error("seg_ready never rose before the core reset");
+    // Stall, both buffers held and a beat waiting, with the input free, so
+    // that the fall of seg_ready is seen
+    wait_status(32'h1E, 32'h1E, "before the core reset", status);
+    wait_input_ready("before the core reset");
 
-    // Reset for 24 cycles, with a write and reads across it
+    // Reset of at least 24 cycles, with a write and reads inside it. The AXI
+    // tasks end the run if a transfer hangs.
     reset_start = edge_index;
     core_reset_request = 1'b1;
     core_low_edge = reset_start + 1;
@@ -1206,13 +1245,12 @@ module gcr_tb;
         while (edge_index < reset_start + 24) @(control_point);
       end
     join
-    if (edge_index != reset_start + 24) report_error("AXI accesses during the core reset took too long");
-    if (effect_edge + 1 <= core_low_edge + 1 || effect_edge + 1 > reset_start + 25) begin
+    release_edge = edge_index;
+    if (effect_edge + 1 <= core_low_edge + 1 || effect_edge + 1 > release_edge + 1) begin
       report_error("the counter write did not land inside the core reset");
     end
 
     // First cycle after the reset: new segments, AXI write and read
-    release_edge = edge_index;
     core_reset_request = 1'b0;
     core_high_edge = release_edge + 1;
     expect_case = fresh;
@@ -1236,8 +1274,8 @@ module gcr_tb;
       report_error($sformatf("first segment after the reset taken at edge %0d, expected %0d",
                              seg_edge[case_seg_base[fresh]], release_edge + 3));
     end
-    $display("core reset from edge %0d to %0d, %0d beats of random_a before it", core_low_edge,
-             core_high_edge, beat_edge_count(traffic));
+    $display("core reset from edge %0d to %0d, STATUS 0x%02h before it, %0d beats of random_a",
+             core_low_edge, core_high_edge, status, beat_edge_count(traffic));
     finish_case(fresh);
   endtask
 
@@ -1501,7 +1539,7 @@ module gcr_tb;
     // Lines and marker, with the bin held at the output
     source_end = seg_fill;
     while (seg_transfers < seg_fill - first_seg) @(control_point);
-    while (!cov_valid) @(control_point);
+    do @(sample_point); while (!cov_valid);
     wait_cycles(40);
     expect_register(AddrStatus, 32'h14, "STATUS with the first beat held");
     sink_hold = 1'b0;
@@ -1568,7 +1606,7 @@ module gcr_tb;
     while (edge_index < reset_start + 8) @(control_point);
     core_reset_request = 1'b0;
     core_high_edge = edge_index + 1;
-    wait_cycles(4);
+    wait_input_ready("after the closing core reset");
   endtask
 
   // Sustained workload and its span rate
@@ -1634,7 +1672,7 @@ module gcr_tb;
     while (edge_index < 12) @(control_point);
     core_reset_request = 1'b0;
     core_high_edge = 13;
-    while (edge_index < 16) @(control_point);
+    wait_input_ready("after the first core reset");
     last_activity = edge_index;
     expect_register(AddrId, IdValue, "ID after reset");
 
