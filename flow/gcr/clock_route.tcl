@@ -163,6 +163,40 @@ proc early_leaves {clock target tolerance} {
     return $early
 }
 
+# Late registers of clk
+# A register more than the tolerance behind the target loses the delay buffer
+# right in front of it, where the tree stage put one on placement estimates.
+# Registers without one are left, and counted.
+proc late_leaves {target tolerance} {
+    global stuck_leaves
+    set buffers {}
+    dict for {pin time} [register_arrivals slow] {
+        if {$time <= $target + $tolerance} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::clock_delay_buffer ||
+                ![string match clkbuf_gcr_* [$driver getName]]} {
+            dict set stuck_leaves [get_full_name $pin] 1
+            continue
+        }
+        dict set buffers $driver 1
+    }
+    return [dict keys $buffers]
+}
+
+proc remove_delay_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {$iterm ne [$inst findITerm X]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
 proc fabric_mean {} {
     lassign [::clock_arrival::measure fabric_clk] name pins means
     return [mean [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]]
@@ -170,21 +204,25 @@ proc fabric_mean {} {
 
 # Balancing rounds
 # Each round makes one kind of change, routes the changed nets again and
-# measures on the new routes: early core registers first, then early fabric
-# port registers, clock nets over the fanout limit, slow clock edges at the
-# registers, then the tile and SRAM branches.
+# measures on the new routes: early core registers first, then late ones,
+# early fabric port registers, clock nets over the fanout limit, slow clock
+# edges at the registers, then the tile and SRAM branches.
 set arrivals [register_arrivals slow]
 set sorted [lsort -real [dict values $arrivals]]
 set leaf_target [lindex $sorted [expr {[llength $sorted] / 2}]]
 puts [format "registers on global routes from %.3f to %.3f ns, median %.3f ns" \
     [lindex $sorted 0] [lindex $sorted end] $leaf_target]
 
+set stuck_leaves {}
 set converged 0
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$round < 40} {incr round} {
     set action ""
     set early [early_leaves clk $leaf_target $leaf_tolerance]
+    set late {}
     if {[dict size $early] > 0} {
         set action "early core leaves: [dict size $early] nets delayed"
+    } elseif {[llength [set late [late_leaves $leaf_target $leaf_tolerance]]] > 0} {
+        set action "late core leaves: [llength $late] delay buffers removed"
     } else {
         set early [early_leaves fabric_clk [fabric_mean] $fabric_tolerance]
         if {[dict size $early] > 0} {
@@ -234,6 +272,9 @@ for {set round 0} {$round < 30} {incr round} {
     dict for {net loads} $early {
         insert_clock_buffer $net $loads $clock_delay_buffer
     }
+    foreach inst $late {
+        remove_delay_buffer $inst
+    }
     if {$crowded > 0} {
         split_clock_nets
     }
@@ -262,6 +303,7 @@ for {set round 0} {$round < 30} {incr round} {
 if {!$converged} {
     fail "the clock did not balance on the global routes"
 }
+puts "late registers without a delay buffer to remove: [dict size $stuck_leaves]"
 if {[catch {check_placement -verbose -report_file_name $reports/clock_route_legality.rpt} message]} {
     fail "check_placement: $message"
 }
