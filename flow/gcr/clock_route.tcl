@@ -151,11 +151,12 @@ proc branch_state {} {
 # Registers more than the tolerance ahead of the target get a delay buffer in
 # front of them on their leaf net, grouped by net.
 proc early_leaves {clock target tolerance} {
+    global hastened
     lassign [::clock_arrival::measure $clock] name pins means
     set early {}
     dict for {pin corners} $pins {
         set time [expr {[dict get $corners slow] * 1e9}]
-        if {$time < $target - $tolerance} {
+        if {$time < $target - $tolerance && ![dict exists $hastened [get_full_name $pin]]} {
             set iterm [sta::sta_to_db_pin $pin]
             dict lappend early [$iterm getNet] $iterm
         }
@@ -166,13 +167,16 @@ proc early_leaves {clock target tolerance} {
 # Late registers of clk
 # A register more than the tolerance behind the target loses the delay buffer
 # right in front of it, where the tree stage put one on placement estimates.
-# Registers without one are left, and counted.
+# Registers without one are left, and counted. A register made earlier so is
+# never delayed again, because a buffer whose input wire is long can move it
+# by more than the whole tolerance band, and the two steps would alternate.
 proc late_leaves {target tolerance} {
-    global stuck_leaves
+    global stuck_leaves hastened
     set buffers {}
     dict for {pin time} [register_arrivals slow] {
         if {$time <= $target + $tolerance} continue
         set iterm [sta::sta_to_db_pin $pin]
+        dict set hastened [get_full_name $pin] 1
         set driver [net_driver [$iterm getNet]]
         if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::clock_delay_buffer ||
                 ![string match clkbuf_gcr_* [$driver getName]]} {
@@ -214,6 +218,7 @@ puts [format "registers on global routes from %.3f to %.3f ns, median %.3f ns" \
     [lindex $sorted 0] [lindex $sorted end] $leaf_target]
 
 set stuck_leaves {}
+set hastened {}
 set converged 0
 for {set round 0} {$round < 40} {incr round} {
     set action ""
