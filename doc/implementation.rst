@@ -738,12 +738,45 @@ The blocks then get branches of their own: one buffer beside each tile's clock
 pin and one in the channel for each macro column, each group under a trunk
 buffer that the clock port drives. Delay buffers are added until each tile's
 pin plus its view's clock latency is within 0.05 ns of the registers' mean
-arrival and the SRAM pins lead the slice registers by 0.5 ns, within 0.15 ns.
-Setup is repaired at the slow corner with ``scan_en`` low and hold with it
-free, and the fast corner's hold follows in a session of its own
-(``flow/gcr/hold.tcl``) with a margin of 0.15 ns. That margin is wider than at
-the tree stage, because on the routed top the clock branches to the north band
-came out later than the stage estimates.
+arrival and the SRAM pins lead the slice registers by 0.85 ns, within 0.15 ns,
+which is the middle of the window that the specification derives (SRAM clock
+lead). Setup is repaired at the slow corner with ``scan_en`` low and hold with
+it free.
+
+These figures rest on placement estimates, and on the fourth pass the routed
+clock moved by up to 1.4 ns against them, because the trunks and some leaves
+detour round the tiles and macros. The clock stage (``flow/gcr/clock_route.tcl``)
+therefore balances the tree again on global routes at the slow corner. It
+first moves every leaf buffer that stands more than 50 um from the centroid of
+its registers to that centroid, and puts one root buffer beside the ``clk``
+pin. Then it routes globally and works in rounds, each of one kind of change
+followed by an incremental global route:
+
+#. a delay buffer in front of registers more than 0.15 ns ahead of the
+   median,
+#. the tree stage's delay buffer removed in front of registers more than
+   0.15 ns behind it (a register made earlier so is never delayed again),
+#. a delay buffer in front of ``fabric_clk`` port registers more than 0.15 ns
+   ahead of their mean,
+#. clock nets over the fanout limit of 8 split,
+#. leaf buffers whose registers see more than 0.15 ns of clock slew at the
+   slow corner sized up a step, or their loads split between two
+   ``sg13g2_buf_16``,
+#. the tile and SRAM branches brought to their targets, by a delay buffer in
+   front of the branch that is early, or by removing the delay buffer at the
+   head of a branch that is late.
+
+The 0.15 ns slew target at the slow corner leaves the typical corner, where
+sign-off's 150 ps limit applies, with margin. The fast corner's hold is then
+repaired on global routes too, in a session of its own
+(``flow/gcr/hold.tcl``), with a margin of 0.1 ns.
+
+The slow corner's wire estimates are scaled to what extraction gives: by 1.09
+for placement-style estimates and 1.31 for the layers that global routes use,
+the median ratio of extracted to estimated capacitance on nets over 50 fF on
+the fourth pass. The placement stages keep the kit's values, because placed
+with the scaled ones the top overflowed the global router by 5,428 over the
+upper macro row.
 
 Routing
 ~~~~~~~
