@@ -768,8 +768,11 @@ followed by an incremental global route:
 
 The 0.15 ns slew target at the slow corner leaves the typical corner, where
 sign-off's 150 ps limit applies, with margin. The fast corner's hold is then
-repaired on global routes too, in a session of its own
-(``flow/gcr/hold.tcl``), with a margin of 0.1 ns.
+repaired in a session of its own (``flow/gcr/hold.tcl``) on placement
+estimates with a margin of 0.15 ns. On global routes the fast corner reads
+about -1 ns of hold at over 870 endpoints, far below what extraction gives
+after routing, and a repair there either stalled or added enough buffers to
+overflow the router (fifth pass record).
 
 The slow corner's wire estimates are scaled to what extraction gives: by 1.09
 for placement-style estimates and 1.31 for the layers that global routes use,

@@ -8,32 +8,28 @@ read_corner_views fast
 read_tile_clock_latency
 read_tree_constraints
 set reports $::env(GCR_REPORTS)
-
-# Global route
-# Hold is repaired on the global routes, where the clock stage balanced the
-# tree, because the placement estimates missed the clock's detours round the
-# blocks by up to 1 ns of hold at the fast corner on the fourth pass.
-set ::env(MIN_ROUTING_LAYER) $signal_layer_min
-set ::env(MAX_ROUTING_LAYER) $signal_layer_max
-source $::env(PLATFORM_DIR)/fastroute.tcl
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
-global_route -allow_congestion
-estimate_parasitics -global_routing
-report_corner_slack "global route, before repair" fast
+estimate_parasitics -placement
+report_corner_slack "before repair" fast
 
 # Repair
-set hold_margin 0.1
-global_route -start_incremental -allow_congestion
+# Hold is repaired on placement estimates. On global routes the fast corner
+# read about -1 ns at over 870 endpoints, against -0.095 ns on the routed
+# and extracted fourth pass, and a repair there either stalled in its first
+# iteration or added enough buffers to overflow the router (fifth pass). The
+# margin here is wider than at the tree stage. On the extracted, routed
+# top the fast corner's hold came out up to 0.09 ns worse than this stage's
+# estimate, because the routed clock branches run longer than estimated, and a
+# hold repair on the routed database stopped the detailed router (DRT-1010).
+set hold_margin 0.15
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental -allow_congestion
 if {[catch {check_placement -verbose -report_file_name $reports/hold_legality.rpt} message]} {
     fail "check_placement: $message"
 }
 
 # Reports
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_clock_tree fast $reports/hold_clock.rpt
 report_corner_slack "after repair, scan_en free" fast
 set_case_analysis 0 [get_ports scan_en]
