@@ -170,8 +170,11 @@ every net on a tile pin without wire. With the top's SPEF read first and the
 derived SRAM window, the same database and parasitics pass both checks: the
 worst update hold is +0.130 ns at the fast corner, the SRAM lead 0.880 ns at
 slow and 0.383 ns at fast, and the tiles' registers sit 0.080 ns early at
-slow. These runs still read the kit's cell Liberty, which the checks have
-since replaced by the flow's platform copy that sign-off reads.
+slow. Run again with the flow's platform copy of the cell Liberty, which
+sign-off reads, in place of the kit's own (commit ``bc72b2a``), both checks
+pass: flat worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns
+(update, fast), tiles' registers 0.081 ns early at slow, SRAM lead 0.881 ns
+at slow and 0.384 ns at fast.
 
 On the third full pass of the top (``runs/gcr-route-3.rst``), with both
 levels final and sign-off's parasitics given by path, ``check-xprop`` and

@@ -32,3 +32,14 @@ top-signoff-3,gcr,signoff,-0.133,-0.133,-0.031,0,0,417963,gcr-route-3.rst,SIGNOF
 top-eco-slow-4,gcr,ECO slow,0.642,0,0.075,0,0,,gcr-route-4.rst,nominal extraction; margins 20% and 0.6 ns; 2 clock leaves sized up
 top-eco-fast-4,gcr,ECO fast,0.375,0,0.029,0,0,,gcr-route-4.rst,nominal extraction; 4 delay cells after the tiles
 top-signoff-4,gcr,signoff,0.249,0,0.045,0,0,418517,gcr-route-4.rst,SIGNOFF FAIL against the old pending list (slack only on its stale rows); with the new list slack PASS and clocks electrical OPEN; DRC LVS antennas pass
+checks-4b,gcr,own checks,,,0.130,,,,gcr-route-5.rst,fourth pass with the top's SPEF read first: check-flat and check-targets pass (kit cell Liberty); old order fails on 174 nets without wire
+top-clock-5a,gcr,clock stage,-2.606,,-0.367,,,,gcr-route-5.rst,fourth pass tree database; spread 1.221 to 0.732 ns; one clock net left with 11 loads
+top-place-5b,gcr,place,-1.545,-15.274,,,,,gcr-route-5.rst,slow estimates scaled 1.09/1.31 in placement; old tile views
+top-grt-5c,gcr,global route check,,,,5428,,,gcr-route-5.rst,scaled placement with the tile views that have wires; 35.6% usage; stopped
+top-grt-5d,gcr,global route check,,,,0,,,gcr-route-5.rst,placement with the kit's estimates; 28.6% usage
+top-hold-5d,gcr,hold on global routes,-5.371,,-0.276,,,,gcr-route-5.rst,fast corner; from -1.100 ns at 874 endpoints
+top-route-5d,gcr,route,,,,88,,,gcr-route-5.rst,FAIL: global route left 88 overflow after hold repair on global routes
+top-clock-5e,gcr,clock stage,-5.336,,0.015,,,,gcr-route-5.rst,FAIL: early and late steps alternated 26 rounds; clock slew 0.324 ns
+top-clock-5f,gcr,clock stage,-5.672,,-0.228,,,,gcr-route-5.rst,balanced in 33 rounds; spread 0.814 ns; SRAM lead 0.894 ns; clock slew 0.149 ns
+top-hold-5f,gcr,hold on global routes,,,-0.994,,,,gcr-route-5.rst,stopped: first repair iteration ran 20 minutes at 1170 endpoints
+checks-4c,gcr,own checks,0.731,,0.179,,,,gcr-route-5.rst,fourth pass; platform cell Liberty; check-flat and check-targets pass; SRAM lead 0.881 slow 0.384 fast
