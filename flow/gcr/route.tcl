@@ -93,13 +93,12 @@ report_corner_slack "global route, before repair" slow
 report_corner_slack "global route, before repair" fast
 
 # Repair on the router's estimates
-# The nets from the tiles' update pins and a few others grew long enough on
+# The nets from the tiles' update pins and a few others grow long enough on
 # their routes to break the slew limit. Setup is repaired with scan_en held
-# low. The routed clock branches also moved some registers' arrival by up to
-# 1.4 ns against the tree stage's estimate, but hold is repaired after
-# detailed routing, on extracted wires at the fast corner alone (hold_eco.tcl),
-# because with both corners loaded repair_timing -hold stopped at its first
-# iteration without a change.
+# low. Hold is not repaired here: with both corners loaded the fabric clock
+# takes the slow latency at the fast corner too, and repair_timing -hold
+# stopped at its first iteration without a change. The fast ECO stage
+# (eco.tcl) repairs hold on the extracted, routed top, one corner loaded.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 repair_design
@@ -153,11 +152,11 @@ finish_stage route $::env(GCR_RESULTS)/5_route.odb
 # Extracted timing
 # The database is written first, because extraction drops the router's
 # patches, which left thousands of wires under the minimum area at sign-off.
-# Timing is not repaired after detailed routing. Every repair command here
-# stopped on the read parasitics (EST-0104), and a repair on the routed
-# database in a session of its own, after extracting it there, stopped the
-# detailed router (DRT-1010, non-orthogonal wires at off-grid block pins).
-# What is left is judged by sign-off and listed.
+# Repair commands in this session stopped on the read parasitics (EST-0104),
+# so the ECO stages repair the routed top in sessions of their own, reading
+# this database and the SPEF written here without extracting again. The
+# report's hold at the fast corner is pessimistic, because both corners are
+# loaded.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $reports/route.spef
 read_spef $reports/route.spef
