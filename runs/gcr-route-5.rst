@@ -119,3 +119,79 @@ on a scan path into the pass-through stage). On the fourth pass the same
 estimate read -1.005 ns while the routed, extracted top read -0.095 ns before
 its fast ECO, so the global-route estimate at the fast corner is far more
 pessimistic than extraction.
+
+The pass
+--------
+
+The pass ran trial f's clock stage, with hold repaired at the fast corner on
+placement estimates (commit ``e855353``; the route stage's comments changed
+after it, no command), with ``make gcr-gds`` on four threads.
+
+.. code-block:: text
+
+   place        slow, ideal clocks, scan_en low: setup WNS +0.273 ns
+   cts          after repair, scan_en low, slow: setup WNS +0.211 ns, hold WNS +0.069 ns
+   clock_route  registers 3114: mean 2.971, min 2.746, max 3.560, spread 0.814
+                SRAM clock pins ahead of the slices by 0.894
+                u_tile0..3 within +0.005 to -0.031 ns of the register mean (view latency 1.310)
+                worst register clock slew at the slow corner: 0.149 ns
+   hold         before repair, fast: hold WNS -0.085 ns; after repair: +0.148 ns
+   route        global route overflow: 0
+                global route, after repair, scan_en low, slow: setup WNS -0.080 ns
+                routed, scan_en low, slow corner: setup WNS 0.145 ns
+                router violations: 0, antenna violations: 1
+   eco_slow     clock leaf buffers moved: 31 (fourth pass 80), sized up: 0
+                weak drivers buffered: 8
+                routed again, scan_en low, slow: setup WNS 0.554 ns; scan_en free: hold WNS -0.303 ns
+   eco_fast     routed, before repair, scan_en free, fast: setup WNS -0.313 ns, hold WNS -0.441 ns
+                after repair on routed parasitics: hold WNS 0.050 ns
+                [ERROR DRT-0352] Input route guides are congested.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fourth pass
+     - Fifth pass
+   * - setup at global route, after repair, slow (ns)
+     - +0.087
+     - -0.080
+   * - setup routed, before the ECO, slow (ns)
+     - -2.394
+     - +0.145
+   * - clock leaf buffers the ECO moved
+     - 80
+     - 31
+   * - fast hold, routed, before the fast ECO (ns)
+     - -0.095
+     - -0.441
+   * - slow hold after the slow ECO (ns)
+     - +0.075
+     - -0.303
+
+The routed top before the ECO now sits within 0.23 ns of global route at the
+slow corner, against 2.5 ns on the fourth pass, and the ECO moved 31 clock
+leaves instead of 80. The pass did not finish. The fast ECO's hold repair
+added enough delay cells that the incremental global route left congested
+guides, and the detailed router refused them (``DRT-0352``), so there is no
+final database and no sign-off run of this pass. Hold is also worse than on
+the fourth pass at both corners, which the balancing at the slow corner alone
+does not prevent: the tree mixes wire-heavy trunks with chains of delay cells,
+and the two scale differently from slow to fast.
+
+Clock leaves still end far from their registers. The clock stage moved 185
+leaves to their registers' centroids, but the legalizer put some of them up
+to 309 um away in the crowded channel, and the slow ECO moved 31 leaves by up
+to 489 um.
+
+Instances of the slow ECO's database by kind (``make cell-breakdown`` on
+``5_2_eco_slow.odb``; the fourth pass's final in brackets): synthesized logic
+9,473 (9,473), flip-flops 3,195 (3,195), clock gates 63 (63), clock tree
+buffers 1,238 (1,384), repair buffers 2,925 (2,662), delay cells 1,155
+(1,108), antenna diodes 1,016 (1,021), tie cells 5,243 (5,243).
+
+Left for the next pass: balance the tree at both corners, or with wire in
+place of delay-cell chains; keep room beside the slice and resolve registers
+for their leaf buffers; and bound the fast ECO's hold repair so that its
+global route stays clean, or give it a second, cleaner route. The fourth
+pass stays the best routed top.

@@ -43,3 +43,7 @@ top-clock-5e,gcr,clock stage,-5.336,,0.015,,,,gcr-route-5.rst,FAIL: early and la
 top-clock-5f,gcr,clock stage,-5.672,,-0.228,,,,gcr-route-5.rst,balanced in 33 rounds; spread 0.814 ns; SRAM lead 0.894 ns; clock slew 0.149 ns
 top-hold-5f,gcr,hold on global routes,,,-0.994,,,,gcr-route-5.rst,stopped: first repair iteration ran 20 minutes at 1170 endpoints
 checks-4c,gcr,own checks,0.731,,0.179,,,,gcr-route-5.rst,fourth pass; platform cell Liberty; check-flat and check-targets pass; SRAM lead 0.881 slow 0.384 fast
+top-hold-5,gcr,hold,,,0.148,,,,gcr-route-5.rst,placement estimates; from -0.085 ns
+top-route-5,gcr,route,0.145,0,-0.817,0,0,,gcr-route-5.rst,global route after repair -0.080 ns slow; routed +0.145 ns slow scan_en low; hold from a two-corner session
+top-eco-slow-5,gcr,ECO slow,0.554,0,-0.303,0,0,,gcr-route-5.rst,31 clock leaves moved; 8 weak drivers buffered
+top-eco-fast-5,gcr,ECO fast,-0.313,-0.475,0.050,,,,gcr-route-5.rst,FAIL: DRT-0352 input route guides congested after hold repair; no final database

@@ -59,8 +59,12 @@ Closed since then, each on the fourth pass's database (record
 Open:
 
 - The fifth pass (clock balanced on global routes, against the views with
-  wires) is recorded in `runs/gcr-route-5.rst`. It did not reach a sign-off
-  run in this round, so its figures are not in the table below.
+  wires, record `runs/gcr-route-5.rst`) brought the routed top before the
+  ECO within 0.23 ns of global route (2.5 ns on the fourth pass) and halved
+  the clock leaves that the ECO moves, but its fast ECO stopped in the
+  detailed router on congested guides (`DRT-0352`), so it has no final
+  database and no sign-off figures. Its hold was worse than the fourth
+  pass's at both corners.
 - Capacitance: 31 pins over 300 fF at the slow corner (worst 454 fF), 16 at
   the typical and 4 at the fast corner, on buffers that the repair after
   routing added (fourth pass).
