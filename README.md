@@ -34,7 +34,10 @@ gives `SIGNOFF PASS`. The best routed top is still the fourth pass (commit
 `d7b2b72`, record `runs/gcr-route-4.rst`): setup and hold met at every corner
 in both modes, DRC (0 violations), LVS, antennas and 24 more checks pass, and
 `electrical` and `clocks` fail on the rows in `signoff/pending`. The RTL is
-frozen at commit `077955c`.
+frozen at commit `077955c`. Note that `make gcr` on this commit runs the
+fifth pass's flow, which stops in the fast ECO stage (see Open below); the
+fourth pass's database is rebuilt by the flow of commit `d7b2b72`, against
+that commit's tile views without wires.
 
 Closed since then, each on the fourth pass's database (record
 `runs/gcr-route-5.rst`):
