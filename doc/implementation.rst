@@ -74,7 +74,7 @@ Port budgets
 ~~~~~~~~~~~~
 
 Every budget counts from the mean clock arrival at the registers
-(``at_mean_arrival`` from the sign-off helper), so the same lines serve before
+(``at_mean_arrival`` from sign-off's SDC procedures), so the same lines serve before
 and after the clock tree. Hold budgets are 0 ns throughout.
 
 .. list-table::

@@ -8,7 +8,7 @@ file mkdir $out
 # Constraints
 # Each mode's file sources the common file by its path from the project root.
 # The views take the common file in its place, so they read the same from any
-# folder. They still source the sign-off helper for the port budgets.
+# folder. They still source sign-off's SDC procedures for the port budgets.
 if {$kind eq "constraints"} {
     set common_name constraints/${level}_common.sdc
     set file [open $common_name]
