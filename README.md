@@ -39,16 +39,17 @@ fifth pass's flow, which stops in the fast ECO stage (see Open below); the
 fourth pass's database is rebuilt by the flow of commit `d7b2b72`, against
 that commit's tile views without wires.
 
-Closed since then, each on the fourth pass's database (record
-`runs/gcr-route-5.rst`):
+Closed since then (record `runs/gcr-route-5.rst`; the own checks were run
+on the fourth pass's database with its sign-off parasitics):
 
 - Flat timing (`check-flat`) passes at both corners. Its hold misses on the
   tile updates came from the check's own SPEF order, which left every net on
-  a tile pin without wire (review O9). Worst update hold is now +0.130 ns at
-  the fast corner.
+  a tile pin without wire (review O9). On the fourth pass the worst hold is
+  +0.179 ns (updates, fast corner) and the worst setup +0.731 ns
+  (broadcast, slow corner).
 - `check-targets` passes. The SRAM clock lead window is derived in the
   specification from the macro's views (0.41 to 1.27 ns at slow, 0.30 to
-  1.58 ns at fast), and the fourth pass's 0.880 and 0.383 ns lie inside it.
+  1.58 ns at fast), and the fourth pass's 0.881 and 0.384 ns lie inside it.
   The tiles' registers sit 0.081 ns early at slow (tolerance 0.150 ns).
 - The tile's Liberty views are written one corner a session from that
   corner's own parasitics. The old ones had no wires (clock latency 1.087 ns
