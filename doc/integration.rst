@@ -367,10 +367,13 @@ Some figures rest on an abstract view or on the SRAM's Liberty model rather
 than on a layout of every level, and they are estimates:
 
 * The top's timing, port budgets included, sees each tile through its Liberty
-  view. Timed flat across both levels, hold from the tiles into the
-  accumulation slices misses by up to 0.256 ns at the fast corner where the
-  view shows it met (*Design review*, finding O9). The two do not agree yet,
-  and the cause is not found.
+  view. The fourth pass's top was built and signed off against tile views
+  that carried no wires (the tile's clock latency at slow read 1.087 ns,
+  against 1.310 ns with wires). Timed flat across both levels on the same
+  layout, every stall, broadcast and update path meets setup and hold at
+  both corners (worst hold +0.179 ns, *Design review*, finding O9). The
+  views are now written with wires, and the next pass of the top is built
+  against them.
 * The kit has no fast view of the SRAM at -40 C, so every fast-corner figure
   that involves the macros takes their ``fast_1p32V_m55C`` view beside the
   cells' ``fast_1p32V_m40C`` view.
@@ -439,16 +442,6 @@ figure in the pending list, ``signoff/pending``. The rows are:
      - none, the AXI4-Lite ports meet their budgets at sign-off
    * - clock slew
      - 164.6 ps against 150 ps at 2 register clock pins, typical corner
-     - internal
-   * - flat timing of both levels
-     - hold from the tiles into the slices misses by 0.256 ns at the fast corner
-       and 0.259 ns at the slow corner (finding O9)
-     - a flat analysis of the chip will show these paths
-   * - SRAM clock lead over the slice registers
-     - 0.880 ns at the slow corner against 0.50 +/- 0.15 ns (finding R8)
-     - internal
-   * - tiles' registers against the top's
-     - 0.158 ns early against a tolerance of 0.150 ns
      - internal
 
 None of these rows changes a port budget or the outline. The pass-through
