@@ -225,6 +225,16 @@ if {$corner eq "slow"} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     report_corner_slack "$label, after repair on routed parasitics, scan_en low" $corner
     unset_case_analysis [get_ports scan_en]
+    # Hold at the slow corner
+    # The leaves moved above change the registers' clock arrivals after the
+    # hold stage. On the fifth pass the slow corner's hold went from -0.817 ns
+    # routed (registers behind far leaves) to -0.303 ns after this stage, and
+    # the fast stage, which loads only the fast corner, never saw it. Delay
+    # added here also helps hold at the fast corner; the delay cells after
+    # the tiles stay with the fast stage, since at this corner each costs
+    # about twice the setup.
+    repair_timing -hold -hold_margin $hold_margin
+    report_corner_slack "$label, after hold repair on routed parasitics, scan_en free" $corner
 } elseif {$corner eq "fast"} {
     # Hold is repaired against the tiles' views as they are. Flat timing
     # (check-flat) showed registers that the tiles feed missing hold by more
@@ -267,8 +277,13 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/${label}_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+# Antenna repair after detailed routing updates the global routes. On the
+# fifth pass that update marked the guides congested after the fast repair's
+# delay cells, and the detailed router then refused them (DRT-0352). The
+# router resolves the small overflow that the diodes make, so the update may
+# stay congested.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect
     detailed_route {*}$route_args
 }
