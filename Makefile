@@ -56,10 +56,18 @@ ci: model cases function function-tile gcr_tile-place early-tile
 # Both levels to GDS and their views, sign-off of each and the own checks
 # Every step runs, so that one miss does not hide another, and the target
 # fails when any of them failed. The top's run reads the tile's report.
-signoff: gcr_tile gcr views
+# The tile's sign-off runs beside the top's build, its output in
+# $(BUILD)/signoff-gcr_tile.log, and the top's starts once both are done.
+signoff:
+	@$(MAKE) --no-print-directory gcr_tile views-gcr_tile
 	@status=0; \
-	$(SIGNOFF) run signoff/gcr_tile.toml -j 4 || status=1; \
-	$(SIGNOFF) run signoff/gcr.toml -j 4 || status=1; \
+	{ $(SIGNOFF) run signoff/gcr_tile.toml -j 4 > $(BUILD)/signoff-gcr_tile.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff-gcr_tile.status; } & \
+	built=0; $(MAKE) --no-print-directory gcr views-gcr || built=1; \
+	wait; cat $(BUILD)/signoff-gcr_tile.log; \
+	[ "$$(cat $(BUILD)/signoff-gcr_tile.status)" = 0 ] || status=1; \
+	[ $$built = 0 ] || { echo "signoff: the top's build failed"; exit 1; }; \
+	$(SIGNOFF) run signoff/gcr.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 

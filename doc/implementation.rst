@@ -752,6 +752,12 @@ its registers to that centroid, and puts one root buffer beside the ``clk``
 pin. Then it routes globally and works in rounds, each of one kind of change
 followed by an incremental global route:
 
+#. a leaf net whose registers spread over 120 um (width plus height of their
+   box) split in two along the longer side, each half behind a buffer at its
+   centroid (the tree stage clusters some gated clocks' registers across the
+   die, up to 870 um apart on one leaf),
+#. a leaf buffer more than 50 um from its registers' centroid moved there,
+   at most twice (the legalizer may put it far again),
 #. a delay buffer in front of registers more than 0.15 ns ahead of the
    median,
 #. the tree stage's delay buffer removed in front of registers more than
@@ -827,7 +833,11 @@ in detail, repeats antenna repair, writes its database and then extracts it.
   margins stand for sign-off's extraction of the slow corner at 1.12 times
   the flow's nominal capacitance: on the third pass, with the stage's
   default margins, a path that the flow timed at +0.337 ns missed by
-  0.133 ns at sign-off.
+  0.133 ns at sign-off. The stage ends with hold repair at the slow corner,
+  with ``scan_en`` free and a 0.05 ns margin: the leaves that it moves
+  change the registers' clock arrivals, and on the fifth pass the slow
+  corner's hold after this stage was -0.303 ns, which the fast stage, with
+  only the fast corner loaded, never sees.
 * ``eco_fast`` repairs hold at the fast corner with ``scan_en`` free and a
   margin of 0.05 ns, against the tiles' views. The resizer stops
   (``RSZ-0064``) on a miss whose net runs from a tile output, directly or
@@ -841,6 +851,15 @@ in detail, repeats antenna repair, writes its database and then extracts it.
   delay cells before all 136 tile-fed inputs short of such a margin, the
   detailed router stayed at 46 to 90 shorts on Metal4 and Metal5 for twenty
   iterations. Those flat misses stay open.
+
+Antenna repair after the ECO's detailed routing updates the global routes.
+On the fifth pass that update marked the guides congested after the fast
+repair's cells, and the detailed router refused them (``DRT-0352``), so the
+repair is now allowed to leave congested guides (``-allow_congestion``). No
+run has yet shown the detailed router clearing such guides: on a trial of
+this stage on the fifth pass's routed database, the fast repair changed
+2,369 nets and the detailed router's first pass stayed near 4,700 violations
+for four iterations before the trial was stopped (sixth pass record).
 
 Repair after detailed routing was first tried inside the route stage, after
 ``read_spef``, and stopped with ``EST-0104`` (inconsistent parasitics state);
@@ -863,7 +882,8 @@ Results
 
 The figures of each pass, with the tool's own lines, are in the run records
 (``runs/gcr-congestion.rst``, ``runs/gcr-route.rst``, ``runs/gcr-route-2.rst``,
-``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``) and in the run table
+``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``)
+and in the run table
 ``runs/runs.csv``.
 
 Floorplan check

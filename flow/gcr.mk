@@ -18,10 +18,15 @@ GCR_ENV = GCR_RESULTS=$(CURDIR)/$(GCR_RESULTS) GCR_REPORTS=$(CURDIR)/$(GCR_REPOR
 .PHONY: gcr gcr-synth gcr-floorplan gcr-global-place gcr-place gcr-check-floorplan \
     gcr-cts gcr-clock-route gcr-hold gcr-route gcr-eco gcr-finish gcr-gds
 
-# One openroad session: script flow/gcr/$(1).tcl, log $(1).log
+# Threads of the stages from the clock tree on. Results repeat exactly only at
+# the same count; the stages up to placement, which CI runs, keep four.
+GCR_BACK_THREADS ?= 8
+
+# One openroad session: script flow/gcr/$(1).tcl, log $(1).log, $(2) threads
+# (four if not given)
 define gcr_stage
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
-$(GCR_ENV) openroad -threads 4 -exit -no_init -no_splash flow/gcr/$(1).tcl > $(GCR_BUILD)/logs/$(1).log 2>&1 || \
+$(GCR_ENV) openroad -threads $(or $(2),4) -exit -no_init -no_splash flow/gcr/$(1).tcl > $(GCR_BUILD)/logs/$(1).log 2>&1 || \
     { tail -30 $(GCR_BUILD)/logs/$(1).log; exit 1; }
 endef
 
@@ -30,7 +35,7 @@ endef
 define gcr_eco
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
 $(GCR_ENV) ECO_CORNER=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) \
-    openroad -threads 4 -exit -no_init -no_splash flow/gcr/eco.tcl > $(GCR_BUILD)/logs/eco_$(1).log 2>&1 || \
+    openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/eco.tcl > $(GCR_BUILD)/logs/eco_$(1).log 2>&1 || \
     { tail -30 $(GCR_BUILD)/logs/eco_$(1).log; exit 1; }
 endef
 
@@ -92,7 +97,7 @@ $(GCR_STAMPS)/cts: $(GCR_RESULTS)/3_place.odb stamp-force
 
 $(GCR_RESULTS)/4_1_cts.odb: $(GCR_STAMPS)/cts
 	rm -f $@
-	$(call gcr_stage,cts)
+	$(call gcr_stage,cts,$(GCR_BACK_THREADS))
 
 gcr-cts: $(GCR_RESULTS)/4_1_cts.odb
 
@@ -102,7 +107,7 @@ $(GCR_STAMPS)/clock_route: $(GCR_RESULTS)/4_1_cts.odb stamp-force
 
 $(GCR_RESULTS)/4_2_clock.odb: $(GCR_STAMPS)/clock_route
 	rm -f $@
-	$(call gcr_stage,clock_route)
+	$(call gcr_stage,clock_route,$(GCR_BACK_THREADS))
 
 gcr-clock-route: $(GCR_RESULTS)/4_2_clock.odb
 
@@ -112,7 +117,7 @@ $(GCR_STAMPS)/hold: $(GCR_RESULTS)/4_2_clock.odb stamp-force
 
 $(GCR_RESULTS)/4_cts.odb: $(GCR_STAMPS)/hold
 	rm -f $@
-	$(call gcr_stage,hold)
+	$(call gcr_stage,hold,$(GCR_BACK_THREADS))
 
 gcr-hold: $(GCR_RESULTS)/4_cts.odb
 
@@ -122,7 +127,7 @@ $(GCR_STAMPS)/route: $(GCR_RESULTS)/4_cts.odb stamp-force
 
 $(GCR_RESULTS)/5_route.odb: $(GCR_STAMPS)/route
 	rm -f $@
-	$(call gcr_stage,route)
+	$(call gcr_stage,route,$(GCR_BACK_THREADS))
 
 gcr-route: $(GCR_RESULTS)/5_route.odb
 
@@ -151,7 +156,7 @@ $(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
 
 $(GCR_FINAL)/6_final.odb: $(GCR_STAMPS)/finish
 	rm -f $@ $(GCR_FINAL)/6_final.def $(GCR_FINAL)/6_final.v
-	$(call gcr_stage,finish)
+	$(call gcr_stage,finish,$(GCR_BACK_THREADS))
 
 gcr-finish: $(GCR_FINAL)/6_final.odb
 
