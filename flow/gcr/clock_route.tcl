@@ -206,6 +206,122 @@ proc fabric_mean {} {
     return [mean [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]]
 }
 
+# Leaf nets by place
+# The tree stage clusters some gated clocks' registers across the die, up to
+# 870 um apart on one leaf net, and the rounds below put delay buffers and
+# move loads between nets. On the fifth pass 120 leaf nets ended with a
+# register over 100 um from their buffer, and the routed clock then had up to
+# 1.0 ns of wire and 1.9 ns of slew at a register at the fast corner, which
+# the ECO could only mend by moving leaves after routing. Each round first
+# splits a leaf net whose registers spread over leaf_spread, then moves a leaf
+# buffer that lies over clock_leaf_distance from its registers' centroid.
+set leaf_spread 120
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver NULL
+        set loads {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::antenna_cell]} continue
+                if {[[$iterm getMTerm] getName] ni {CLK GATE_CLK}} {
+                    set leaf 0
+                }
+                lappend loads $iterm
+            }
+        }
+        if {!$leaf || $driver eq "NULL" || [llength $loads] == 0} continue
+        set inst [$driver getInst]
+        if {[[$inst getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} continue
+        lappend leaves $inst $loads
+    }
+    return $leaves
+}
+
+proc load_box {loads} {
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set units [double [[ord::get_db_block] getDbUnitsPerMicron]]
+    return [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units}] \
+        [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]]
+}
+
+proc place_at_loads {inst loads} {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $loads] - [$master getWidth] / 2}] \
+        [expr {$y / [llength $loads] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
+# Leaf nets whose registers spread over the limit, with their loads
+proc spread_leaves {limit} {
+    set spread {}
+    foreach {inst loads} [leaf_nets] {
+        if {[llength $loads] < 2} continue
+        lassign [load_box $loads] width height
+        if {$width + $height > $limit} {
+            lappend spread $inst
+        }
+    }
+    return $spread
+}
+
+# The loads split in two along the longer side; the buffer keeps one half and
+# moves to it, and a buffer of the same kind on the same input takes the other.
+proc split_spread_leaf {inst} {
+    set net [[$inst findITerm X] getNet]
+    set loads [clock_net_loads $net]
+    lassign [load_box $loads] width height
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $index]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+    set second [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+    set new [insert_clock_buffer $net $second [[$inst getMaster] getName]]
+    [$new findITerm A] disconnect
+    [$new findITerm A] connect [[$inst findITerm A] getNet]
+    place_at_loads $inst $first
+}
+
+# Leaf buffers over the limit from their registers' centroid. A buffer that
+# the legalizer put far again after two moves stays, and is counted.
+set leaf_moves {}
+proc far_leaves {limit} {
+    global leaf_moves
+    set far {}
+    set units [double [[ord::get_db_block] getDbUnitsPerMicron]]
+    foreach {inst loads} [leaf_nets] {
+        set x 0
+        set y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        lassign [[$inst findITerm X] getAvgXY] found driver_x driver_y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / $units > $limit} {
+            set name [$inst getName]
+            if {[dict exists $leaf_moves $name] && [dict get $leaf_moves $name] >= 2} continue
+            dict incr leaf_moves $name
+            lappend far $inst $loads
+        }
+    }
+    return $far
+}
+
 # Balancing rounds
 # Each round makes one kind of change, routes the changed nets again and
 # measures on the new routes: early core registers first, then late ones,
@@ -220,11 +336,17 @@ puts [format "registers on global routes from %.3f to %.3f ns, median %.3f ns" \
 set stuck_leaves {}
 set hastened {}
 set converged 0
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 60} {incr round} {
     set action ""
-    set early [early_leaves clk $leaf_target $leaf_tolerance]
+    set early {}
     set late {}
-    if {[dict size $early] > 0} {
+    set spread [spread_leaves $leaf_spread]
+    set far {}
+    if {[llength $spread] > 0} {
+        set action "leaf nets spread over $leaf_spread um: [llength $spread] split"
+    } elseif {[llength [set far [far_leaves $clock_leaf_distance]]] > 0} {
+        set action "leaf buffers over $clock_leaf_distance um from their registers: [expr {[llength $far] / 2}] moved"
+    } elseif {[dict size [set early [early_leaves clk $leaf_target $leaf_tolerance]]] > 0} {
         set action "early core leaves: [dict size $early] nets delayed"
     } elseif {[llength [set late [late_leaves $leaf_target $leaf_tolerance]]] > 0} {
         set action "late core leaves: [llength $late] delay buffers removed"
@@ -274,6 +396,12 @@ for {set round 0} {$round < 40} {incr round} {
     puts "balancing, round $round: $action"
 
     global_route -start_incremental -allow_congestion
+    foreach inst $spread {
+        split_spread_leaf $inst
+    }
+    foreach {inst loads} $far {
+        place_at_loads $inst $loads
+    }
     dict for {net loads} $early {
         insert_clock_buffer $net $loads $clock_delay_buffer
     }
@@ -309,6 +437,7 @@ if {!$converged} {
     fail "the clock did not balance on the global routes"
 }
 puts "late registers without a delay buffer to remove: [dict size $stuck_leaves]"
+puts "leaf buffers left far from their registers after two moves: [expr {[llength [far_leaves $clock_leaf_distance]] / 2}]"
 if {[catch {check_placement -verbose -report_file_name $reports/clock_route_legality.rpt} message]} {
     fail "check_placement: $message"
 }
