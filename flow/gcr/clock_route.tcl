@@ -245,7 +245,7 @@ proc leaf_nets {} {
 proc load_box {loads} {
     set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
     set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set units [double [[ord::get_db_block] getDbUnitsPerMicron]]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     return [list [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $units}] \
         [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]]
 }
@@ -300,7 +300,7 @@ set leaf_moves {}
 proc far_leaves {limit} {
     global leaf_moves
     set far {}
-    set units [double [[ord::get_db_block] getDbUnitsPerMicron]]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach {inst loads} [leaf_nets] {
         set x 0
         set y 0
