@@ -31,6 +31,18 @@ set antenna_cell sg13g2_antennanp
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Horizontal channel between the upper macro row and the tiles
+# All east-west traffic of the channel's logic, and the clock trunks on
+# Metal4 and Metal5, cross between the macro row's top edge (y = 488 um) and
+# the tiles' lower edge (y = 570 um). On the sixth pass the global router left
+# 31 overflow on Metal5 in four gcells there under tile 2, 1 to 2 over a
+# capacity of 20, and with overflow it keeps no routes to estimate from
+# (EST-0005). Metal5 there keeps less of its tracks in reserve than the
+# platform's 0.15.
+proc adjust_channel_routing {} {
+    set_global_routing_region_adjustment {0 488 2960.96 570} -layer Metal5 -adjustment 0.05
+}
+
 # Views by corner
 # Each session loads one corner, because with both loaded the generated
 # fabric_clk takes the slow latency up to its gate at the fast corner too, and

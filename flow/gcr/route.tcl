@@ -61,22 +61,19 @@ if {[catch {check_placement -verbose -report_file_name $reports/route_legality.r
 set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
+adjust_channel_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $reports/route_congestion.rpt]
 
 # The router prints its overflow at the end of the last row of its usage table.
-# Trial: with the clock stage's leaf splits, the sixth pass left 31 overflow on
-# Metal5 in four gcells of the channel under tile 2 (1 to 2 over capacity
-# each); the detailed router is let at it to learn the routed figures.
-set route_overflow_limit 40
 set overflow ""
 foreach line [split $route_log "\n"] {
     regexp {^Total\s.*/\s*(\d+)\s*$} $line -> overflow
 }
 if {$overflow eq ""} {
     fail "no overflow figure in the global router's output"
-} elseif {$overflow > $route_overflow_limit} {
+} elseif {$overflow > 0} {
     fail "global route left $overflow overflow"
 }
 puts "global route overflow: $overflow"
