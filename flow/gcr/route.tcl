@@ -61,6 +61,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/route_legality.r
 set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
+adjust_channel_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 tee -variable route_log [list global_route -congestion_iterations 100 -allow_congestion -verbose \
     -congestion_report_file $reports/route_congestion.rpt]
