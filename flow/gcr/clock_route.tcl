@@ -337,7 +337,6 @@ puts [format "registers on global routes from %.3f to %.3f ns, median %.3f ns" \
 set stuck_leaves {}
 set hastened {}
 set converged 0
-set target_set 0
 for {set round 0} {$round < 60} {incr round} {
     set action ""
     set early {}
@@ -348,16 +347,6 @@ for {set round 0} {$round < 60} {incr round} {
         set action "leaf nets spread over $leaf_spread um: [llength $spread] split"
     } elseif {[llength [set far [far_leaves $clock_leaf_distance]]] > 0} {
         set action "leaf buffers over $clock_leaf_distance um from their registers: [expr {[llength $far] / 2}] moved"
-    } elseif {!$target_set} {
-        # The splits move most registers' arrivals, so the target is the
-        # median once the first leaf rounds are done. On a trial with the
-        # target from before the splits, 250 leaf nets came out early in one
-        # round and the register spread ended at 1.548 ns.
-        set sorted [lsort -real [dict values [register_arrivals slow]]]
-        set leaf_target [lindex $sorted [expr {[llength $sorted] / 2}]]
-        set target_set 1
-        set action [format "leaf rounds done: registers from %.3f to %.3f ns, new target the median %.3f ns" \
-            [lindex $sorted 0] [lindex $sorted end] $leaf_target]
     } elseif {[dict size [set early [early_leaves clk $leaf_target $leaf_tolerance]]] > 0} {
         set action "early core leaves: [dict size $early] nets delayed"
     } elseif {[llength [set late [late_leaves $leaf_target $leaf_tolerance]]] > 0} {
