@@ -857,9 +857,10 @@ On the fifth pass that update marked the guides congested after the fast
 repair's cells, and the detailed router refused them (``DRT-0352``), so the
 repair is now allowed to leave congested guides (``-allow_congestion``). No
 run has yet shown the detailed router clearing such guides: on a trial of
-this stage on the fifth pass's routed database, the fast repair changed
-2,369 nets and the detailed router's first pass stayed near 4,700 violations
-for four iterations before the trial was stopped (sixth pass record).
+this stage on the fifth pass's routed database, the fast repair inserted
+569 hold buffers and changed 2,369 nets, and the detailed router went from
+22,053 violations to 4,697 in eleven iterations (26 minutes), when the trial
+was stopped (sixth pass record).
 
 Repair after detailed routing was first tried inside the route stage, after
 ``read_spef``, and stopped with ``EST-0104`` (inconsistent parasitics state);

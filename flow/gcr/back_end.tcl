@@ -38,7 +38,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # 31 overflow on Metal5 in four gcells there under tile 2, 1 to 2 over a
 # capacity of 20, and with overflow it keeps no routes to estimate from
 # (EST-0005). Metal5 there keeps less of its tracks in reserve than the
-# platform's 0.15.
+# platform's 0.15, in the route and ECO stages only: with it in the clock
+# stage as well, the first global route put one register's clock 0.78 ns
+# later (5.145 against 4.363 ns) and the stage ended with a spread of
+# 1.548 ns against 0.961 ns.
 proc adjust_channel_routing {} {
     set_global_routing_region_adjustment {0 488 2960.96 570} -layer Metal5 -adjustment 0.05
 }

@@ -36,7 +36,6 @@ detailed_placement
 set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
-adjust_channel_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 global_route -allow_congestion
 estimate_parasitics -global_routing
