@@ -31,19 +31,20 @@ set antenna_cell sg13g2_antennanp
 set route_end_iteration 64
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Horizontal channel between the upper macro row and the tiles
-# All east-west traffic of the channel's logic, and the clock trunks on
-# Metal4 and Metal5, cross between the macro row's top edge (y = 488 um) and
-# the tiles' lower edge (y = 570 um). On the sixth pass the global router left
-# 31 overflow on Metal5 in four gcells there under tile 2, 1 to 2 over a
-# capacity of 20, and with overflow it keeps no routes to estimate from
-# (EST-0005). Metal5 there keeps less of its tracks in reserve than the
-# platform's 0.15, in the route and ECO stages only: with it in the clock
-# stage as well, the first global route put one register's clock 0.78 ns
-# later (5.145 against 4.363 ns) and the stage ended with a spread of
-# 1.548 ns against 0.961 ns.
+# Horizontal capacity of the route and ECO stages
+# With the clock stage's leaf splits, the route stage's global router left
+# 31 overflow on Metal5 in a column of gcells at x = 2,030 to 2,038 um, all
+# through the channel between the upper macro row (top edge y = 488 um) and
+# the tiles (y = 570 um), each one track over: the east-west traffic across
+# that cut of the channel exceeds its horizontal tracks, and clock nets may
+# use only Metal5 there. With overflow the router keeps no routes to
+# estimate from (EST-0005). A Metal5 adjustment of 0.05 over the channel
+# alone left 29 (the region adjustment also put Metal5's resources at 46
+# million, so it is not used). Metal3, the other horizontal signal layer,
+# keeps 0.4 of its tracks in reserve here instead of the platform's 0.5. The
+# clock stage keeps the platform's values, on which it balances.
 proc adjust_channel_routing {} {
-    set_global_routing_region_adjustment {0 488 2960.96 570} -layer Metal5 -adjustment 0.05
+    set_global_routing_layer_adjustment Metal3 0.4
 }
 
 # Views by corner
