@@ -194,3 +194,88 @@ testbench run (``+test=NAME``) or the flow run that covers the finding.
        with wires), and are now written from each corner's parasitics.
      - ``check-flat`` (update paths at both corners, wire on every tile pin
        net); fifth pass record
+
+Review of the clock stage's leaf rounds
+---------------------------------------
+
+The clock stage's leaf splits and moves, the route and ECO stages' Metal3
+reserve and the ECO trial that holds routed cells (sixth pass record) were
+read by one reviewer who had only the requirements and the changed sections
+of the implementation notes, and ran nothing. Its findings, with what the
+release run (``runs/release-1.0.rst``) and the trial showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - C1
+     - Splits add stages below a leaf, and balancing at the register clock
+       pins leaves the clock gates earlier than the stall register that
+       launches their enable, so the gating setup check on the stall loses
+       margin.
+     - serious
+     - Confirmed: flat timing of the release misses setup at the slow corner
+       on the stall into ``u_tile0``'s root clock gates (-3.525 ns) and the
+       top's control gates (-3.412 ns). Open.
+     - ``check-flat`` (stall class, slow)
+   * - C2
+     - Raising the whole tree to the median with delay buffers takes the
+       added latency out of the port budgets.
+     - serious
+     - Partly confirmed: ``fb_out_data[118]`` misses its output budget by
+       0.165 ns, and the ``clk`` port registers spread over 0.850 ns. Open.
+     - sign-off ``slack`` (output setup) and ``clocks`` (port skew)
+   * - C3
+     - The cap of two moves per leaf buffer can leave a leaf whose centroid
+       lies in a macro far from its registers, unreported.
+     - minor
+     - The stage reports the leaves left far after two moves (0 on the
+       release), and sign-off's clock slew passes on the release.
+     - clock stage log; sign-off ``clocks`` (slew)
+   * - C4
+     - The clock stage balances on global routes with Metal3 at 0.5, the
+       route stage routes the clock again with 0.4, so the balanced arrivals
+       drift.
+     - serious
+     - Confirmed: the tiles' registers were within 0.031 ns of the top's mean
+       on the clock stage's routes, and 0.388 ns early routed. Open; both
+       stages should route with the same settings, or the route stage keep
+       the clock stage's clock routes.
+     - ``check-targets`` (tiles, slow)
+   * - C5
+     - The smaller Metal3 reserve treats the overflow, not the split leaves
+       that made it, and leaves the detailed router less room.
+     - minor
+     - The release's route stage had no overflow and routed to 0
+       violations; the comparison runs with and without splits at both
+       reserves were not made.
+     - route stage log of the release
+   * - C6
+     - Skew balanced at the slow corner reopens at the fast corner, where
+       buffer delay falls more than wire delay, and the hold stage sees it
+       only on placement estimates.
+     - serious
+     - Confirmed: fast hold was +0.150 ns after the hold stage and -0.991 ns
+       routed; the fast ECO needed 355 hold buffers. Open.
+     - route stage log (routed, fast); ECO fast
+   * - C7
+     - The rounds may not converge when splits give registers new parents.
+     - minor
+     - The release's stage converged in 34 rounds, with no split or move in
+       its last eight; the spread is not logged each round.
+     - clock stage log
+   * - C8
+     - Locked cells leave new cells only the gaps, far from their nets, and
+       LOCKED must be cleared before the database is written.
+     - minor
+     - The trial's legalizer moved new cells by up to 382.5 um and placed
+       all of them; each legalization sets the routed cells PLACED again.
+       Routed, 0 violations after four iterations (the release's fast ECO
+       started at 7,893). Slow setup on the forward path was not reported
+       apart.
+     - ECO trial in the sixth pass record

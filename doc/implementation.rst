@@ -794,7 +794,13 @@ The route stage (``flow/gcr/route.tcl``) loads both corners. It first places an
 antenna diode beside each tile input pin and beside each gate that a tile
 output drives, because the tile's abstract carries no antenna figures. Global
 routing uses Metal2 to Metal5 for signals and Metal4 and Metal5 for clocks, and
-the stage fails on any overflow left after the router's extra iterations.
+the stage fails on any overflow left after the router's extra iterations
+(with overflow the router keeps no routes to estimate parasitics from,
+``EST-0005``). In this stage and the ECO stages Metal3 keeps 0.4 of its
+tracks in reserve, against the platform's 0.5 that the clock stage keeps: with
+the clock stage's leaf splits the router left 31 overflow on Metal5 in one
+column of gcells across the channel under tile 2, each one track over (sixth
+pass record).
 Slew, capacitance and setup are repaired on the router's estimates, with the
 changes routed incrementally, and antenna repair follows on the global routes.
 
@@ -883,7 +889,8 @@ Results
 
 The figures of each pass, with the tool's own lines, are in the run records
 (``runs/gcr-congestion.rst``, ``runs/gcr-route.rst``, ``runs/gcr-route-2.rst``,
-``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``)
+``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``,
+``runs/gcr-route-6.rst``, ``runs/release-1.0.rst``)
 and in the run table
 ``runs/runs.csv``.
 

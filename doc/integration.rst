@@ -372,8 +372,8 @@ than on a layout of every level, and they are estimates:
   against 1.310 ns with wires). Timed flat across both levels on the same
   layout, every stall, broadcast and update path meets setup and hold at
   both corners (worst hold +0.179 ns, *Design review*, finding O9). The
-  views are now written with wires, and the next pass of the top is built
-  against them.
+  views are now written with wires, and release 1.0's top is built against
+  them; the own flat check on the release is in ``runs/release-1.0.rst``.
 * The kit has no fast view of the SRAM at -40 C, so every fast-corner figure
   that involves the macros takes their ``fast_1p32V_m55C`` view beside the
   cells' ``fast_1p32V_m40C`` view.
@@ -418,31 +418,45 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
 Open items
 ----------
 
-The block is not signed off. The tile gives ``SIGNOFF PASS``. The top goes to
-GDS, and its last whole sign-off run (``top-signoff-4``) met setup and hold at
-every corner in both modes and passed DRC, LVS, antennas and the power grid,
-but the electrical and clock checks are still open. Every miss stands with its
-figure in the pending list, ``signoff/pending``. The rows are:
+The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.0's
+top (the views that ``make views`` writes from it) goes to GDS and gives
+``SIGNOFF FAIL`` (``runs/release-1.0.rst``); the fourth pass's top
+(``top-signoff-4``, commit ``d7b2b72``) met setup and hold at every corner in
+both modes, passed DRC, LVS, antennas and the power grid, and left 31
+capacitance, 10 slew, 2 clock slew pins and a ``fabric_clk`` port skew of
+0.50094 ns open, but was built against tile views without wires. Every miss of
+the release stands with its figure in the pending list, ``signoff/pending``.
+What they mean for integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Release 1.0 figure
      - What it means for integration
-   * - capacitance on buffers added by the repair after routing
-     - 31 pins over 300 fF at the slow corner (worst 454 fF), 16 at the
-       typical and 4 at the fast corner
+   * - setup at the slow corner on the pass-through inputs
+     - -4.644 ns at 79 endpoints (``fb_in_data`` into the first pass-through
+       stage)
+     - the ``fb_in_*`` input budget is not met by the release; the neighbour's
+       budget in the tables above is unchanged, the block misses its own
+       side
+   * - setup at the ``fb_out_data[118]`` output
+     - -0.165 ns at the slow corner
+     - the output budget is missed by that much on one pin
+   * - hold inside the top
+     - -0.441 ns at 10 endpoints at the fast corner, -0.105 and -0.251 ns at
+       one and three endpoints at slow and typical
+     - internal paths; the block does not work at those corners as built
+   * - hold at ``scan_out[15]``
+     - -0.033 ns at the fast corner
+     - shift mode only
+   * - capacitance and slew on routed nets inside the top
+     - 48 and 108 pins at the slow corner (worst 1.237 pF, 11.13 ns)
      - internal nets only
-   * - slew at antenna diodes beside the tiles' pins
-     - 10 pins at the slow corner, worst 2.914 ns against 2.507 ns
-     - internal nets only
-   * - ``fabric_clk`` port skew
-     - 0.50094 ns against 0.5 ns at one AXI4-Lite register at the slow corner
-     - none, the AXI4-Lite ports meet their budgets at sign-off
-   * - clock slew
-     - 164.6 ps against 150 ps at 2 register clock pins, typical corner
-     - internal
+   * - ``clk`` port skew
+     - 0.850 ns against 0.5 ns at 77 of 555 port registers at the slow corner
+     - the port registers behind ``fb_out_*`` and others are clocked up to
+       0.85 ns apart, which the port budgets do not allow for
 
 None of these rows changes a port budget or the outline. The pass-through
 pins are fixed by the floorplan script and stay where the tables put them. The

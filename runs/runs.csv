@@ -47,3 +47,17 @@ top-hold-5,gcr,hold,,,0.148,,,,gcr-route-5.rst,placement estimates; from -0.085 
 top-route-5,gcr,route,0.145,0,-0.817,0,0,,gcr-route-5.rst,global route after repair -0.080 ns slow; routed +0.145 ns slow scan_en low; hold from a two-corner session
 top-eco-slow-5,gcr,ECO slow,0.554,0,-0.303,0,0,,gcr-route-5.rst,31 clock leaves moved; 8 weak drivers buffered
 top-eco-fast-5,gcr,ECO fast,-0.313,-0.475,0.050,,,,gcr-route-5.rst,FAIL: DRT-0352 input route guides congested after hold repair; no final database
+top-eco-slow-5t,gcr,ECO slow,-0.952,-3.969,-1.108,,0,,gcr-route-6.rst,fifth pass's routed database with commit 5d7f516; 30 leaves moved; 31 slow hold buffers; a moved leaf's input net routed at 4.33 kOhm
+top-eco-fast-5t,gcr,ECO fast,-0.633,-3.710,0.050,,4697,,gcr-route-6.rst,stopped: 569 hold buffers; detailed route 22053 to 4697 violations in 11 iterations
+top-clock-6,gcr,clock stage,-4.907,-62.354,-0.327,,,,gcr-route-6.rst,leaf splits and moves; 34 rounds; spread 0.961 ns; SRAM lead 0.778 ns; leaves with a register over 100 um: 1 (120 on the fifth pass)
+top-route-6a,gcr,route,,,,31,,,gcr-route-6.rst,FAIL: global route overflow 31 on Metal5 across the channel under tile 2
+top-route-6b,gcr,route,,,,31,,,gcr-route-6.rst,FAIL: overflow let through; EST-0005 at the parasitics estimate
+top-clock-6c,gcr,clock stage,-6.696,-494.211,-0.936,,,,gcr-route-6.rst,Metal5 channel adjustment in the clock stage too; spread 1.548 ns; stopped at route
+top-clock-6d,gcr,clock stage,,,,,,,gcr-route-6.rst,stopped at round 16: target re-taken after the splits; 282 nets delayed in one round; reverted
+top-route-6e,gcr,route,,,,29,,,gcr-route-6.rst,FAIL: channel adjustment in route and ECO only; overflow 29
+top-route-6,gcr,route,-2.286,-2.286,-0.991,0,0,,release-1.0.rst,release 1.0 flow (689e7cf); Metal3 adjustment 0.4; one pass-through input path; second worst +0.124 ns
+top-eco-slow-6,gcr,ECO slow,-0.825,-0.825,-0.004,,0,,release-1.0.rst,no clock leaf moved; 5 weak drivers; 39 slow hold buffers; one pass-through input path; second worst +0.189 ns
+top-eco-fast-6,gcr,ECO fast,0.010,0,-0.545,,0,,release-1.0.rst,355 hold buffers; 2076 nets routed again; a clock leaf's input net 0.948 ns at fast
+top-eco-fast-7t,gcr,ECO fast,0.051,0,0.024,,0,,gcr-route-6.rst,trial: routed instances locked while legalizing; 812 nets routed again; slow on own extraction: setup -0.797 ns hold +0.142 ns
+tile-signoff-r1,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.0.rst,SIGNOFF PASS; release 1.0 (flow 689e7cf; tile built at 18c34e3 from an empty folder)
+top-signoff-r1,gcr,signoff,-4.644,-171.2,-0.441,0,0,447410,release-1.0.rst,SIGNOFF FAIL: slack clocks electrical record; DRC LVS antennas IR gatesim pass; span_rate 0.999

@@ -11,11 +11,11 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is the fourth pass's routed top, drawn by
+The picture is release 1.0's routed top, drawn by
 `scripts/floorplan_picture.py`: the four tiles along the north, the spine with
 the two pass-through stages, and the two macro rows with the accumulation
 slices and the resolve in the channel between them. The routed metal is in
-`runs/pictures/gcr.png`.
+`runs/pictures/gcr-release-1.0.png` (the fourth pass's in `runs/pictures/gcr.png`).
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
@@ -29,75 +29,89 @@ of each level.
 
 ## Status
 
-**The design is not signed off, and no release has been made.** `gcr_tile`
-gives `SIGNOFF PASS`. The best routed top is still the fourth pass (commit
-`d7b2b72`, record `runs/gcr-route-4.rst`): setup and hold met at every corner
-in both modes, DRC (0 violations), LVS, antennas and 24 more checks pass, and
-`electrical` and `clocks` fail on the rows in `signoff/pending`. The RTL is
-frozen at commit `077955c`. Note that `make gcr` on this commit runs the
-fifth pass's flow, which stops in the fast ECO stage (see Open below); the
-fourth pass's database is rebuilt by the flow of commit `d7b2b72`, against
-that commit's tile views without wires.
+**Release 1.0 is not signed off.** It is the commit that carries this
+README's release figures; its flow is that of commit `689e7cf`, built by
+`make signoff` from an empty build folder (record `runs/release-1.0.rst`,
+which says how the run was split in two parts and why). `gcr_tile` gives
+`SIGNOFF PASS` (setup +0.267 ns, hold +0.047 ns). `gcr` gives
+`SIGNOFF FAIL`: setup misses by 4.644 ns at the slow
+corner at 79 endpoints (the pass-through inputs, after the fast ECO routed
+them again), hold by 0.441 ns at the fast corner at 10 endpoints,
+capacitance at 48 pins (worst 1,237 fF), slew at 108 pins (worst 11.13 ns)
+and the `clk` port skew (0.850 ns against 0.5 ns); the `record` check fails
+too, because `runs/signoff.csv` keeps the fourth pass's figures. DRC (0
+violations), LVS, antennas, IR drop (0.35%), gate-level simulation
+(`span_rate` 0.999) and 22 more checks pass.
 
-Closed since then (record `runs/gcr-route-5.rst`; the own checks were run
-on the fourth pass's database with its sign-off parasitics):
+The best routed top is still the fourth pass (commit `d7b2b72`, record
+`runs/gcr-route-4.rst`, built against tile views without wires): setup and
+hold met at every corner in both modes, DRC (0 violations), LVS, antennas
+and 24 more checks pass, and `electrical` and `clocks` fail on 31 pins over
+the capacitance limit (worst 454 fF), 10 antenna diode pins over the slew
+limit, 2 register clock pins at 164.6 ps and a `fabric_clk` port skew of
+0.50094 ns. The RTL is frozen at commit `077955c`.
 
-- Flat timing (`check-flat`) passes at both corners. Its hold misses on the
-  tile updates came from the check's own SPEF order, which left every net on
-  a tile pin without wire (review O9). On the fourth pass the worst hold is
-  +0.179 ns (updates, fast corner) and the worst setup +0.731 ns
-  (broadcast, slow corner).
-- `check-targets` passes. The SRAM clock lead window is derived in the
-  specification from the macro's views (0.41 to 1.27 ns at slow, 0.30 to
-  1.58 ns at fast), and the fourth pass's 0.881 and 0.384 ns lie inside it.
-  The tiles' registers sit 0.081 ns early at slow (tolerance 0.150 ns).
-- The tile's Liberty views are written one corner a session from that
-  corner's own parasitics. The old ones had no wires (clock latency 1.087 ns
-  at slow against 1.310 ns with wires), and the fourth pass's top and its
-  sign-off read them.
-- `make views` builds the hand-off views of both levels, and the own checks
-  read the flow's per-corner SPEF, which equals sign-off's.
-- The bench's core reset waits on observable state, and one surviving mutant
-  a level is listed with its reasoning.
+Closed on the release (record `runs/gcr-route-6.rst`):
 
-Open:
+- The ECO stage moves no clock buffer. The clock stage now splits leaf nets
+  whose registers spread over 120 um and moves leaf buffers to their
+  registers before routing: leaf nets with a register over 100 um from its
+  buffer went from 120 to 1, and the slow ECO moved none (80 on the fourth
+  pass, 31 on the fifth).
+- Clock slew at the registers and the `fabric_clk` port skew pass at
+  sign-off on the release; their rows are out of `signoff/pending`.
+- The fifth pass's stop in the fast ECO (`DRT-0352`) does not recur: the
+  release's fast ECO routed to 0 violations.
 
-- The fifth pass (clock balanced on global routes, against the views with
-  wires, record `runs/gcr-route-5.rst`) brought the routed top before the
-  ECO within 0.23 ns of global route (2.5 ns on the fourth pass) and halved
-  the clock leaves that the ECO moves, but its fast ECO stopped in the
-  detailed router on congested guides (`DRT-0352`), so it has no final
-  database and no sign-off figures. Its hold was worse than the fourth
-  pass's at both corners.
-- Capacitance: 31 pins over 300 fF at the slow corner (worst 454 fF), 16 at
-  the typical and 4 at the fast corner, on buffers that the repair after
-  routing added (fourth pass).
-- Slew: 10 antenna diode pins at the tiles' edges at the slow corner (worst
-  2.914 ns against 2.507 ns).
-- Clock slew: 164.6 ps against 150 ps at 2 register clock pins; port skew of
-  `fabric_clk` 0.50094 ns against 0.5 ns at one register.
+Closed before, and still standing (records `runs/gcr-route-5.rst` and
+`runs/gcr-route-4.rst`): flat timing and `check-targets` pass on the fourth
+pass's database with its sign-off parasitics (worst flat hold +0.179 ns,
+worst flat setup +0.731 ns; SRAM clock lead 0.881 ns at slow and 0.384 ns at
+fast inside the derived window); the tile's Liberty views carry wires and are
+written one corner a session; `make views` builds the hand-off views of both
+levels; the bench's core reset waits on observable state.
 
-Every open item stands with its figure in `signoff/pending`.
+Open, each with its figure in `signoff/pending`:
+
+- Setup and hold of the release's top (figures above). The cause is the
+  fast ECO: its legalizer shifted routed cells, clock leaf buffers among
+  them, beside 355 hold buffers, and every such net was routed again, with
+  only the fast corner loaded. A trial that holds the routed cells while
+  legalizing (commit `68e8da2`, `runs/gcr-route-6.rst`) kept the fast
+  corner's hold at +0.024 ns after routing (release -0.545 ns) and routed 812
+  nets again instead of 2,076; at the slow corner, on the flow's own
+  extraction, it left one pass-through input path at -0.797 ns and 9 slew and
+  6 capacitance pins. It has had no sign-off run.
+- The pass-through input nets (`fb_in_data` into the first stage) are long,
+  and the repairs drive them with single-strength buffers.
+- The `clk` port registers are clocked up to 0.850 ns apart at the slow
+  corner: the clock stage balances only the `fabric_clk` port registers.
+- New cells of the ECO land up to 380 um from where the repair put them,
+  because the channel between the macro rows is full there.
+- One `make signoff` start to end from an empty folder: the release ran in
+  two parts (record).
 
 ## Targets and results
 
-Figures from the fourth pass (commit `d7b2b72`) unless the row says
-otherwise; the tile's from commit `641300b`, whose tile is the same.
+Each row gives release 1.0 (flow of commit `689e7cf`, sign-off runs
+`tile-signoff-r1` and `top-signoff-r1`, record `runs/release-1.0.rst`) and,
+where it differs, the fourth pass (commit `d7b2b72`, `top-signoff-4`),
+which is still the best routed top.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.249 ns | `tile-signoff-2`, `top-signoff-4` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.045 ns | `tile-signoff-2`, `top-signoff-4` |
-| Flat timing across both levels, both corners | 0 ns or more | pass; worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns (update, fast) | `check-flat` on the fourth pass with its sign-off parasitics, commit `bc72b2a` |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the fourth pass's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `signoff run --only gatesim` with the bench of commit `0466130` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top -4.644 ns at 79 endpoints (fourth pass +0.249 ns) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.441 ns at 10 endpoints (fourth pass +0.045 ns) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4` |
+| Flat timing across both levels, both corners | 0 ns or more | release: FAIL, setup -3.525 ns at slow on the stall into `u_tile0`'s root clock gates and -4.670 ns on updates, hold -0.439 ns at fast on updates; fourth pass: pass, worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns (update, fast) | `check-flat` in the release run; on the fourth pass with its sign-off parasitics, commit `bc72b2a` |
+| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the release's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r1` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 101,265 (4 x 19,279 + 24,149, of which 1,021 antenna diodes), fill left out | final databases |
+| Placed cells, four tiles and the top | about 83,000 | 102,609 (4 x 19,279 + 25,493, of which 1,083 antenna diodes), fill left out (fourth pass 101,265) | `make cell-breakdown` on the release's final databases |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
-| Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile` |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | tile 0.06%; top 0.34% (VDD) | `tile-signoff-2`, `top-signoff-4` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.881 ns at slow, 0.384 ns at fast | `check-targets` on the fourth pass, commit `bc72b2a` |
+| Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
+| Static IR drop | 1.8% in the top, 1.2% in the tile | tile 0.06%; top 0.35% (VDD) | `tile-signoff-r1`, `top-signoff-r1` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | release: 1.205 ns at slow, 0.493 ns at fast (inside); `check-targets` fails on the tiles' registers, 0.388 ns early at slow; fourth pass 0.881 ns at slow, 0.384 ns at fast | `check-targets` in the release run; on the fourth pass, commit `bc72b2a` |
 
 ## Tools
 
