@@ -56,6 +56,37 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 adjust_channel_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 set before [net_signatures]
+
+# Legalizing only what the stage adds, resizes or moves
+# Every instance placed as routed is LOCKED while the legalizer runs, and
+# PLACED again after it. On the release run the fast repair's legalization
+# shifted cells beside its 355 hold buffers, clock leaf buffers among them;
+# their nets counted as moved, lost their wires, and routed again the input
+# net of clkbuf_2_1__f_u_accum.entry_gclk took 0.948 ns at the fast corner,
+# which left hold at -0.545 ns after a repair that had reached +0.052 ns.
+set routed_places [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set routed_places [$inst getName] "[[$inst getMaster] getName]@[$inst getLocation]"
+    }
+}
+proc legalize_new_cells {} {
+    global routed_places
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed_places $name] && [$inst getPlacementStatus] eq "PLACED" &&
+                [dict get $routed_places $name] eq "[[$inst getMaster] getName]@[$inst getLocation]"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "legalized with [llength $locked] routed instances locked"
+}
 global_route -start_incremental -allow_congestion
 
 # Clock leaf buffers beside their registers
@@ -214,11 +245,11 @@ set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 if {$corner eq "slow"} {
     puts "$label: clock leaf buffers moved: [relocate_clock_leaves $clock_leaf_distance]"
     puts "$label: clock leaf buffers sized up: [size_up_clock_leaves $clock_leaf_slew]"
-    detailed_placement
+    legalize_new_cells
     set_case_analysis 0 [get_ports scan_en]
     report_corner_slack "$label, routed, before repair, scan_en low" $corner
     puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer]"
-    detailed_placement
+    legalize_new_cells
     report_corner_slack "$label, drivers buffered, scan_en low" $corner
     unset_dont_touch $clock_gates
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
@@ -255,7 +286,7 @@ if {$corner eq "slow"} {
     fail "ECO_CORNER is $corner, not slow or fast"
     finish_stage $label $::env(ECO_OUTPUT)
 }
-detailed_placement
+legalize_new_cells
 global_connect
 if {[catch {check_placement -verbose -report_file_name $reports/${label}_legality.rpt} message]} {
     fail "check_placement: $message"
