@@ -858,6 +858,16 @@ in detail, repeats antenna repair, writes its database and then extracts it.
   detailed router stayed at 46 to 90 shorts on Metal4 and Metal5 for twenty
   iterations. Those flat misses stay open.
 
+Each legalization in these stages holds every instance that stands as
+routed (``LOCKED``, and ``PLACED`` again after it), so that only cells that
+the stage adds, resizes or moves can move. On release 1.0, without it, the
+fast stage's legalization shifted routed cells beside its 355 hold buffers,
+clock leaf buffers among them; their nets were routed again, one leaf's
+input net then took 0.948 ns at the fast corner, and hold ended at
+-0.545 ns after a repair that had reached +0.052 ns. On the same database
+with the cells held, 812 nets were routed again instead of 2,076 and hold
+ended at +0.024 ns (sixth pass record). Release 1.0 was built without it.
+
 Antenna repair after the ECO's detailed routing updates the global routes.
 On the fifth pass that update marked the guides congested after the fast
 repair's cells, and the detailed router refused them (``DRT-0352``), so the

@@ -29,8 +29,8 @@ of each level.
 
 ## Status
 
-**Release 1.0 is not signed off.** It is the commit that carries this
-README's release figures; its flow is that of commit `689e7cf`, built by
+**Release 1.0 (commit `4cdd3f1`, tag `release-1.0`) is not signed off.**
+Its flow is that of commit `689e7cf`, built by
 `make signoff` from an empty build folder (record `runs/release-1.0.rst`,
 which says how the run was split in two parts and why). `gcr_tile` gives
 `SIGNOFF PASS` (setup +0.267 ns, hold +0.047 ns). `gcr` gives
@@ -50,6 +50,11 @@ and 24 more checks pass, and `electrical` and `clocks` fail on 31 pins over
 the capacitance limit (worst 454 fF), 10 antenna diode pins over the slew
 limit, 2 register clock pins at 164.6 ps and a `fabric_clk` port skew of
 0.50094 ns. The RTL is frozen at commit `077955c`.
+
+After the release, the ECO stages hold every routed instance while they
+legalize (commit `68e8da2`, merged after `4cdd3f1`), so `make gcr` on later
+commits differs from the release from the ECO stages on. That flow has been
+run only as the trial below, with no sign-off run.
 
 Closed on the release (record `runs/gcr-route-6.rst`):
 
