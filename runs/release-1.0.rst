@@ -124,7 +124,9 @@ pass's figures, which is why ``record`` fails.
 The pending list that this run read was the fourth pass's. Its rows for
 clock slew and the ``fabric_clk`` port skew had nothing under them: the
 release's clock stage meets both. ``signoff/pending`` now holds the release's
-misses.
+misses; ``signoff run signoff/gcr.toml --only electrical,slack,clocks`` on
+the release's databases with the new list marks all three checks OPEN, every
+failing item under a row and no row without a failure under it.
 
 Own checks
 ----------
