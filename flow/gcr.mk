@@ -30,11 +30,11 @@ $(GCR_ENV) openroad -threads $(or $(2),4) -exit -no_init -no_splash flow/gcr/$(1
     { tail -30 $(GCR_BUILD)/logs/$(1).log; exit 1; }
 endef
 
-# One repair session on the routed top: corner $(1), input $(2), its
+# One repair session on the routed top: step $(1), input $(2), its
 # parasitics $(3), output $(4), log eco_$(1).log
 define gcr_eco
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
-$(GCR_ENV) ECO_CORNER=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) \
+$(GCR_ENV) ECO_STEP=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) \
     openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/eco.tcl > $(GCR_BUILD)/logs/eco_$(1).log 2>&1 || \
     { tail -30 $(GCR_BUILD)/logs/eco_$(1).log; exit 1; }
 endef
@@ -131,9 +131,10 @@ $(GCR_RESULTS)/5_route.odb: $(GCR_STAMPS)/route
 
 gcr-route: $(GCR_RESULTS)/5_route.odb
 
-# Repair on the routed top's extracted parasitics: slew, capacitance and
-# setup at the slow corner, then hold at the fast corner, each in a session
-# of its own and each routed again
+# Repair on the routed top's extracted parasitics: clock delay, slew,
+# capacitance and setup at the slow corner, hold at the fast corner, then
+# slew, capacitance and setup at the slow corner again, each in a session of
+# its own and each routed again
 $(GCR_STAMPS)/eco_slow: $(GCR_RESULTS)/5_route.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
 
@@ -146,12 +147,19 @@ $(GCR_STAMPS)/eco_fast: $(GCR_RESULTS)/5_2_eco_slow.odb stamp-force
 
 $(GCR_RESULTS)/5_3_eco_fast.odb: $(GCR_STAMPS)/eco_fast
 	rm -f $@
-	$(call gcr_eco,fast,$(GCR_RESULTS)/5_2_eco_slow.odb,$(GCR_RESULTS)/5_2_eco_slow.spef,$@)
+	$(call gcr_eco,fast,$(GCR_RESULTS)/5_2_eco_slow.odb,$(GCR_RESULTS)/5_2_eco_slow_fast.spef,$@)
 
-gcr-eco: $(GCR_RESULTS)/5_3_eco_fast.odb
+$(GCR_STAMPS)/eco_guard: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/5_4_eco_guard.odb: $(GCR_STAMPS)/eco_guard
+	rm -f $@
+	$(call gcr_eco,guard,$(GCR_RESULTS)/5_3_eco_fast.odb,$(GCR_RESULTS)/5_3_eco_fast_slow.spef,$@)
+
+gcr-eco: $(GCR_RESULTS)/5_4_eco_guard.odb
 
 # Filler, final database, netlist, parasitics and IR drop
-$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
+$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_4_eco_guard.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/finish.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_FINAL)/6_final.odb: $(GCR_STAMPS)/finish

@@ -1,7 +1,10 @@
 # gcr repair on the routed top, on its extracted parasitics, one corner a session
 #
-# ECO_CORNER slow: slew, capacitance and setup repair with scan_en held low.
-# ECO_CORNER fast: hold repair.
+# ECO_STEP slow: clock delay for early port registers and tiles, slew,
+# capacitance and setup repair with scan_en held low, then hold.
+# ECO_STEP fast: hold repair at the fast corner.
+# ECO_STEP guard: slew, capacitance and setup repair at the slow corner again,
+# after the fast step's hold buffers and routes.
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_SPEF the parasitics that
 # the stage before extracted from ECO_INPUT. The database is read as routed
 # and never extracted in this session before the repair, because extraction
@@ -19,9 +22,13 @@ source [file join $flow_dir back_end.tcl]
 set eco_electrical_margin 20
 set eco_setup_margin 0.6
 
-set corner $::env(ECO_CORNER)
+set step $::env(ECO_STEP)
+if {$step ni {slow fast guard}} {
+    error "ECO_STEP is $step, not slow, fast or guard"
+}
+set corner [expr {$step eq "fast" ? "fast" : "slow"}]
 set reports $::env(GCR_REPORTS)
-set label eco_$corner
+set label eco_$step
 
 read_db $::env(ECO_INPUT)
 read_corner_views $corner
@@ -29,6 +36,7 @@ read_tile_clock_latency
 read_tree_constraints
 read_spef $::env(ECO_SPEF)
 set block [ord::get_db_block]
+set clock_buffer_count [clock_buffer_start]
 report_corner_slack "$label, routed, before repair, scan_en free" $corner
 
 # Pins and places of every signal net, to find the nets that the repair touched
@@ -242,9 +250,21 @@ proc delay_tile_loads {tiles margin cell} {
 
 # Repair
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
-if {$corner eq "slow"} {
+# Port skew and tile balance on the routed clock
+# The clock stage balances the tree on global routes, and the routed tree
+# differs: on the release run the registers' mean arrival at the slow corner
+# went from 2.839 ns there to 3.210 ns routed, the pass-through registers came
+# to 0.393 ns ahead of it (the earliest 0.848 ns, against sign-off's port skew
+# limit of 0.5 ns), and the tiles' registers to 0.23 to 0.30 ns ahead. The
+# slow step measures the routed tree and puts delay buffers in front of the
+# early ones, before any repair, so that the setup and hold repairs see them.
+set port_skew_tolerance 0.3
+set port_skew_aim 0.15
+
+if {$step eq "slow"} {
     puts "$label: clock leaf buffers moved: [relocate_clock_leaves $clock_leaf_distance]"
     puts "$label: clock leaf buffers sized up: [size_up_clock_leaves $clock_leaf_slew]"
+    puts "$label: clock delay: [delay_early_clock_sinks $port_skew_tolerance $port_skew_aim]"
     legalize_new_cells
     set_case_analysis 0 [get_ports scan_en]
     report_corner_slack "$label, routed, before repair, scan_en low" $corner
@@ -267,7 +287,7 @@ if {$corner eq "slow"} {
     # about twice the setup.
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "$label, after hold repair on routed parasitics, scan_en free" $corner
-} elseif {$corner eq "fast"} {
+} elseif {$step eq "fast"} {
     # Hold is repaired against the tiles' views as they are. Flat timing
     # (check-flat) showed registers that the tiles feed missing hold by more
     # than the views do, and two ways of covering that here failed: taking
@@ -283,8 +303,23 @@ if {$corner eq "slow"} {
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "$label, after repair on routed parasitics, scan_en free" $corner
 } else {
-    fail "ECO_CORNER is $corner, not slow or fast"
-    finish_stage $label $::env(ECO_OUTPUT)
+    # Guard at the slow corner
+    # The fast step loads only the fast corner. On the release run its hold
+    # buffers and the nets that it routed again left the slow corner at
+    # -4.644 ns of setup (port buffers of the pass-through inputs, sg13g2_buf_1,
+    # on routes up to 1.17 pF) and 48 capacitance and 108 slew misses; with
+    # routed cells locked, a trial on the same database still left -0.797 ns
+    # (a repair buffer sg13g2_buf_1 on 0.54 pF) and 9 slew and 6 capacitance
+    # pins. This step repairs slew, capacitance and setup at the slow corner
+    # once more, and holds routed cells as the others do. Hold is not repaired
+    # here, so that nothing added at the slow corner undoes the fast step.
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_touch $clock_gates
+    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+    set_dont_touch $clock_gates
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    report_corner_slack "$label, after repair on routed parasitics, scan_en low" $corner
+    unset_case_analysis [get_ports scan_en]
 }
 legalize_new_cells
 global_connect
@@ -331,9 +366,24 @@ finish_stage $label $::env(ECO_OUTPUT)
 
 # Extracted timing, after the database is written (extraction drops the
 # router's patches)
+# The parasitics are extracted as the views and sign-off extract them: with
+# the kit's via resistances, and the capacitance taken at 1.12 times nominal
+# for the slow corner and 0.88 times for the fast one. This step's report
+# reads its own corner's file, and the next step reads the file of its
+# corner: the fast step's file after the slow step, the slow one's after the
+# fast step. On the release run the fast step repaired hold on nominal
+# parasitics, and sign-off's fast corner then found scan_out[15] at
+# -0.033 ns, where the flow's timing gave +0.066 ns.
+restore_via_resistance
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef [file rootname $::env(ECO_OUTPUT)].spef
-read_spef [file rootname $::env(ECO_OUTPUT)].spef
+set spef_factors {slow 1.12 fast 0.88}
+set next_corner [expr {$corner eq "slow" ? "fast" : "slow"}]
+foreach spef_corner [list $next_corner $corner] {
+    set factor [dict get $spef_factors $spef_corner]
+    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+    write_spef [file rootname $::env(ECO_OUTPUT)]_$spef_corner.spef
+}
+read_spef [file rootname $::env(ECO_OUTPUT)]_$corner.spef
 report_corner_slack "$label, routed again, scan_en free" $corner
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "$label, routed again, scan_en low" $corner
