@@ -39,6 +39,130 @@ set block [ord::get_db_block]
 set clock_buffer_count [clock_buffer_start]
 report_corner_slack "$label, routed, before repair, scan_en free" $corner
 
+# Clock pins of the clk registers on port paths: the first registers after
+# the inputs and the last before the outputs, as sign-off's port skew check
+# counts them. clk itself and the scan inputs, which case analysis holds off
+# in the functional mode, are left out.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {$name eq "scan_en" || [string match scan_in* $name]} continue
+        lappend inputs $port
+    }
+    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set names {}
+    foreach cell $cells {
+        dict set names [get_full_name $cell] 1
+    }
+    set pins {}
+    dict for {pin time} [register_arrivals slow] {
+        if {[dict exists $names [get_full_name [$pin instance]]]} {
+            dict set pins $pin $time
+        }
+    }
+    return $pins
+}
+
+# Median delay of the clock delay buffers already in the routed tree, at the
+# slow corner, from their input to their output
+proc clock_delay_buffer_delay {} {
+    set delays {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::clock_delay_buffer || ![string match clkbuf_gcr_* [$inst getName]]} continue
+        # Buffers on the fabric_clk branch have no clk arrival.
+        if {[catch {
+            set in [clock_arrival [get_pins [$inst getName]/A] slow]
+            set out [clock_arrival [get_pins [$inst getName]/X] slow]
+        }]} continue
+        lappend delays [expr {$out - $in}]
+    }
+    if {[llength $delays] == 0} {
+        error "no clock delay buffer in the tree to measure"
+    }
+    set delays [lsort -real $delays]
+    return [lindex $delays [expr {[llength $delays] / 2}]]
+}
+
+# A chain of count clock delay buffers between a net and some of its loads
+proc insert_clock_delay {net loads count} {
+    for {set step 0} {$step < $count} {incr step} {
+        set inst [insert_clock_buffer $net $loads $::clock_delay_buffer]
+        set net [[$inst findITerm X] getNet]
+    }
+}
+
+# Clock delay for early port registers and early tiles, measured on the
+# routed parasitics
+# Port registers more than port_tolerance ahead of the register mean get
+# enough delay buffers in front of them, on their leaf net, to come within
+# port_aim of the mean; a tile whose clock pin plus its view's latency is more
+# than branch tolerance ahead of the mean gets the same on its clock pin. The
+# counts come from one measurement, because a net that loses loads here also
+# loses its extracted parasitics, and the timer would then read its loads
+# early.
+proc delay_early_clock_sinks {port_tolerance port_aim} {
+    global tile_clock_latency
+    set arrivals [register_arrivals slow]
+    set mean [mean [dict values $arrivals]]
+    set step [clock_delay_buffer_delay]
+    puts [format "clock delay buffer at the slow corner: %.3f ns; register mean %.3f ns" $step $mean]
+    set early {}
+    set worst {}
+    dict for {pin time} [port_register_pins] {
+        if {$time >= $mean - $port_tolerance} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        dict lappend early $net $iterm
+        if {![dict exists $worst $net] || $time < [dict get $worst $net]} {
+            dict set worst $net $time
+        }
+    }
+    set buffers 0
+    dict for {net loads} $early {
+        set count [expr {int(ceil(($mean - $port_aim - [dict get $worst $net]) / $step))}]
+        insert_clock_delay $net $loads $count
+        incr buffers $count
+        puts [format "early port registers on %s: %d, earliest %.3f ns, %d delay buffer(s)" \
+            [$net getName] [llength $loads] [dict get $worst $net] $count]
+    }
+    set tiles 0
+    foreach name $::tile_names {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+        set time [expr {[clock_arrival [iterm_pin $iterm] slow] + [dict get $tile_clock_latency slow]}]
+        set count [expr {int(round(($mean - $time) / $step))}]
+        puts [format "%s registers at %.3f ns, %+.3f against the mean" $name $time [expr {$time - $mean}]]
+        if {$mean - $time <= $::branch_tolerance || $count < 1} continue
+        insert_clock_delay [$iterm getNet] [list $iterm] $count
+        incr tiles $count
+        puts "$name: $count delay buffer(s) on its clock pin"
+    }
+    return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers"
+}
+
+# The kit's via resistances
+# Every stage sources setRC.tcl, which writes the estimate's via resistances,
+# a tenth of the kit's, into the database. Before extraction the kit's values
+# are taken from its technology LEF again, as the views do.
+proc restore_via_resistance {} {
+    set file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+    set cut_layer ""
+    foreach line [split [read $file] "\n"] {
+        regexp {^LAYER\s+(\S+)} $line -> layer_name
+        if {[regexp {^\s*TYPE\s+CUT} $line]} {
+            set cut_layer $layer_name
+        }
+        if {[regexp {^END\s} $line]} {
+            set cut_layer ""
+        }
+        if {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
+        }
+    }
+    close $file
+}
+
 # Pins and places of every signal net, to find the nets that the repair touched
 proc net_signatures {} {
     set signatures [dict create]
