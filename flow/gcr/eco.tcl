@@ -28,7 +28,8 @@ if {$step ni {slow fast guard}} {
 }
 set corner [expr {$step eq "fast" ? "fast" : "slow"}]
 set reports $::env(GCR_REPORTS)
-set label eco_$step
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set label eco_$step[expr {$round > 1 ? "_round$round" : ""}]
 
 read_db $::env(ECO_INPUT)
 read_corner_views $corner
@@ -516,3 +517,32 @@ report_checks -path_delay $direction -group_path_count 10 -format full_clock_exp
     -fields {fanout cap slew} -digits 3 > $reports/${label}_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical.rpt
 unset_case_analysis [get_ports scan_en]
+
+# Further rounds of the fast step
+# A net whose pins the repair changes keeps its old extracted parasitics in
+# this session until it is routed and extracted again. On the trial of the
+# seventh pass the net from u_tile1/upd_addr[5] had been routed at 0.487 pF;
+# with a delay cell on it the repair saw the tile's output arc at that load
+# and ended at +0.050 ns, and routed again the net took 0.105 pF, the arc
+# 0.262 ns less, and hold was -0.131 ns. The fast step therefore runs again,
+# in a session of its own on its own result and parasitics, while routed hold
+# at the fast corner misses, up to max_fast_rounds sessions in all.
+set max_fast_rounds 3
+if {$step eq "fast"} {
+    lassign [corner_slack fast] wns tns hold
+    if {$hold < 0 && $round < $max_fast_rounds} {
+        set output $::env(ECO_OUTPUT)
+        set log $reports/eco_fast_round[expr {$round + 1}].log
+        puts [format "$label: routed hold %.3f ns, another round of the fast step (%s)" $hold $log]
+        set ::env(ECO_ROUND) [expr {$round + 1}]
+        set ::env(ECO_INPUT) $output
+        set ::env(ECO_SPEF) [file rootname $output]_fast.spef
+        if {[catch {exec openroad -threads $thread_count -exit -no_init -no_splash [info script] > $log 2>@1} message]} {
+            puts "round [expr {$round + 1}]: $message"
+            exit 1
+        }
+        puts "$label: round [expr {$round + 1}] ended, see $log"
+    } elseif {$hold < 0} {
+        puts [format "$label: routed hold %.3f ns after %d rounds" $hold $round]
+    }
+}
