@@ -812,12 +812,37 @@ earlier database had thousands of wires under the minimum area).
 Repair on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two ECO stages follow (``flow/gcr/eco.tcl``), each in a session of its own
+Three ECO stages follow (``flow/gcr/eco.tcl``), each in a session of its own
 with one corner loaded. Each reads the routed database as written and the
 parasitics that the stage before extracted from it, without extracting again.
 It starts the incremental global router, makes its changes, legalizes, takes
 the wires off every net whose pins changed or moved, routes those globally and
 in detail, repeats antenna repair, writes its database and then extracts it.
+The extraction uses the kit's via resistances (every stage's ``setRC.tcl``
+writes a tenth of them into the database for its estimates), and each stage
+writes the parasitics of its own corner and of the next stage's corner, at
+1.12 times the nominal capacitance for the slow corner and 0.88 times for the
+fast one, as the views and sign-off extract them. On release 1.0 the fast
+stage repaired hold on nominal parasitics, and sign-off's fast corner then
+found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
+
+* ``eco_slow`` first measures the routed clock. The tree stage balances the
+  registers on global routes, and the routed tree differs: on release 1.0 the
+  registers' mean arrival at the slow corner was 2.839 ns on the clock
+  stage's global routes and 3.210 ns routed, the pass-through registers
+  stood 0.393 ns ahead of the mean on average and up to 0.848 ns (sign-off's
+  port skew limit is 0.5 ns), and the tiles' registers 0.23 to 0.30 ns.
+  Every register on a ``clk`` port path (found from the ports through the
+  timing graph, ``scan_en`` and ``scan_in`` left out) that stands more than
+  0.3 ns ahead of the mean gets a chain of ``sg13g2_buf_4`` clock buffers on
+  its leaf net, enough to come within 0.15 ns of the mean at the median
+  delay of the tree's own ``sg13g2_buf_4`` delay buffers (0.130 ns on the
+  release's routed database, which took 131 buffers on 47 leaf nets). A tile
+  whose clock pin plus its view's latency stands more than 0.05 ns ahead of
+  the mean gets the nearest whole number of them on its clock pin (two each
+  there). The counts come from one measurement, because a net that loses
+  loads also loses its extracted parasitics, and the timer would then read
+  its remaining loads early.
 
 * ``eco_slow`` first moves every clock leaf buffer that stands more than
   100 um from the centroid of its registers' clock pins to that centroid. On
@@ -858,6 +883,17 @@ in detail, repeats antenna repair, writes its database and then extracts it.
   detailed router stayed at 46 to 90 shorts on Metal4 and Metal5 for twenty
   iterations. Those flat misses stay open.
 
+* ``eco_guard`` repairs slew, capacitance and setup at the slow corner once
+  more, with the margins of ``eco_slow`` and ``scan_en`` held low, on the
+  slow parasitics that ``eco_fast`` wrote. The fast stage loads only the
+  fast corner: on release 1.0 its hold buffers and the nets that it routed
+  again left the slow corner at -4.644 ns (pass-through input nets on
+  single-strength buffers over routes of up to 1.17 pF) with 48 capacitance
+  and 108 slew misses, and flat timing then found the stall into the tiles'
+  root clock gates at -3.525 ns, through a ``sg13g2_buf_2`` driving
+  1.40 pF with 3.7 ns of slew. Hold is not repaired in this stage, so that
+  nothing added at the slow corner undoes the fast stage.
+
 Each legalization in these stages holds every instance that stands as
 routed (``LOCKED``, and ``PLACED`` again after it), so that only cells that
 the stage adds, resizes or moves can move. On release 1.0, without it, the
@@ -889,7 +925,7 @@ read ones.
 Finish
 ~~~~~~
 
-The finish stage reads the database of ``eco_fast``, adds plain fill cells, writes the final database, DEF and
+The finish stage reads the database of ``eco_guard``, adds plain fill cells, writes the final database, DEF and
 netlist before extraction, extracts the parasitics and reports the flow's own
 static IR drop estimate at the typical corner. The GDS is streamed by KLayout
 with the cells', the SRAM's and the routed tile's layouts.
