@@ -883,6 +883,17 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   detailed router stayed at 46 to 90 shorts on Metal4 and Metal5 for twenty
   iterations. Those flat misses stay open.
 
+  A net whose pins the repair changes keeps its old extracted parasitics in
+  the session until it is routed and extracted again, so the repair can
+  misjudge it: on the seventh pass's trial the net from
+  ``u_tile1/upd_addr[5]`` had been routed at 0.487 pF, the repair saw the
+  tile's output arc at that load and ended at +0.050 ns, and routed again the
+  net took 0.105 pF, the arc was 0.262 ns faster and hold was -0.131 ns. The
+  stage therefore runs again, in a session of its own on its own database and
+  fast parasitics, while routed hold at the fast corner misses, up to three
+  sessions in all; each further session logs to
+  ``reports/eco_fast_roundN.log``.
+
 * ``eco_guard`` repairs slew, capacitance and setup at the slow corner once
   more, with the margins of ``eco_slow`` and ``scan_en`` held low, on the
   slow parasitics that ``eco_fast`` wrote. The fast stage loads only the
