@@ -164,6 +164,20 @@ proc restore_via_resistance {} {
     close $file
 }
 
+# The first name of prefix and a number that no instance or net of the
+# database has yet. A later step or round adds cells of the kinds that an
+# earlier one added, and odb makes no instance under a name that exists.
+proc free_name {prefix} {
+    global free_name_counts
+    set block [ord::get_db_block]
+    while {1} {
+        set name $prefix[dict incr free_name_counts $prefix]
+        if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} {
+            return $name
+        }
+    }
+}
+
 # Pins and places of every signal net, to find the nets that the repair touched
 proc net_signatures {} {
     set signatures [dict create]
@@ -269,7 +283,10 @@ proc size_up_clock_leaves {limit} {
 # buffer right beside it, so that the long wire hangs on the buffer. At a
 # limit of 1.0 ns this took 617 buffers, most on the pass-through and port
 # nets, whose slews are within the kit's limits, and the detailed router
-# then stalled above 20,000 violations; 2.0 ns takes ten.
+# then stalled above 20,000 violations; 2.0 ns takes ten. The tiles' outputs
+# count too: each is driven by a sg13g2_buf_1 inside the tile, and after the
+# seventh pass's fast step its nets into the accumulation slices reached
+# 4.15 ns of slew at the slow corner.
 set eco_driver_slew 2.0
 set eco_driver_buffer sg13g2_buf_8
 proc buffer_weak_drivers {limit buffer} {
@@ -280,8 +297,6 @@ proc buffer_weak_drivers {limit buffer} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock]} continue
             set slew [get_property [iterm_pin $iterm] slew_max]
             if {$slew > $limit} {
                 lassign [$iterm getAvgXY] ok x y
@@ -297,8 +312,8 @@ proc buffer_weak_drivers {limit buffer} {
         lassign $entry iterm x y slew
         set net [$iterm getNet]
         incr count
-        set inst [odb::dbInst_create $block $master eco_driver_buffer_$count]
-        set new [odb::dbNet_create $block eco_driver_net_$count]
+        set inst [odb::dbInst_create $block $master [free_name eco_driver_buffer_]]
+        set new [odb::dbNet_create $block [free_name eco_driver_net_]]
         $iterm disconnect
         $iterm connect $new
         [$inst findITerm A] connect $new
@@ -359,8 +374,8 @@ proc delay_tile_loads {tiles margin cell} {
         for {set cell 0} {$cell < $cells} {incr cell} {
             set net [$load getNet]
             incr count
-            set inst [odb::dbInst_create $block $master eco_tile_delay_$count]
-            set new [odb::dbNet_create $block eco_tile_delay_net_$count]
+            set inst [odb::dbInst_create $block $master [free_name eco_tile_delay_]]
+            set new [odb::dbNet_create $block [free_name eco_tile_delay_net_]]
             $load disconnect
             $load connect $new
             [$inst findITerm A] connect $net
