@@ -133,8 +133,8 @@ gcr-route: $(GCR_RESULTS)/5_route.odb
 
 # Repair on the routed top's extracted parasitics: clock delay, slew,
 # capacitance and setup at the slow corner, hold at the fast corner, then
-# slew, capacitance and setup at the slow corner again, each in a session of
-# its own and each routed again
+# slew, capacitance and setup at the slow corner again and hold at the fast
+# corner again, each in a session of its own and each routed again
 $(GCR_STAMPS)/eco_slow: $(GCR_RESULTS)/5_route.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
 
@@ -156,10 +156,17 @@ $(GCR_RESULTS)/5_4_eco_guard.odb: $(GCR_STAMPS)/eco_guard
 	rm -f $@
 	$(call gcr_eco,guard,$(GCR_RESULTS)/5_3_eco_fast.odb,$(GCR_RESULTS)/5_3_eco_fast_slow.spef,$@)
 
-gcr-eco: $(GCR_RESULTS)/5_4_eco_guard.odb
+$(GCR_STAMPS)/eco_hold: $(GCR_RESULTS)/5_4_eco_guard.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/5_5_eco_hold.odb: $(GCR_STAMPS)/eco_hold
+	rm -f $@
+	$(call gcr_eco,hold,$(GCR_RESULTS)/5_4_eco_guard.odb,$(GCR_RESULTS)/5_4_eco_guard_fast.spef,$@)
+
+gcr-eco: $(GCR_RESULTS)/5_5_eco_hold.odb
 
 # Filler, final database, netlist, parasitics and IR drop
-$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_4_eco_guard.odb stamp-force
+$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_5_eco_hold.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/finish.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_FINAL)/6_final.odb: $(GCR_STAMPS)/finish

@@ -3,8 +3,9 @@
 # ECO_STEP slow: clock delay for early port registers and tiles, slew,
 # capacitance and setup repair with scan_en held low, then hold.
 # ECO_STEP fast: hold repair at the fast corner.
-# ECO_STEP guard: slew, capacitance and setup repair at the slow corner again,
-# after the fast step's hold buffers and routes.
+# ECO_STEP guard: weak drivers, slew, capacitance and setup repair at the
+# slow corner again, after the fast step's hold buffers and routes.
+# ECO_STEP hold: the fast step once more, for what the guard step changed.
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_SPEF the parasitics that
 # the stage before extracted from ECO_INPUT. The database is read as routed
 # and never extracted in this session before the repair, because extraction
@@ -23,10 +24,10 @@ set eco_electrical_margin 20
 set eco_setup_margin 0.6
 
 set step $::env(ECO_STEP)
-if {$step ni {slow fast guard}} {
-    error "ECO_STEP is $step, not slow, fast or guard"
+if {$step ni {slow fast guard hold}} {
+    error "ECO_STEP is $step, not slow, fast, guard or hold"
 }
-set corner [expr {$step eq "fast" ? "fast" : "slow"}]
+set corner [expr {$step in {fast hold} ? "fast" : "slow"}]
 set reports $::env(GCR_REPORTS)
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set label eco_$step[expr {$round > 1 ? "_round$round" : ""}]
@@ -427,7 +428,7 @@ if {$step eq "slow"} {
     # about twice the setup.
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "$label, after hold repair on routed parasitics, scan_en free" $corner
-} elseif {$step eq "fast"} {
+} elseif {$step in {fast hold}} {
     # Hold is repaired against the tiles' views as they are. Flat timing
     # (check-flat) showed registers that the tiles feed missing hold by more
     # than the views do, and two ways of covering that here failed: taking
@@ -450,10 +451,14 @@ if {$step eq "slow"} {
     # on routes up to 1.17 pF) and 48 capacitance and 108 slew misses; with
     # routed cells locked, a trial on the same database still left -0.797 ns
     # (a repair buffer sg13g2_buf_1 on 0.54 pF) and 9 slew and 6 capacitance
-    # pins. This step repairs slew, capacitance and setup at the slow corner
-    # once more, and holds routed cells as the others do. Hold is not repaired
-    # here, so that nothing added at the slow corner undoes the fast step.
+    # pins. This step buffers weak drivers (after the fast step of the
+    # seventh pass's trial, 25 tile outputs drove over 2.0 ns of slew at the
+    # slow corner) and repairs slew, capacitance and setup at the slow corner
+    # once more, and holds routed cells as the others do. A stronger driver
+    # makes its paths faster, so the hold step follows.
     set_case_analysis 0 [get_ports scan_en]
+    puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer]"
+    legalize_new_cells
     unset_dont_touch $clock_gates
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     set_dont_touch $clock_gates
@@ -543,11 +548,11 @@ unset_case_analysis [get_ports scan_en]
 # in a session of its own on its own result and parasitics, while routed hold
 # at the fast corner misses, up to max_fast_rounds sessions in all.
 set max_fast_rounds 3
-if {$step eq "fast"} {
+if {$step in {fast hold}} {
     lassign [corner_slack fast] wns tns hold
     if {$hold < 0 && $round < $max_fast_rounds} {
         set output $::env(ECO_OUTPUT)
-        set log $reports/eco_fast_round[expr {$round + 1}].log
+        set log $reports/eco_${step}_round[expr {$round + 1}].log
         puts [format "$label: routed hold %.3f ns, another round of the fast step (%s)" $hold $log]
         set ::env(ECO_ROUND) [expr {$round + 1}]
         set ::env(ECO_INPUT) $output
