@@ -494,7 +494,7 @@ detailed_route {*}$route_args
 # delay cells, and the detailed router then refused them (DRT-0352). The
 # router resolves the small overflow that the diodes make, so the update may
 # stay congested.
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
     repair_antennas $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect
     detailed_route {*}$route_args
@@ -538,31 +538,50 @@ report_checks -path_delay $direction -group_path_count 10 -format full_clock_exp
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical.rpt
 unset_case_analysis [get_ports scan_en]
 
-# Further rounds of the fast step
+# Further rounds
 # A net whose pins the repair changes keeps its old extracted parasitics in
 # this session until it is routed and extracted again. On the trial of the
 # seventh pass the net from u_tile1/upd_addr[5] had been routed at 0.487 pF;
 # with a delay cell on it the repair saw the tile's output arc at that load
 # and ended at +0.050 ns, and routed again the net took 0.105 pF, the arc
-# 0.262 ns less, and hold was -0.131 ns. The fast step therefore runs again,
-# in a session of its own on its own result and parasitics, while routed hold
-# at the fast corner misses, up to max_fast_rounds sessions in all.
-set max_fast_rounds 3
+# 0.262 ns less, and hold was -0.131 ns. In the same trial the guard step's
+# own buffers were legalized away from where the repair put them and drove
+# up to 0.417 pF routed. The fast and hold steps therefore run again, in a
+# session of their own on their own result and parasitics, while routed hold
+# at the fast corner misses, and the guard step while routed setup at the
+# slow corner (scan_en low) misses or a pin breaks the slew or capacitance
+# limit there, up to max_rounds sessions in all. (The first trial of this
+# counted its rounds in the variable of the antenna loop above, and so never
+# ran a second.)
+set max_rounds 2
+set again ""
 if {$step in {fast hold}} {
     lassign [corner_slack fast] wns tns hold
-    if {$hold < 0 && $round < $max_fast_rounds} {
-        set output $::env(ECO_OUTPUT)
-        set log $reports/eco_${step}_round[expr {$round + 1}].log
-        puts [format "$label: routed hold %.3f ns, another round of the fast step (%s)" $hold $log]
-        set ::env(ECO_ROUND) [expr {$round + 1}]
-        set ::env(ECO_INPUT) $output
-        set ::env(ECO_SPEF) [file rootname $output]_fast.spef
-        if {[catch {exec openroad -threads $thread_count -exit -no_init -no_splash [info script] > $log 2>@1} message]} {
-            puts "round [expr {$round + 1}]: $message"
-            exit 1
-        }
-        puts "$label: round [expr {$round + 1}] ended, see $log"
-    } elseif {$hold < 0} {
-        puts [format "$label: routed hold %.3f ns after %d rounds" $hold $round]
+    if {$hold < 0} {
+        set again [format "routed hold %.3f ns" $hold]
     }
+} elseif {$step eq "guard"} {
+    set_case_analysis 0 [get_ports scan_en]
+    lassign [corner_slack slow] wns tns hold
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    unset_case_analysis [get_ports scan_en]
+    if {$wns < 0 || $slews > 0 || $caps > 0} {
+        set again [format "routed setup %.3f ns, %d slew and %d capacitance pins over" $wns $slews $caps]
+    }
+}
+if {$again ne "" && $round < $max_rounds} {
+    set output $::env(ECO_OUTPUT)
+    set log $reports/eco_${step}_round[expr {$round + 1}].log
+    puts "$label: $again, another round ($log)"
+    set ::env(ECO_ROUND) [expr {$round + 1}]
+    set ::env(ECO_INPUT) $output
+    set ::env(ECO_SPEF) [file rootname $output]_$corner.spef
+    if {[catch {exec openroad -threads $thread_count -exit -no_init -no_splash [info script] > $log 2>@1} message]} {
+        puts "round [expr {$round + 1}]: $message"
+        exit 1
+    }
+    puts "$label: round [expr {$round + 1}] ended, see $log"
+} elseif {$again ne ""} {
+    puts "$label: $again after $round rounds"
 }
