@@ -172,7 +172,8 @@ proc free_name {prefix} {
     global free_name_counts
     set block [ord::get_db_block]
     while {1} {
-        set name $prefix[dict incr free_name_counts $prefix]
+        dict incr free_name_counts $prefix
+        set name $prefix[dict get $free_name_counts $prefix]
         if {[$block findInst $name] eq "NULL" && [$block findNet $name] eq "NULL"} {
             return $name
         }
