@@ -812,7 +812,7 @@ earlier database had thousands of wires under the minimum area).
 Repair on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three ECO stages follow (``flow/gcr/eco.tcl``), each in a session of its own
+Four ECO stages follow (``flow/gcr/eco.tcl``), each in a session of its own
 with one corner loaded. Each reads the routed database as written and the
 parasitics that the stage before extracted from it, without extracting again.
 It starts the incremental global router, makes its changes, legalizes, takes
@@ -889,21 +889,29 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   ``u_tile1/upd_addr[5]`` had been routed at 0.487 pF, the repair saw the
   tile's output arc at that load and ended at +0.050 ns, and routed again the
   net took 0.105 pF, the arc was 0.262 ns faster and hold was -0.131 ns. The
-  stage therefore runs again, in a session of its own on its own database and
-  fast parasitics, while routed hold at the fast corner misses, up to three
-  sessions in all; each further session logs to
-  ``reports/eco_fast_roundN.log``.
+  stage therefore runs a second session, as described below.
 
-* ``eco_guard`` repairs slew, capacitance and setup at the slow corner once
-  more, with the margins of ``eco_slow`` and ``scan_en`` held low, on the
-  slow parasitics that ``eco_fast`` wrote. The fast stage loads only the
+* ``eco_guard`` buffers weak drivers as ``eco_slow`` does and repairs slew,
+  capacitance and setup at the slow corner once more, with the margins of
+  ``eco_slow`` and ``scan_en`` held low, on the slow parasitics that
+  ``eco_fast`` wrote. The fast stage loads only the
   fast corner: on release 1.0 its hold buffers and the nets that it routed
   again left the slow corner at -4.644 ns (pass-through input nets on
   single-strength buffers over routes of up to 1.17 pF) with 48 capacitance
   and 108 slew misses, and flat timing then found the stall into the tiles'
   root clock gates at -3.525 ns, through a ``sg13g2_buf_2`` driving
-  1.40 pF with 3.7 ns of slew. Hold is not repaired in this stage, so that
-  nothing added at the slow corner undoes the fast stage.
+  1.40 pF with 3.7 ns of slew. A stronger driver makes its paths faster, so
+  hold is repaired after it.
+* ``eco_hold`` is ``eco_fast`` once more, on the fast parasitics that
+  ``eco_guard`` wrote. On the seventh pass's trial without it, sign-off found
+  a pass-through scan path at -0.155 ns after the guard step.
+
+The fast and hold stages run a second session, on their own database and
+parasitics, while routed hold at the fast corner still misses, and the guard
+stage while routed setup at the slow corner misses or a pin there breaks the
+slew or capacitance limit (its buffers can be legalized far from where the
+repair put them, and then drive long routes). Each such session logs to
+``reports/eco_STAGE_round2.log``.
 
 Each legalization in these stages holds every instance that stands as
 routed (``LOCKED``, and ``PLACED`` again after it), so that only cells that
@@ -936,7 +944,7 @@ read ones.
 Finish
 ~~~~~~
 
-The finish stage reads the database of ``eco_guard``, adds plain fill cells, writes the final database, DEF and
+The finish stage reads the database of ``eco_hold``, adds plain fill cells, writes the final database, DEF and
 netlist before extraction, extracts the parasitics and reports the flow's own
 static IR drop estimate at the typical corner. The GDS is streamed by KLayout
 with the cells', the SRAM's and the routed tile's layouts.

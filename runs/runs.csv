@@ -61,3 +61,8 @@ top-eco-fast-6,gcr,ECO fast,0.010,0,-0.545,,0,,release-1.0.rst,355 hold buffers;
 top-eco-fast-7t,gcr,ECO fast,0.051,0,0.024,,0,,gcr-route-6.rst,trial: routed instances locked while legalizing; 812 nets routed again; slow on own extraction: setup -0.797 ns hold +0.142 ns
 tile-signoff-r1,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.0.rst,SIGNOFF PASS; release 1.0 (flow 689e7cf; tile built at 18c34e3 from an empty folder)
 top-signoff-r1,gcr,signoff,-4.644,-171.2,-0.441,0,0,447410,release-1.0.rst,SIGNOFF FAIL: slack clocks electrical record; DRC LVS antennas IR gatesim pass; span_rate 0.999
+top-eco-slow-7t,gcr,ECO slow,0.224,0,0.007,,0,,gcr-route-7.rst,trial p8 on release 5_route: 131 clock delay buffers on 47 port register leaf nets and 8 at the tiles; nominal parasitics
+top-eco-fast-7t,gcr,ECO fast,0.282,0,-0.131,,0,,gcr-route-7.rst,trial p8: 0.88 x C parasitics; 309 hold buffers and 33 delay cells; 664 nets routed again; stale load on a tile output net
+top-eco-guard-7t,gcr,ECO guard,-0.029,-0.029,-0.120,,0,,gcr-route-7.rst,trial p8: slow at 1.12 x C; 78 buffers; hold figure at slow with scan_en free
+top-signoff-7t,gcr,signoff,-0.029,-0.029,-0.155,0,0,448540,gcr-route-7.rst,SIGNOFF FAIL: slack electrical (slew 24 cap 16 pins) clocks (pending rows only) record; clk port skew 0.481 ns; DRC LVS IR gatesim pass
+tile-signoff-r2,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-7.rst,SIGNOFF PASS; clean clone at 4451afe from an empty folder; figures equal release 1.0

@@ -51,10 +51,19 @@ the capacitance limit (worst 454 fF), 10 antenna diode pins over the slew
 limit, 2 register clock pins at 164.6 ps and a `fabric_clk` port skew of
 0.50094 ns. The RTL is frozen at commit `077955c`.
 
-After the release, the ECO stages hold every routed instance while they
-legalize (commit `68e8da2`, merged after `4cdd3f1`), so `make gcr` on later
-commits differs from the release from the ECO stages on. That flow has been
-run only as the trial below, with no sign-off run.
+After the release, the ECO stages changed (seventh pass, record
+`runs/gcr-route-7.rst`). They hold every routed instance while they
+legalize, delay the clocks of early `clk` port registers and tiles on the
+routed tree, read parasitics at sign-off's corner scaling, and run in four
+steps (slow, fast, a slow-corner guard and a fast-corner hold step), each
+step again while its routed result misses. A trial of the first three steps
+on the release's routed database (run `top-signoff-7t`) gave `SIGNOFF FAIL`
+with setup -0.029 ns at one endpoint, fast hold -0.155 ns at 5 endpoints (a
+pass-through scan path), typical hold -0.022 ns, 24 slew and 16 capacitance
+pins over their limits; the `clk` port skew passed at 0.481 ns, and DRC, LVS,
+IR drop (0.27%) and gate-level simulation passed. The flow of the last
+commit, with the guard step's buffering of weak drivers, the hold step and
+the second sessions, has not reached sign-off yet (record).
 
 Closed on the release (record `runs/gcr-route-6.rst`):
 
@@ -76,25 +85,26 @@ fast inside the derived window); the tile's Liberty views carry wires and are
 written one corner a session; `make views` builds the hand-off views of both
 levels; the bench's core reset waits on observable state.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` (from `top-signoff-7t`):
 
-- Setup and hold of the release's top (figures above). The cause is the
-  fast ECO: its legalizer shifted routed cells, clock leaf buffers among
-  them, beside 355 hold buffers, and every such net was routed again, with
-  only the fast corner loaded. A trial that holds the routed cells while
-  legalizing (commit `68e8da2`, `runs/gcr-route-6.rst`) kept the fast
-  corner's hold at +0.024 ns after routing (release -0.545 ns) and routed 812
-  nets again instead of 2,076; at the slow corner, on the flow's own
-  extraction, it left one pass-through input path at -0.797 ns and 9 slew and
-  6 capacitance pins. It has had no sign-off run.
-- The pass-through input nets (`fb_in_data` into the first stage) are long,
-  and the repairs drive them with single-strength buffers.
-- The `clk` port registers are clocked up to 0.850 ns apart at the slow
-  corner: the clock stage balances only the `fabric_clk` port registers.
-- New cells of the ECO land up to 380 um from where the repair put them,
+- Setup at the slow corner (-0.029 ns), hold at the fast and typical corners
+  (-0.155 and -0.022 ns, one pass-through scan path), slew at 24 pins (tile
+  outputs, each driven by `sg13g2_buf_1` inside the tile) and capacitance at
+  16 pins (buffers of the guard step) on the seventh pass's trial. The hold
+  step and second sessions of the last commit address these and have not
+  been signed off.
+- New cells of the ECO land up to 382 um from where the repair put them,
   because the channel between the macro rows is full there.
-- One `make signoff` start to end from an empty folder: the release ran in
-  two parts (record).
+- The clock stage balances on global routes, and the routed tree differs
+  (register mean 2.83 ns there, 3.21 ns routed, pass-through registers up to
+  0.85 ns early). The ECO now corrects this with delay buffers rather than at
+  its cause.
+- The `record` check fails while `runs/signoff.csv` keeps the fourth pass's
+  figures.
+- One `make signoff` start to end from an empty folder: release 1.0 ran in
+  two parts, and this pass's clean run was moved to later commits before its
+  ECO stages and started again at `eb5f2ae` after a fault in the slow step
+  (record).
 
 ## Targets and results
 
@@ -105,8 +115,8 @@ which is still the best routed top.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top -4.644 ns at 79 endpoints (fourth pass +0.249 ns) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.441 ns at 10 endpoints (fourth pass +0.045 ns) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top -4.644 ns at 79 endpoints (fourth pass +0.249 ns; seventh pass trial -0.029 ns at 1 endpoint) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4`, `top-signoff-7t` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.441 ns at 10 endpoints (fourth pass +0.045 ns; seventh pass trial -0.155 ns at 5 endpoints) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4`, `top-signoff-7t` |
 | Flat timing across both levels, both corners | 0 ns or more | release: FAIL, setup -3.525 ns at slow on the stall into `u_tile0`'s root clock gates and -4.670 ns on updates, hold -0.439 ns at fast on updates; fourth pass: pass, worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns (update, fast) | `check-flat` in the release run; on the fourth pass with its sign-off parasitics, commit `bc72b2a` |
 | Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the release's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r1` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
