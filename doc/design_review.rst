@@ -279,3 +279,103 @@ release run (``runs/release-1.0.rst``) and the trial showed:
        started at 7,893). Slow setup on the forward path was not reported
        apart.
      - ECO trial in the sixth pass record
+
+Review of the ECO steps
+-----------------------
+
+The seventh pass's ECO steps (clock delay for early port registers and
+tiles, parasitics at sign-off's corner scaling, the guard and hold steps and
+their second sessions) were read by one reviewer who had only the
+requirements and the changed section of the implementation notes, and ran
+nothing. Its findings, with what the seventh pass's trial
+(``runs/gcr-route-7.rst``, run ``top-signoff-7t``, which had the slow, fast
+and guard steps but not the hold step or second sessions) showed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - D1
+     - The chain lengths come from one measurement at the median delay of
+       the tree's own delay buffers, so port registers can still end far
+       from the mean.
+     - serious
+     - Trial: ``clk`` port skew 0.481 ns at the slow corner, inside the
+       0.5 ns limit but with little margin. Registers more than 0.15 ns from
+       the mean were not counted.
+     - ``clocks`` (port skew) at every corner
+   * - D2
+     - Delaying port registers by up to 0.7 ns comes out of the output
+       budgets and the inputs' hold margin.
+     - serious
+     - Trial: no port path misses setup or hold at any corner (the pending
+       output setup and output hold rows had nothing under them).
+     - ``slack`` (output_setup, output_hold, hold at the inputs)
+   * - D3
+     - A chain delays every register of its leaf, which changes the skew to
+       the registers that these talk to, scan neighbours included, and the
+       sessions time only the functional mode.
+     - moderate
+     - Confirmed: fast hold -0.155 ns on the scan path from
+       ``u_passthru.stage_a_data[17]`` into ``stage_a_data[5]``, in both
+       modes. The hold step after the guard step is meant to repair it; not
+       yet signed off.
+     - ``slack`` hold, fast corner, ``shift`` mode
+   * - D4
+     - Two buffers on each tile's clock pin move setup and hold on every
+       path across the tile edge, and no flat timing was run after it.
+     - serious
+     - Open. ``check-flat`` and ``check-targets`` were not run on the trial.
+     - ``check-flat`` and ``check-targets`` on the final database
+   * - D5
+     - Nets that a session creates or changes keep stale or no parasitics in
+       the slow and guard steps too, which run once.
+     - serious
+     - Confirmed for the guard step: +0.336 ns in the session, -0.029 ns
+       routed. The guard step now runs a second session while it misses; the
+       slow step runs once (+0.560 ns in the session, +0.224 ns routed).
+     - each step's log, session figure against routed figure
+   * - D6
+     - The stages' databases hold a tenth of the kit's via resistances, so
+       the flow's extraction may not match sign-off's.
+     - moderate
+     - The ECO steps restore the kit's via resistances before extracting.
+       Trial: the guard step's routed setup (-0.029 ns) equals sign-off's.
+       A comparison over the 100 worst endpoints was not made.
+     - flow against sign-off slack on one database
+   * - D7
+     - The guard step changes the design after the last hold repair, and
+       the steps have no stopping rule.
+     - serious
+     - Confirmed (D3). The hold step now follows the guard step, and each
+       step runs at most two sessions; a miss after that stays and shows at
+       sign-off.
+     - ``slack`` hold at the fast corner on the final database
+   * - D8
+     - The detailed router may not clear the congested guides that
+       ``-allow_congestion`` passes.
+     - serious
+     - Every ECO session of the trial ended at 0 router violations, and
+       sign-off's DRC found 0.
+     - each session's router violations; ``drc``
+   * - D9
+     - With every routed instance locked, new cells may land far from their
+       target or not be placed.
+     - moderate
+     - Confirmed: the fast step's largest move was 382.5 um (342 cells,
+       5,686 um in all), and the guard step's own buffers ended as the 16
+       capacitance misses. Open.
+     - legalizer displacement in each session; ``electrical``
+   * - D10
+     - Which clock's mean the port registers are drawn to is not said, and
+       fabric registers could be pulled to the core's mean.
+     - moderate
+     - Only ``clk`` registers are chosen (the mean and the candidates both
+       come from ``clk``'s registers); ``fabric_clk`` port skew passed on the
+       trial.
+     - ``clocks`` (``fabric_clk`` port skew)
