@@ -142,4 +142,42 @@ its own parasitics (``STA-1670``, a syntax error on a net named with spaces):
 ``free_name`` used the return value of ``dict incr``, which is the whole
 dictionary. ``eb5f2ae`` corrects it, and ``make signoff`` was started again in
 the same folder at that commit; it reused every stage up to routing by its
-stamps. Its state at the end of the session is given below.
+stamps. Its figures so far (flow of ``eb5f2ae``, each step on the parasitics
+that the step before wrote at its corner's scaling):
+
+.. code-block:: text
+
+   eco_slow   clock delay: 47 port register leaf nets, 131 buffers; tiles 8 buffers
+              weak drivers buffered: 8 (three of them tile outputs)
+              routed again, scan_en low, slow (1.12 x C): setup WNS -0.057 ns, hold WNS -0.076 ns
+   eco_fast   before repair: hold WNS -0.648 ns; 32 delay cells for 21 register inputs; 298 hold buffers
+              nets changed or moved: 645; largest legalizer move 382.5 um
+              routed again, fast (0.88 x C): hold WNS +0.021 ns, so no second session
+
+The run's guard and hold steps, finish, views, sign-off and own checks had not
+ended when the session's work stopped, so the clean run has no verdict.
+
+Trial p10: guard and hold steps with second sessions
+----------------------------------------------------
+
+From trial p8's fast-step database, the flow of ``eb5f2ae`` ran the guard
+step, which now buffers weak drivers, tile outputs included:
+
+.. code-block:: text
+
+   eco_guard         weak drivers buffered: 39; 77 buffers and 23 upsized cells
+                     after repair +0.336 ns; routed again setup -0.028 ns,
+                     4 slew and 13 capacitance pins over at the slow corner -> second session
+   eco_guard round 2 weak drivers buffered: 10; 23 buffers and 1 upsized cell
+                     after repair +0.270 ns; routed again setup -0.125 ns (TNS -0.252 ns),
+                     8 slew and 7 capacitance pins over
+
+Buffering the tile outputs took the slew misses from 24 pins (trial p8) to 4,
+but the second session did not converge. Its repair again saw +0.270 ns on
+parasitics that its own changes made stale, and routed it lost 0.395 ns, more
+than the first session's 0.364 ns. Repeating a session does not remove that
+error. The repair has to see the routes it makes: legalized cells near where
+it put them, and the changed nets estimated rather than left on their old
+extraction. That is the next change, and it is open. The hold step
+was running at the end of the session, with no figure yet, and the trial had
+no sign-off run.

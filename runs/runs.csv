@@ -66,3 +66,7 @@ top-eco-fast-7t,gcr,ECO fast,0.282,0,-0.131,,0,,gcr-route-7.rst,trial p8: 0.88 x
 top-eco-guard-7t,gcr,ECO guard,-0.029,-0.029,-0.120,,0,,gcr-route-7.rst,trial p8: slow at 1.12 x C; 78 buffers; hold figure at slow with scan_en free
 top-signoff-7t,gcr,signoff,-0.029,-0.029,-0.155,0,0,448540,gcr-route-7.rst,SIGNOFF FAIL: slack electrical (slew 24 cap 16 pins) clocks (pending rows only) record; clk port skew 0.481 ns; DRC LVS IR gatesim pass
 tile-signoff-r2,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-7.rst,SIGNOFF PASS; clean clone at 4451afe from an empty folder; figures equal release 1.0
+top-eco-slow-7c,gcr,ECO slow,-0.057,-0.066,-0.076,,0,,gcr-route-7.rst,clean run at eb5f2ae (stages to routing repeated from 4451afe); 1.12 x C; 131 clock delay buffers; 8 weak drivers
+top-eco-fast-7c,gcr,ECO fast,0.273,0,0.021,,0,,gcr-route-7.rst,clean run: 0.88 x C; 298 hold buffers and 32 delay cells; 645 nets routed again; no second session needed
+top-eco-guard-10t,gcr,ECO guard,-0.028,-0.028,-0.112,,0,,gcr-route-7.rst,trial p10 from p8's fast step: 39 weak drivers (tile outputs); slew 4 and capacitance 13 pins over
+top-eco-guard2-10t,gcr,ECO guard round 2,-0.125,-0.252,-0.134,,0,,gcr-route-7.rst,trial p10 second session: session +0.270 ns lost 0.395 ns routed; slew 8 and capacitance 7 pins over; not converging
