@@ -63,7 +63,9 @@ pass-through scan path), typical hold -0.022 ns, 24 slew and 16 capacitance
 pins over their limits; the `clk` port skew passed at 0.481 ns, and DRC, LVS,
 IR drop (0.27%) and gate-level simulation passed. The flow of the last
 commit, with the guard step's buffering of weak drivers, the hold step and
-the second sessions, has not reached sign-off yet (record).
+the second sessions, has not reached sign-off yet: a clean run of it
+reached routed fast hold of +0.021 ns after its fast step, and its later
+steps and sign-off had not ended when the session's work stopped (record).
 
 Closed on the release (record `runs/gcr-route-6.rst`):
 
@@ -93,6 +95,10 @@ Open, each with its figure in `signoff/pending` (from `top-signoff-7t`):
   16 pins (buffers of the guard step) on the seventh pass's trial. The hold
   step and second sessions of the last commit address these and have not
   been signed off.
+- Each ECO session repairs on parasitics that its own changes make stale
+  (new nets have none, changed nets keep their old extraction), and a second
+  session does not remove that error: on the seventh pass's trial the guard
+  step's second session saw +0.270 ns and routed -0.125 ns.
 - New cells of the ECO land up to 382 um from where the repair put them,
   because the channel between the macro rows is full there.
 - The clock stage balances on global routes, and the routed tree differs
