@@ -178,6 +178,16 @@ parasitics that its own changes made stale, and routed it lost 0.395 ns, more
 than the first session's 0.364 ns. Repeating a session does not remove that
 error. The repair has to see the routes it makes: legalized cells near where
 it put them, and the changed nets estimated rather than left on their old
-extraction. That is the next change, and it is open. The hold step
-was running at the end of the session, with no figure yet, and the trial had
-no sign-off run.
+extraction. That is the next change, and it is open. The hold step then ran on the second guard session's database:
+
+.. code-block:: text
+
+   eco_hold          before repair -0.511 ns; 10 delay cells; after repair +0.052 ns
+                     nets changed or moved: 105; routed again hold -0.026 ns -> second session
+   eco_hold round 2  1 delay cell; after repair +0.050 ns; 10 nets changed
+                     routed again: hold WNS +0.050 ns at the fast corner (0.88 x C), 0 router violations
+
+So the hold step's second session converged, since its changes were few. The
+trial's views were being written when the session's work stopped, and it had
+no sign-off run. The clean run had reached its guard step's second session
+(first session: routed setup -0.008 ns, 4 slew and 10 capacitance pins over).

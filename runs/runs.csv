@@ -70,3 +70,6 @@ top-eco-slow-7c,gcr,ECO slow,-0.057,-0.066,-0.076,,0,,gcr-route-7.rst,clean run 
 top-eco-fast-7c,gcr,ECO fast,0.273,0,0.021,,0,,gcr-route-7.rst,clean run: 0.88 x C; 298 hold buffers and 32 delay cells; 645 nets routed again; no second session needed
 top-eco-guard-10t,gcr,ECO guard,-0.028,-0.028,-0.112,,0,,gcr-route-7.rst,trial p10 from p8's fast step: 39 weak drivers (tile outputs); slew 4 and capacitance 13 pins over
 top-eco-guard2-10t,gcr,ECO guard round 2,-0.125,-0.252,-0.134,,0,,gcr-route-7.rst,trial p10 second session: session +0.270 ns lost 0.395 ns routed; slew 8 and capacitance 7 pins over; not converging
+top-eco-hold-10t,gcr,ECO hold,0.288,0,-0.026,,0,,gcr-route-7.rst,trial p10 on the second guard session: 10 delay cells; 105 nets routed again -> second session
+top-eco-hold2-10t,gcr,ECO hold round 2,0.288,0,0.050,,0,,gcr-route-7.rst,trial p10: 1 delay cell; 10 nets routed again; fast hold +0.050 ns routed (flow's extraction at 0.88 x C); no sign-off run
+top-eco-guard-7c,gcr,ECO guard,-0.008,-0.008,-0.090,,0,,gcr-route-7.rst,clean run at eb5f2ae: 40 weak drivers; slew 4 and capacitance 10 pins over -> second session (not ended)
