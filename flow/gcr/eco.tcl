@@ -37,6 +37,40 @@ read_corner_views $corner
 read_tile_clock_latency
 read_tree_constraints
 read_spef $::env(ECO_SPEF)
+# Estimates for the nets that the stage makes or changes
+# The routed nets take their extracted parasitics from ECO_SPEF. A net that
+# the resizer creates, or whose pins it changes, is estimated again from the
+# source of the last estimate, and with only the SPEF read there was none: on
+# the clean run of the seventh pass the guard step's repair put sg13g2_buf_1
+# cells (wire12875, wire12876, wire12878) on job broadcast nets that span
+# three tiles (1,486 um), seeing no wire on them, and routed they drove up to
+# 384 fF at sign-off's slow corner, against 300; its second session saw setup
+# at +0.291 ns and routed at -0.071 ns. After each legalization every net is
+# therefore estimated from placement, at the slow corner's calibrated wire
+# values, the SPEF is read over that again, and the nets of every cell that
+# this stage added, resized or moved are estimated once more where the
+# legalizer put them. The full estimate also clears the resizer's record of
+# the stage's own edits in odb, without which it refuses to start (EST-0104),
+# and makes placement the source from which the resizer estimates the nets
+# that it changes.
+proc estimate_stage_nets {insts} {
+    estimate_parasitics -placement
+    read_spef $::env(ECO_SPEF)
+    set nets [dict create]
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set nets [$net getName] $iterm
+        }
+    }
+    dict for {name iterm} $nets {
+        foreach net [get_nets -of_objects [iterm_pin $iterm]] {
+            est::estimate_parasitic_net $net
+        }
+    }
+    return [dict size $nets]
+}
 set block [ord::get_db_block]
 set clock_buffer_count [clock_buffer_start]
 report_corner_slack "$label, routed, before repair, scan_en free" $corner
@@ -230,11 +264,31 @@ proc legalize_new_cells {} {
             lappend locked $inst
         }
     }
+    set places [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set places [$inst getName] [$inst getLocation]
+        }
+    }
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "legalized with [llength $locked] routed instances locked"
+    # The resizer keeps no record of a move, nor of the stage's own edits in
+    # odb, so the nets of every cell that this stage added, resized or moved
+    # are estimated again where the legalizer put it.
+    set moved 0
+    set stage_cells {}
+    dict for {name location} $places {
+        set inst [[ord::get_db_block] findInst $name]
+        lappend stage_cells $inst
+        if {[$inst getLocation] ne $location} {
+            incr moved
+        }
+    }
+    set estimated [estimate_stage_nets $stage_cells]
+    puts "legalized with [llength $locked] routed instances locked, $moved cells moved, $estimated nets estimated"
+    return $moved
 }
 global_route -start_incremental -allow_congestion
 
@@ -289,9 +343,15 @@ proc size_up_clock_leaves {limit} {
 # count too: each is driven by a sg13g2_buf_1 inside the tile, and after the
 # seventh pass's fast step its nets into the accumulation slices reached
 # 4.15 ns of slew at the slow corner.
+# On a path short of the setup margin the limit is eco_critical_slew: on the
+# clean run of the seventh pass the one path that missed setup at sign-off
+# (-0.072 ns, u_resolve.word_magnitude[21] into cov_data[14]) went through a
+# sg13g2_xnor2_1 that drove 530 um of wire to a buffer at 1.61 ns of slew
+# (1.29 ns of delay), and the resizer could not rebuild that net (RSZ-0075).
 set eco_driver_slew 2.0
+set eco_critical_slew 1.0
 set eco_driver_buffer sg13g2_buf_8
-proc buffer_weak_drivers {limit buffer} {
+proc buffer_weak_drivers {limit buffer {critical_limit ""} {margin 0}} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set found {}
@@ -299,19 +359,36 @@ proc buffer_weak_drivers {limit buffer} {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
-            set slew [get_property [iterm_pin $iterm] slew_max]
-            if {$slew > $limit} {
+            set pin [iterm_pin $iterm]
+            set slew [get_property $pin slew_max]
+            set weak [expr {$slew > $limit}]
+            if {!$weak && $critical_limit ne "" && $slew > $critical_limit} {
+                set slack [get_property $pin slack_max]
+                set weak [expr {$slack ne "INF" && $slack < $margin}]
+            }
+            if {$weak} {
                 lassign [$iterm getAvgXY] ok x y
                 lappend found [list $iterm $x $y $slew]
             }
         }
     }
-    # insert_buffer crashed on the routed database, so the buffer is made
-    # in odb: the driver moves to a new net, and the buffer drives the old one.
-    set master [[ord::get_db] findMaster $buffer]
-    set count 0
     foreach entry $found {
         lassign $entry iterm x y slew
+        puts [format "weak driver of %s, slew %.3f ns" [[$iterm getNet] getName] $slew]
+    }
+    return [buffer_drivers [lmap entry $found {lindex $entry 0}] $buffer]
+}
+
+# A buffer right beside each driver iterm, which then drives only the
+# buffer, and the buffer the old net. insert_buffer crashed on the routed
+# database, so the buffer is made in odb.
+proc buffer_drivers {iterms buffer} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $buffer]
+    set count 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] ok x y
         set net [$iterm getNet]
         incr count
         set inst [odb::dbInst_create $block $master [free_name eco_driver_buffer_]]
@@ -322,11 +399,100 @@ proc buffer_weak_drivers {limit buffer} {
         [$inst findITerm X] connect $net
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        puts [format "buffer beside the driver of %s, slew %.3f ns, at %.1f %.1f um" [$net getName] $slew \
+        puts [format "buffer %s beside the driver of %s at %.1f %.1f um" [$inst getName] [$net getName] \
             [expr {double($x) / $units}] [expr {double($y) / $units}]]
     }
     global_connect
     return $count
+}
+
+# Drivers near the capacitance limit
+# The resizer's repair_design meets the limit by buffering along the net's
+# estimated Steiner tree, and on a routed net that is longer than the tree it
+# finds no buffer to add: on the trial of the eighth pass it counted 81 pins
+# over the limit less its margin and changed none, and six stayed over at
+# sign-off's slow corner (u_accum.g_slice[3].u_slice.fetch_contrib[3]$_DFF_P_/Q
+# at 317 fF, hold12506/X at 313 fF, against 300). Each driver whose load,
+# scaled to the slow corner, is above the fraction eco_cap_fraction of its
+# limit becomes the next size of its kind whose limit holds the load with
+# that margin, or, where there is none, gets a buffer beside it.
+set eco_cap_fraction 0.95
+proc read_capacitance_limits {} {
+    global capacitance_limits
+    set capacitance_limits [dict create]
+    set channel [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+    set cell ""
+    set pin ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+        } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            dict set capacitance_limits $cell/$pin $limit
+        }
+    }
+    close $channel
+    if {[dict size $capacitance_limits] < 60} {
+        error "read_capacitance_limits: only [dict size $capacitance_limits] output pin limits in the slow Liberty"
+    }
+}
+proc size_up_loaded_drivers {fraction scale buffer} {
+    global capacitance_limits
+    set block [ord::get_db_block]
+    set scene [sta::find_scene $::corner]
+    set db [ord::get_db]
+    set sized 0
+    set buffered {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set key [$master getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $capacitance_limits $key]} continue
+            if {[string match *lgcp* [$master getName]]} continue
+            set clock_load 0
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] in {CLK GATE_CLK}} {
+                    set clock_load 1
+                }
+            }
+            if {$clock_load} continue
+            set limit [dict get $capacitance_limits $key]
+            set pin [iterm_pin $iterm]
+            set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12 * $scale}]
+            if {$load <= $fraction * $limit} continue
+            set choice ""
+            if {[regexp {^(.*_)([0-9]+)$} [$master getName] -> stem size]} {
+                set best 1e9
+                foreach candidate [$db getLibs] {
+                    foreach other [$candidate getMasters] {
+                        set other_name [$other getName]
+                        if {![string match ${stem}* $other_name]} continue
+                        set other_size [string range $other_name [string length $stem] end]
+                        if {![string is digit -strict $other_size]} continue
+                        if {$other_size <= $size || $other_size >= $best} continue
+                        set other_key [$other getName]/[[$iterm getMTerm] getName]
+                        if {![dict exists $capacitance_limits $other_key]} continue
+                        if {[lsearch -exact $::dont_use_cells [$other getName]] >= 0} continue
+                        if {$load > $fraction * [dict get $capacitance_limits $other_key]} continue
+                        set best $other_size
+                        set choice $other
+                    }
+                }
+            }
+            if {$choice ne ""} {
+                puts [format "driver %s %s -> %s, load %.1f fF at the slow corner, limit %.0f fF" \
+                    [[$iterm getInst] getName] [$master getName] [$choice getName] [expr {$load * 1000}] [expr {$limit * 1000}]]
+                [$iterm getInst] swapMaster $choice
+                incr sized
+            } else {
+                lappend buffered $iterm
+            }
+        }
+    }
+    set count [buffer_drivers $buffered $buffer]
+    return "$sized sized up, $count buffered"
 }
 
 # Hold at the tiles' outputs
@@ -392,6 +558,7 @@ proc delay_tile_loads {tiles margin cell} {
 
 # Repair
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
+read_capacitance_limits
 # Port skew and tile balance on the routed clock
 # The clock stage balances the tree on global routes, and the routed tree
 # differs: on the release run the registers' mean arrival at the slow corner
@@ -441,9 +608,20 @@ if {$step eq "slow"} {
     # that is not confirmed. Only the inputs that miss hold on the view now
     # get delay cells.
     puts "$label: delay cells after the tiles: [delay_tile_loads $tile_names $hold_margin $tile_delay_cell]"
+    legalize_new_cells
     report_corner_slack "$label, delay cells after the tiles" $corner
-    repair_timing -hold -hold_margin $hold_margin
-    report_corner_slack "$label, after repair on routed parasitics, scan_en free" $corner
+    # Loads here are at the fast corner's 0.88 times nominal capacitance, and
+    # the limit binds at the slow corner's 1.12 times. The drivers are sized
+    # before the hold repair, so that it sees them, and once more after it,
+    # for its own cells, with the hold repair again behind that.
+    set fast_to_slow [expr {1.12 / 0.88}]
+    foreach pass {1 2} {
+        puts "$label: drivers near the capacitance limit:\
+            [size_up_loaded_drivers $eco_cap_fraction $fast_to_slow $eco_driver_buffer]"
+        legalize_new_cells
+        repair_timing -hold -hold_margin $hold_margin
+        report_corner_slack "$label, after repair pass $pass on routed parasitics, scan_en free" $corner
+    }
 } else {
     # Guard at the slow corner
     # The fast step loads only the fast corner. On the release run its hold
@@ -458,13 +636,23 @@ if {$step eq "slow"} {
     # once more, and holds routed cells as the others do. A stronger driver
     # makes its paths faster, so the hold step follows.
     set_case_analysis 0 [get_ports scan_en]
-    puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer]"
+    puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer \
+        $eco_critical_slew $eco_setup_margin]"
     legalize_new_cells
-    unset_dont_touch $clock_gates
-    repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-    set_dont_touch $clock_gates
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-    report_corner_slack "$label, after repair on routed parasitics, scan_en low" $corner
+    # The repair runs again on what the legalizer moved, at most
+    # eco_guard_passes times in all.
+    set eco_guard_passes 3
+    for {set pass 1} {$pass <= $eco_guard_passes} {incr pass} {
+        unset_dont_touch $clock_gates
+        repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+        set_dont_touch $clock_gates
+        repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+        report_corner_slack "$label, after repair pass $pass, scan_en low" $corner
+        puts "$label: slew and capacitance pins over after pass $pass:\
+            [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]"
+        if {[legalize_new_cells] == 0} break
+    }
+    puts "$label: drivers near the capacitance limit: [size_up_loaded_drivers $eco_cap_fraction 1.0 $eco_driver_buffer]"
     unset_case_analysis [get_ports scan_en]
 }
 legalize_new_cells
