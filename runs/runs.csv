@@ -73,3 +73,9 @@ top-eco-guard2-10t,gcr,ECO guard round 2,-0.125,-0.252,-0.134,,0,,gcr-route-7.rs
 top-eco-hold-10t,gcr,ECO hold,0.288,0,-0.026,,0,,gcr-route-7.rst,trial p10 on the second guard session: 10 delay cells; 105 nets routed again -> second session
 top-eco-hold2-10t,gcr,ECO hold round 2,0.288,0,0.050,,0,,gcr-route-7.rst,trial p10: 1 delay cell; 10 nets routed again; fast hold +0.050 ns routed (flow's extraction at 0.88 x C); no sign-off run
 top-eco-guard-7c,gcr,ECO guard,-0.008,-0.008,-0.090,,0,,gcr-route-7.rst,clean run at eb5f2ae: 40 weak drivers; slew 4 and capacitance 10 pins over -> second session (not ended)
+top-eco-guard2-7c,gcr,ECO guard round 2,-0.071,-0.095,-0.092,,0,,gcr-route-8.rst,clean run at eb5f2ae: session saw +0.291 ns; 7 weak drivers; 9 capacitance pins over (stale parasitics)
+top-eco-hold-7c,gcr,ECO hold,0.287,0,0.049,,0,,gcr-route-8.rst,clean run at eb5f2ae: 46 hold buffers; fast hold +0.049 ns routed (flow's extraction)
+top-signoff-7c,gcr,signoff,-0.072,-0.096,0.020,0,0,450401,gcr-route-8.rst,SIGNOFF FAIL (slack: setup 2 endpoints; electrical: capacitance 10 pins worst 384.4 fF; record; pending rows with nothing failing under them); port skew 0.458 ns; xprop/scan/flat/targets PASS
+top-eco-guard-8t1,gcr,ECO guard,0.557,0,-0.092,,0,,gcr-route-8.rst,trial on 7c's 5_5_eco_hold: placement source for changed nets; session +0.611 ns; 0 slew and 6 capacitance pins over
+top-eco-guard-8t2,gcr,ECO guard,0.560,0,-0.089,,0,,gcr-route-8.rst,trial of a747a51 on 7c's 5_5_eco_hold: 10 drivers sized up and 2 buffered; no pin over slew or capacitance
+top-eco-hold-8t3,gcr,ECO hold,0.295,0,0.051,,0,,gcr-route-8.rst,trial of a747a51 on 8t1's result: 10 drivers sized up and 2 buffered; fast hold +0.051 ns routed

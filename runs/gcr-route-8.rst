@@ -1,0 +1,138 @@
+gcr eighth pass: the ECO steps estimate the nets that they change, and a clean run of the flow
+============================================================================================
+
+This pass again works on the ECO stages only. The stages up to routing are
+those of release 1.0's flow (their content stamps are unchanged), and every
+back-end stage runs on four threads.
+
+The clean run of the seventh pass
+---------------------------------
+
+The clean run that the seventh pass record left unfinished (run folder
+started empty at ``4451afe``, ECO steps from ``eb5f2ae``; the record of the
+seventh pass says how it was moved and restarted) ran to its end before the
+stop of that session: guard step second session, hold step, finish, views,
+sign-off of both levels and the own checks up to ``check-targets``, which the
+stop cut off. ``check-targets`` was run again on its build at the start of
+this pass.
+
+.. code-block:: text
+
+   eco_guard_round2, after repair on routed parasitics, scan_en low, slow corner: setup WNS 0.291 ns
+   eco_guard_round2, routed again, scan_en low, slow corner: setup WNS -0.071 ns, TNS -0.095 ns
+   eco_guard_round2: routed setup -0.071 ns, 0 slew and 9 capacitance pins over after 2 rounds
+   eco_hold, routed again, scan_en free, fast corner: setup WNS 0.287 ns, TNS 0.000 ns, hold WNS 0.049 ns
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL gcr (not signed off): 27 passed; failed: slack, clocks, electrical, record
+
+Sign-off of the top (run ``top-signoff-7c``):
+
+* ``slack``: setup at the slow corner -0.072 ns at 2 endpoints,
+  ``u_resolve.word_magnitude[21]`` into ``u_resolve.cov_data[14]``. Hold
+  passes at every corner (fast +0.020 ns). The other failing items of
+  ``slack`` and of ``clocks`` are pending rows of ``eb5f2ae`` under which
+  nothing failed any more (hold at every corner, typical setup, output setup
+  and hold, ``clk`` port skew).
+* ``electrical``: capacitance at 10 pins at the slow corner, 4 typical, 1
+  fast; worst ``wire12875/X`` 384.4 fF against 300 fF. Slew passes at every
+  corner (the pending slew rows failed as empty).
+* ``record``: cell area, power, setup slack and wire length moved from the
+  fourth pass's recorded figures.
+* DRC (0), LVS, antennas, IR drop (0.27%), gate-level simulation
+  (``span_rate`` 0.999), port skew (0.458 ns) and the 22 other checks pass.
+
+Own checks on the same build: ``check-xprop`` PASS, ``check-scan`` PASS
+(every chain of both levels flushed without a wrong bit), ``check-flat`` PASS
+at both corners (worst setup +1.283 ns, stall into the top's gates at slow;
+worst hold +0.059 ns, update from ``u_tile0`` at fast), ``check-targets`` PASS
+(SRAM lead 1.258 ns at slow, window 0.41 to 1.27 ns, and 0.534 ns at fast,
+window 0.30 to 1.58 ns; tiles' registers 0.128 ns before the top's at slow,
+tolerance 0.150 ns).
+
+Causes
+------
+
+The sign-off's setup path:
+
+.. code-block:: text
+
+     1  125.8436    1.6139    1.2905    6.7512 ^ _10936_/Y (sg13g2_xnor2_1)
+     6  230.1481    0.2118    0.6011    7.3522 ^ place8536/X (sg13g2_buf_8)
+   ...
+                                       -0.0722   slack (VIOLATED)
+
+``_10936_`` at (749, 238) um drives 530 um of wire to ``place8536`` at
+(1279, 241) um. Its slew of 1.61 ns was under the guard step's weak-driver
+limit of 2.0 ns, and the resizer could not rebuild the net (``RSZ-0075
+makeBufferedNet failed``).
+
+The capacitance pins, read from the routed database:
+
+.. code-block:: text
+
+   wire12875 sg13g2_buf_1 at 1133,1323 net net12866 1486 um (HPWL), loads u_tile1, u_tile2, u_tile3 and 3 diodes
+   wire12876 sg13g2_buf_1 at 1150,1319 net net12867 1480 um, the same three tiles
+   wire12878 sg13g2_buf_1 at 1767,1315 net net12869 1485 um, u_tile0 to u_tile2
+   load_slew12874 sg13g2_buf_1 at 1643,1315 net net12865 1229 um, u_tile0 and u_tile1
+
+These are cells that the guard step's ``repair_design`` made on job
+broadcast nets. A session that reads only the SPEF has no source from which
+the resizer estimates the nets that it creates or changes, so it saw those
+nets without wire and took the smallest buffer. This is the stale-parasitics
+fault of the seventh pass record (finding D5): its second session saw
++0.291 ns and routed at -0.071 ns. The other six pins (``_16902_/Y`` 318.7 fF,
+``u_accum.g_slice[3].u_slice.fetch_contrib[3]$_DFF_P_/Q`` 317.2 fF,
+``hold12506/X`` 312.8 fF and three within 15 fF of their limit) are routed
+nets longer than the resizer's Steiner estimate: ``repair_design`` counted 81
+pins over the limit less its margin and changed none of them.
+
+Changes (commit ``a747a51``)
+----------------------------
+
+* After ``read_spef``, placement is the source from which the resizer
+  estimates the nets that it changes. After each legalization every net is
+  estimated from placement, the SPEF is read over that, and the nets of every
+  cell that the step added, resized or moved are estimated again where the
+  legalizer put them. (Estimating once at the start made the resizer track
+  the step's own odb edits and stop with ``EST-0104``; estimating single
+  nets without it crashed the session.)
+* The guard step repairs slew, capacitance and setup again after each
+  legalization that moved a cell, up to three passes.
+* Weak drivers: besides every driver over 2.0 ns of slew, a driver over
+  1.0 ns on a path short of the setup margin (0.6 ns) gets a buffer beside it.
+* Drivers whose load, scaled to the slow corner, is above 0.95 of their
+  Liberty limit become the next size of their kind that holds the load
+  (``sg13g2_sdfrbpq_1`` to ``_2``, ``sg13g2_inv_1`` to ``_2``), or get a
+  buffer where there is none. The guard step does this at the slow corner;
+  the fast and hold steps do it at 1.12/0.88 times their fast-corner load,
+  before the hold repair and once more after it.
+
+Trials on the clean run's databases
+-----------------------------------
+
+Each trial is one ECO session of the new ``eco.tcl`` on a copy of the
+clean run's build, four threads.
+
+.. code-block:: text
+
+   t1 guard on 5_5_eco_hold.odb (without the capacitance sizing)
+     eco_guard: weak drivers buffered: 7     (_10936_ at 1.614 ns among them; the four sg13g2_buf_1 above)
+     eco_guard, after repair pass 1, scan_en low, slow corner: setup WNS 0.611 ns
+     eco_guard: slew and capacitance pins over after pass 2: 0 6
+     eco_guard, routed again, scan_en low, slow corner: setup WNS 0.557 ns, TNS 0.000 ns
+     eco_guard: routed setup 0.557 ns, 0 slew and 6 capacitance pins over
+   t2 guard on 5_5_eco_hold.odb (commit a747a51)
+     eco_guard: drivers near the capacitance limit: 10 sized up, 2 buffered
+     eco_guard, routed again, scan_en low, slow corner: setup WNS 0.560 ns, TNS 0.000 ns
+     (no pin over the slew or capacitance limit; no second session)
+   t3 hold on t1's result (commit a747a51)
+     eco_hold: drivers near the capacitance limit: 10 sized up, 2 buffered
+     eco_hold, routed again, scan_en free, fast corner: setup WNS 0.295 ns, hold WNS 0.051 ns
+
+The guard step's repair now sees within 0.06 ns what routing gives
+(+0.611 ns against +0.557 ns, where it was +0.291 ns against -0.071 ns), and
+its second session is no longer needed. The loads that the fast-corner step
+scales to the slow corner agree with the slow corner's within 3 fF
+(``_14427_``: 299.0 fF against 297.8 fF).
+
+These are the flow's own extraction and timing, not sign-off's.
