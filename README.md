@@ -51,21 +51,22 @@ the capacitance limit (worst 454 fF), 10 antenna diode pins over the slew
 limit, 2 register clock pins at 164.6 ps and a `fabric_clk` port skew of
 0.50094 ns. The RTL is frozen at commit `077955c`.
 
-After the release, the ECO stages changed (seventh pass, record
-`runs/gcr-route-7.rst`). They hold every routed instance while they
-legalize, delay the clocks of early `clk` port registers and tiles on the
-routed tree, read parasitics at sign-off's corner scaling, and run in four
-steps (slow, fast, a slow-corner guard and a fast-corner hold step), each
-step again while its routed result misses. A trial of the first three steps
-on the release's routed database (run `top-signoff-7t`) gave `SIGNOFF FAIL`
-with setup -0.029 ns at one endpoint, fast hold -0.155 ns at 5 endpoints (a
-pass-through scan path), typical hold -0.022 ns, 24 slew and 16 capacitance
-pins over their limits; the `clk` port skew passed at 0.481 ns, and DRC, LVS,
-IR drop (0.27%) and gate-level simulation passed. The flow of the last
-commit, with the guard step's buffering of weak drivers, the hold step and
-the second sessions, has not reached sign-off yet: a clean run of it
-reached routed fast hold of +0.021 ns after its fast step, and its later
-steps and sign-off had not ended when the session's work stopped (record).
+After the release, the ECO stages changed (seventh and eighth passes,
+records `runs/gcr-route-7.rst` and `runs/gcr-route-8.rst`). They hold every
+routed instance while they legalize, delay the clocks of early `clk` port
+registers and tiles on the routed tree, read parasitics at sign-off's corner
+scaling, and run in four steps (slow, fast, a slow-corner guard and a
+fast-corner hold step). A clean run of the seventh pass's flow (`eb5f2ae`,
+run `top-signoff-7c`) gave `SIGNOFF FAIL` on setup at the slow corner
+(-0.072 ns at 2 endpoints), capacitance at 10 pins (worst 384.4 fF) and
+`record` only: hold passed at every corner (fast +0.020 ns), slew and the
+`clk` port skew (0.458 ns) passed, and `check-xprop`, `check-scan`,
+`check-flat` and `check-targets` passed on its build. The eighth pass found
+the cause of both misses (the ECO sessions had no estimate for the nets that
+they changed) and changed the ECO steps in `a747a51`; on the clean run's
+databases its guard step routed at +0.560 ns with no slew or capacitance
+miss (flow's extraction, not sign-off). A clean `make signoff` of that
+commit had not ended when this was written.
 
 Closed on the release (record `runs/gcr-route-6.rst`):
 
@@ -87,30 +88,22 @@ fast inside the derived window); the tile's Liberty views carry wires and are
 written one corner a session; `make views` builds the hand-off views of both
 levels; the bench's core reset waits on observable state.
 
-Open, each with its figure in `signoff/pending` (from `top-signoff-7t`):
+Open:
 
-- Setup at the slow corner (-0.029 ns), hold at the fast and typical corners
-  (-0.155 and -0.022 ns, one pass-through scan path), slew at 24 pins (tile
-  outputs, each driven by `sg13g2_buf_1` inside the tile) and capacitance at
-  16 pins (buffers of the guard step) on the seventh pass's trial. The hold
-  step and second sessions of the last commit address these and have not
-  been signed off.
-- Each ECO session repairs on parasitics that its own changes make stale
-  (new nets have none, changed nets keep their old extraction), and a second
-  session does not remove that error: on the seventh pass's trial the guard
-  step's second session saw +0.270 ns and routed -0.125 ns.
-- New cells of the ECO land up to 382 um from where the repair put them,
-  because the channel between the macro rows is full there.
+- Sign-off of the top on the eighth pass's flow (`a747a51`): the clean run
+  `top-signoff-7c` of the seventh pass missed setup by 0.072 ns and
+  capacitance at 10 pins; `signoff/pending` is empty for the run of the
+  eighth pass, and gets a row for whatever that run still misses.
 - The clock stage balances on global routes, and the routed tree differs
   (register mean 2.83 ns there, 3.21 ns routed, pass-through registers up to
-  0.85 ns early). The ECO now corrects this with delay buffers rather than at
-  its cause.
-- The `record` check fails while `runs/signoff.csv` keeps the fourth pass's
-  figures.
-- One `make signoff` start to end from an empty folder: release 1.0 ran in
-  two parts, and this pass's clean run was moved to later commits before its
-  ECO stages and started again at `eb5f2ae` after a fault in the slow step
-  (record).
+  0.85 ns early). The ECO corrects this with delay buffers rather than at its
+  cause.
+- New cells of the ECO land up to 382 um from where the repair put them in
+  the channel between the macro rows (seventh pass); the eighth pass
+  estimates their nets where they land and repairs again, but does not make
+  room for them.
+- The `record` check fails until `runs/signoff.csv` is recorded from the run
+  that signs off.
 
 ## Targets and results
 
