@@ -330,7 +330,12 @@ and guard steps but not the hold step or second sessions) showed:
      - Two buffers on each tile's clock pin move setup and hold on every
        path across the tile edge, and no flat timing was run after it.
      - serious
-     - Open. ``check-flat`` and ``check-targets`` were not run on the trial.
+     - Open on the trial. On the seventh pass's clean run
+       (``top-signoff-7c``, ``runs/gcr-route-8.rst``), which has the same
+       clock delay, ``check-flat`` passed at both corners (worst hold
+       +0.059 ns, update from ``u_tile0`` at fast) and ``check-targets``
+       passed (tiles' registers 0.128 ns before the top's at slow, tolerance
+       0.150 ns).
      - ``check-flat`` and ``check-targets`` on the final database
    * - D5
      - Nets that a session creates or changes keep stale or no parasitics in
@@ -339,6 +344,14 @@ and guard steps but not the hold step or second sessions) showed:
      - Confirmed for the guard step: +0.336 ns in the session, -0.029 ns
        routed. The guard step now runs a second session while it misses; the
        slow step runs once (+0.560 ns in the session, +0.224 ns routed).
+       The second session did not cure it (clean run: +0.291 ns seen,
+       -0.071 ns routed), because a session that reads only the SPEF has no
+       source from which the resizer estimates the nets that it changes.
+       The eighth pass gives it placement as that source and estimates every
+       net of a cell that a step adds, resizes or moves after each
+       legalization: guard trial +0.611 ns seen, +0.557 ns routed. The slow
+       step still loses 0.32 ns (trial: +0.156 ns seen, -0.166 ns routed),
+       which the guard step after it makes up.
      - each step's log, session figure against routed figure
    * - D6
      - The stages' databases hold a tenth of the kit's via resistances, so
@@ -369,7 +382,9 @@ and guard steps but not the hold step or second sessions) showed:
      - moderate
      - Confirmed: the fast step's largest move was 382.5 um (342 cells,
        5,686 um in all), and the guard step's own buffers ended as the 16
-       capacitance misses. Open.
+       capacitance misses. The eighth pass estimates the nets of moved cells
+       where they land and repairs again (guard trial: no pin over the limit
+       routed); it does not make room for them in the channel.
      - legalizer displacement in each session; ``electrical``
    * - D10
      - Which clock's mean the port registers are drawn to is not said, and
