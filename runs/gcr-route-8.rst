@@ -129,9 +129,19 @@ clean run's build, four threads.
      eco_hold: drivers near the capacitance limit: 10 sized up, 2 buffered
      eco_hold, routed again, scan_en free, fast corner: setup WNS 0.295 ns, hold WNS 0.051 ns
 
+   t4 slow on 5_route.odb (commit a747a51; the same input and code as the slow step of the clean run below)
+     eco_slow: clock delay: 47 port register leaf nets, 131 buffers; tiles 8 buffers
+     eco_slow, after repair on routed parasitics, scan_en low, slow corner: setup WNS 0.156 ns
+     legalized with 24501 routed instances locked, 255 cells moved, 583 nets estimated
+     eco_slow, routed again, scan_en low, slow corner: setup WNS -0.166 ns, TNS -0.522 ns, hold WNS -0.128 ns
+
 The guard step's repair now sees within 0.06 ns what routing gives
 (+0.611 ns against +0.557 ns, where it was +0.291 ns against -0.071 ns), and
-its second session is no longer needed. The loads that the fast-corner step
+its second session is no longer needed. The slow step still loses 0.32 ns
+between its repair and routing (the clean run of the seventh pass lost
+less, -0.057 ns routed): it repairs once, and its hold repair at the slow
+corner comes after its setup repair with no setup repair behind it. The
+guard step after it is there to make that up. The loads that the fast-corner step
 scales to the slow corner agree with the slow corner's within 3 fF
 (``_14427_``: 299.0 fF against 297.8 fF).
 
