@@ -481,6 +481,15 @@ proc size_up_loaded_drivers {fraction scale buffer} {
                     }
                 }
             }
+            # A cell that the floorplan placed FIRM (the pass-through
+            # registers at their pins) stays as it is: the legalizer does not
+            # move it, so a wider master would overlap its neighbour (on the
+            # trial of the eighth pass u_passthru.stage_a_data[18] as
+            # sg13g2_sdfrbpq_2 overlapped clkbuf_gcr_422, DPL-0033). It gets
+            # a buffer beside it instead.
+            if {[[$iterm getInst] getPlacementStatus] ne "PLACED"} {
+                set choice ""
+            }
             if {$choice ne ""} {
                 puts [format "driver %s %s -> %s, load %.1f fF at the slow corner, limit %.0f fF" \
                     [[$iterm getInst] getName] [$master getName] [$choice getName] [expr {$load * 1000}] [expr {$limit * 1000}]]
