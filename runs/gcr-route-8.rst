@@ -146,3 +146,25 @@ scales to the slow corner agree with the slow corner's within 3 fF
 (``_14427_``: 299.0 fF against 297.8 fF).
 
 These are the flow's own extraction and timing, not sign-off's.
+
+A fault found by the trials
+---------------------------
+
+The fast step of ``a747a51`` on the slow step's result (trial t5) failed its
+placement check:
+
+.. code-block:: text
+
+   driver u_passthru.stage_a_data\[18\]$_DFF_P_ sg13g2_sdfrbpq_1 -> sg13g2_sdfrbpq_2, load 285.4 fF at the slow corner, limit 300 fF
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_passthru.stage_a_data\[18\]$_DFF_P_ (sg13g2_sdfrbpq_2) overlaps clkbuf_gcr_422 (sg13g2_buf_4)
+   [ERROR DPL-0033] detailed placement checks failed.
+   FAIL check_placement: DPL-0033
+
+The pass-through registers are placed FIRM by the floorplan, the legalizer
+leaves FIRM cells where they are, and the wider master overlapped its
+neighbour. Commit ``a815a66`` gives such a driver a buffer beside it
+instead. The clean run of ``a747a51`` (below) was stopped after its slow
+step, before it reached this point, and started again at ``a815a66`` in the
+same folder; its slow step then ran again, since its script changed.
+

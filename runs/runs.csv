@@ -80,3 +80,4 @@ top-eco-guard-8t1,gcr,ECO guard,0.557,0,-0.092,,0,,gcr-route-8.rst,trial on 7c's
 top-eco-guard-8t2,gcr,ECO guard,0.560,0,-0.089,,0,,gcr-route-8.rst,trial of a747a51 on 7c's 5_5_eco_hold: 10 drivers sized up and 2 buffered; no pin over slew or capacitance
 top-eco-hold-8t3,gcr,ECO hold,0.295,0,0.051,,0,,gcr-route-8.rst,trial of a747a51 on 8t1's result: 10 drivers sized up and 2 buffered; fast hold +0.051 ns routed
 top-eco-slow-8t4,gcr,ECO slow,-0.166,-0.522,-0.128,,0,,gcr-route-8.rst,trial of a747a51 on 7c's 5_route (equal to the clean run of a747a51's slow step): 131 clock delay buffers; 8 weak drivers; session +0.156 ns seen
+top-eco-fast-8t5,gcr,ECO fast,0.313,0,0.051,,,,gcr-route-8.rst,trial of a747a51 on 8t4: check_placement failed (DPL-0033): FIRM pass-through register sized up in place overlapped clkbuf_gcr_422; fixed in a815a66
