@@ -168,3 +168,70 @@ instead. The clean run of ``a747a51`` (below) was stopped after its slow
 step, before it reached this point, and started again at ``a815a66`` in the
 same folder; its slow step then ran again, since its script changed.
 
+The clean run of the eighth pass (runs ``tile-signoff-8c``, ``top-signoff-8c``)
+-------------------------------------------------------------------------------
+
+Build folder ``/var/cache/gcr-r3``, empty at the start, four threads for
+every back-end stage. The checkout moved during the run, as follows:
+
+* 15:27, checkout ``8846d0e``: ``make build/gcr/results/5_route.odb`` built
+  the tile to GDS and its views, and the top to routing. The top's
+  ``5_route.odb`` is byte for byte the seventh pass's clean run's.
+* 16:35, checkout ``ca70ba7`` (ECO code of ``a747a51``): ``make signoff``
+  signed off the tile and ran the slow step; it was stopped at 17:05 in the
+  fast step, when trial t5 had shown the FIRM fault above.
+* 17:17, checkout ``a815a66``: ``make signoff`` again. The slow step ran
+  again (its script changed), then the fast, guard and hold steps, finish,
+  views, sign-off of both levels and the own checks.
+* 18:57, while the hold step ran, the checkout moved to ``574b0ea``, which
+  changes only ``runs/`` and ``signoff/``: the figures recorded from the
+  trial chain and the pending row for the port skew. Sign-off read them.
+
+The trial chain (slow step t4, then t6: fast, guard and hold steps of
+``a815a66``, then finish, in a copy of the seventh pass's clean build)
+gave the same databases as the clean run: ``5_5_eco_hold.odb`` and
+``6_final.odb`` have equal checksums in both folders. Its sign-off figures,
+recorded with ``signoff run --only slack,placement,routing --record`` before
+the clean run's sign-off, are therefore the clean run's.
+
+.. code-block:: text
+
+   eco_slow, routed again, scan_en low, slow corner: setup WNS -0.166 ns, TNS -0.522 ns, hold WNS -0.128 ns
+   eco_fast: drivers near the capacitance limit: 14 sized up, 9 buffered
+   eco_fast, routed again, scan_en low, fast corner: setup WNS 2.545 ns, TNS 0.000 ns, hold WNS 0.029 ns
+   eco_guard: weak drivers buffered: 31
+   eco_guard, after repair pass 2, scan_en low, slow corner: setup WNS 0.603 ns
+   eco_guard: drivers near the capacitance limit: 1 sized up, 1 buffered
+   eco_guard, routed again, scan_en low, slow corner: setup WNS 0.575 ns, TNS 0.000 ns, hold WNS -0.117 ns
+   eco_hold, routed again, scan_en free, fast corner: setup WNS 0.269 ns, hold WNS -0.018 ns   (second session follows)
+   eco_hold_round2, routed again, scan_en free, fast corner: setup WNS 0.269 ns, hold WNS 0.027 ns
+
+Trial chain, ``signoff run --only slack,power,placement,routing,electrical,clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       12 of 13 items passed, 325 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.50036 ns (at most 0.5), _20587_/CLK at 2.919, mean 3.419; 1 of 555 port registers over
+   figures: cell_area_um2=4.5314e+05 wire_length_um=2.4171e+06 setup_slack_ns=0.5731 hold_slack_ns=0.014704
+
+``slack``, ``electrical``, ``routing`` and ``placement`` passed. The power
+figure of that run (56.0 mW) has no activity, since ``--only`` runs no
+gate-level simulation, and was not recorded.
+
+The port skew miss: ``_20587_`` is ``u_regs.stall_count[24]``, whose scan
+data comes from a ``scan_in`` input buffer. The slow step's
+``port_register_pins`` leaves out registers fed only from the scan inputs,
+since case analysis holds scan off in the functional mode; sign-off counts
+them as port registers in that mode too. The fix (count them) is not made:
+there was no time left in the pass to run the ECO chain again.
+
+Cells of the final databases (``make cell-breakdown``): the top has 25,676
+placed cells without fill (9,473 synthesized logic, 3,195 flip-flops, 63
+clock gates, 1,913 clock tree buffers, 3,065 repair buffers, 1,665 delay
+cells, 1,047 antenna diodes, 5,243 tie cells); each tile 19,279. All
+levels: 4 x 19,279 + 25,676 = 102,792 placed cells without fill.
+
+Metal1 to Metal5 of the clean run's GDS, drawn by ``flow/common/picture.py``:
+
+.. image:: pictures/gcr-route-8.png
+

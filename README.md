@@ -29,44 +29,36 @@ of each level.
 
 ## Status
 
-**Release 1.0 (commit `4cdd3f1`, tag `release-1.0`) is not signed off.**
-Its flow is that of commit `689e7cf`, built by
-`make signoff` from an empty build folder (record `runs/release-1.0.rst`,
-which says how the run was split in two parts and why). `gcr_tile` gives
-`SIGNOFF PASS` (setup +0.267 ns, hold +0.047 ns). `gcr` gives
-`SIGNOFF FAIL`: setup misses by 4.644 ns at the slow
-corner at 79 endpoints (the pass-through inputs, after the fast ECO routed
-them again), hold by 0.441 ns at the fast corner at 10 endpoints,
-capacitance at 48 pins (worst 1,237 fF), slew at 108 pins (worst 11.13 ns)
-and the `clk` port skew (0.850 ns against 0.5 ns); the `record` check fails
-too, because `runs/signoff.csv` keeps the fourth pass's figures. DRC (0
-violations), LVS, antennas, IR drop (0.35%), gate-level simulation
-(`span_rate` 0.999) and 22 more checks pass.
+**Latest: the eighth pass's clean run (flow of commit `a815a66`, record
+`runs/gcr-route-8.rst`, runs `tile-signoff-8c` and `top-signoff-8c`).**
+`gcr_tile` gives `SIGNOFF PASS` (setup +0.267 ns, hold +0.047 ns). `gcr` is
+not signed off: its one failing item is the `clk` port skew at the slow
+corner, 0.50036 ns against 0.5 ns, on one of 555 port registers
+(`u_regs.stall_count[24]`, whose scan data comes from a scan input and which
+the slow ECO step does not count as a port register). It stands as a row
+in `signoff/pending`, so the verdict is at best `SIGNOFF OPEN`; see the
+record for the verdict line of the run. Setup (+0.573 ns at the slow
+corner) and hold (+0.015 ns at the fast corner) pass in both modes at every
+corner, no pin breaks the slew or capacitance limit, and DRC, LVS, antennas,
+IR drop, gate-level simulation (`span_rate` 0.999) and `record` pass. The
+build folder started empty, but the checkout moved three times during the
+run (the record lists each move and why); it is not one uninterrupted
+`make signoff` of one commit.
 
-The best routed top is still the fourth pass (commit `d7b2b72`, record
-`runs/gcr-route-4.rst`, built against tile views without wires): setup and
-hold met at every corner in both modes, DRC (0 violations), LVS, antennas
-and 24 more checks pass, and `electrical` and `clocks` fail on 31 pins over
-the capacitance limit (worst 454 fF), 10 antenna diode pins over the slew
-limit, 2 register clock pins at 164.6 ps and a `fabric_clk` port skew of
-0.50094 ns. The RTL is frozen at commit `077955c`.
+Release 1.0 (commit `4cdd3f1`, tag `release-1.0`, record
+`runs/release-1.0.rst`) is not signed off: its top missed setup by 4.644 ns,
+hold by 0.441 ns, 48 capacitance and 108 slew pins and the `clk` port skew
+(0.850 ns). No later release has been made.
 
-After the release, the ECO stages changed (seventh and eighth passes,
-records `runs/gcr-route-7.rst` and `runs/gcr-route-8.rst`). They hold every
-routed instance while they legalize, delay the clocks of early `clk` port
-registers and tiles on the routed tree, read parasitics at sign-off's corner
-scaling, and run in four steps (slow, fast, a slow-corner guard and a
-fast-corner hold step). A clean run of the seventh pass's flow (`eb5f2ae`,
-run `top-signoff-7c`) gave `SIGNOFF FAIL` on setup at the slow corner
-(-0.072 ns at 2 endpoints), capacitance at 10 pins (worst 384.4 fF) and
-`record` only: hold passed at every corner (fast +0.020 ns), slew and the
-`clk` port skew (0.458 ns) passed, and `check-xprop`, `check-scan`,
-`check-flat` and `check-targets` passed on its build. The eighth pass found
-the cause of both misses (the ECO sessions had no estimate for the nets that
-they changed) and changed the ECO steps in `a747a51`; on the clean run's
-databases its guard step routed at +0.560 ns with no slew or capacitance
-miss (flow's extraction, not sign-off). A clean `make signoff` of that
-commit had not ended when this was written.
+The ECO stages since the release (records `runs/gcr-route-7.rst` and
+`runs/gcr-route-8.rst`) hold every routed instance while they legalize,
+delay the clocks of early `clk` port registers and tiles on the routed
+tree, read parasitics at sign-off's corner scaling, and run in four steps
+(slow, fast, a slow-corner guard and a fast-corner hold step). The eighth
+pass gave them an estimate for every net that they change (before, such
+nets had none, and the guard step saw +0.291 ns where routing gave
+-0.071 ns; now +0.603 ns against +0.575 ns), buffers slow drivers on
+critical paths, and sizes up drivers near their capacitance limit.
 
 Closed on the release (record `runs/gcr-route-6.rst`):
 
@@ -90,37 +82,40 @@ levels; the bench's core reset waits on observable state.
 
 Open:
 
-- Sign-off of the top on the eighth pass's flow (`a747a51`): the clean run
-  `top-signoff-7c` of the seventh pass missed setup by 0.072 ns and
-  capacitance at 10 pins; `signoff/pending` is empty for the run of the
-  eighth pass, and gets a row for whatever that run still misses.
+- The `clk` port skew (0.50036 ns against 0.5 ns, above). The fix, counting
+  registers fed from the scan inputs among the port registers that the slow
+  ECO step delays, is not made and has not been run.
+- One uninterrupted `make signoff` of one commit from an empty folder, and
+  release 1.1 from it.
+- `check-own` on the eighth pass's clean run: see the record for how far it
+  ran. On the seventh pass's clean run (same clock delay and routing)
+  `check-xprop`, `check-scan`, `check-flat` and `check-targets` passed.
 - The clock stage balances on global routes, and the routed tree differs
   (register mean 2.83 ns there, 3.21 ns routed, pass-through registers up to
-  0.85 ns early). The ECO corrects this with delay buffers rather than at its
-  cause.
+  0.85 ns early). The ECO corrects this with delay buffers rather than at
+  its cause.
 - New cells of the ECO land up to 382 um from where the repair put them in
-  the channel between the macro rows (seventh pass); the eighth pass
-  estimates their nets where they land and repairs again, but does not make
-  room for them.
-- The `record` check fails until `runs/signoff.csv` is recorded from the run
-  that signs off.
+  the channel between the macro rows; the ECO estimates their nets where
+  they land and repairs again, but does not make room for them.
+- The slow ECO step loses 0.32 ns between its repair and routing; the guard
+  step makes it up.
 
 ## Targets and results
 
-Each row gives release 1.0 (flow of commit `689e7cf`, sign-off runs
-`tile-signoff-r1` and `top-signoff-r1`, record `runs/release-1.0.rst`) and,
-where it differs, the fourth pass (commit `d7b2b72`, `top-signoff-4`),
-which is still the best routed top.
+Each row gives the eighth pass's clean run (flow of commit `a815a66`, runs
+`tile-signoff-8c` and `top-signoff-8c`, record `runs/gcr-route-8.rst`)
+where it has the figure, and release 1.0 (`tile-signoff-r1`,
+`top-signoff-r1`, record `runs/release-1.0.rst`) for comparison.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top -4.644 ns at 79 endpoints (fourth pass +0.249 ns; seventh pass trial -0.029 ns at 1 endpoint) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4`, `top-signoff-7t` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.441 ns at 10 endpoints (fourth pass +0.045 ns; seventh pass trial -0.155 ns at 5 endpoints) | `tile-signoff-r1`, `top-signoff-r1`, `top-signoff-4`, `top-signoff-7t` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.573 ns (release -4.644 ns at 79 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.015 ns (release -0.441 ns at 10 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
 | Flat timing across both levels, both corners | 0 ns or more | release: FAIL, setup -3.525 ns at slow on the stall into `u_tile0`'s root clock gates and -4.670 ns on updates, hold -0.439 ns at fast on updates; fourth pass: pass, worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns (update, fast) | `check-flat` in the release run; on the fourth pass with its sign-off parasitics, commit `bc72b2a` |
 | Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the release's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r1` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 102,609 (4 x 19,279 + 25,493, of which 1,083 antenna diodes), fill left out (fourth pass 101,265) | `make cell-breakdown` on the release's final databases |
+| Placed cells, four tiles and the top | about 83,000 | 102,792 (4 x 19,279 + 25,676, of which 1,047 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on the eighth pass clean run's final databases |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
