@@ -225,6 +225,21 @@ since case analysis holds scan off in the functional mode; sign-off counts
 them as port registers in that mode too. The fix (count them) is not made:
 there was no time left in the pass to run the ECO chain again.
 
+The clean run's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  electrical   19 of 19 items passed, 156 s
+   PASS  slack        30 of 30 items passed, 158 s
+           fail port_skew/func/slow_1p08V_125C/clk: 0.50036 ns (at most 0.5), _20587_/CLK at 2.919, mean 3.419; 1 of 555 port registers over [open: ...]
+   PASS  drc          3 of 3 items passed, 3357 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF OPEN gcr (not signed off): 30 passed; open: clocks; not applicable: frozen, rebuilt, faults
+
+Own checks of the same ``make signoff``: ``check-xprop`` PASS, ``check-scan``
+PASS (4 tile chains and 20 top chains shift their full length).
+
 Cells of the final databases (``make cell-breakdown``): the top has 25,676
 placed cells without fill (9,473 synthesized logic, 3,195 flip-flops, 63
 clock gates, 1,913 clock tree buffers, 3,065 repair buffers, 1,665 delay

@@ -36,8 +36,8 @@ not signed off: its one failing item is the `clk` port skew at the slow
 corner, 0.50036 ns against 0.5 ns, on one of 555 port registers
 (`u_regs.stall_count[24]`, whose scan data comes from a scan input and which
 the slow ECO step does not count as a port register). It stands as a row
-in `signoff/pending`, so the verdict is at best `SIGNOFF OPEN`; see the
-record for the verdict line of the run. Setup (+0.573 ns at the slow
+in `signoff/pending`, and the run's verdict is `SIGNOFF OPEN gcr (not
+signed off): 30 passed; open: clocks`. Setup (+0.573 ns at the slow
 corner) and hold (+0.015 ns at the fast corner) pass in both modes at every
 corner, no pin breaks the slew or capacitance limit, and DRC, LVS, antennas,
 IR drop, gate-level simulation (`span_rate` 0.999) and `record` pass. The
