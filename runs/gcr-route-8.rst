@@ -238,7 +238,23 @@ The clean run's sign-off:
    SIGNOFF OPEN gcr (not signed off): 30 passed; open: clocks; not applicable: frozen, rebuilt, faults
 
 Own checks of the same ``make signoff``: ``check-xprop`` PASS, ``check-scan``
-PASS (4 tile chains and 20 top chains shift their full length).
+PASS (4 tile chains and 20 top chains shift their full length),
+``check-flat`` PASS at both corners (worst setup +1.448 ns, stall into the
+top's gates at slow; worst hold +0.068 ns, update from ``u_tile1`` at fast),
+and ``check-targets`` FAIL:
+
+.. code-block:: text
+
+   TARGET clock gcr slow SRAMs lead the slice registers by 1.314 ns (window 0.41 to 1.27)
+   TARGET FAIL clock gcr slow: the SRAM clock leads by 1.314 ns, outside 0.41 to 1.27 ns
+   TARGET clock gcr fast SRAMs lead the slice registers by 0.574 ns (window 0.30 to 1.58)
+   TARGET clock gcr slow tile registers' mean is -0.130 ns from the top registers' mean (tolerance 0.150 at slow)
+   make signoff exit 2
+
+The slice registers' mean clock arrival at slow is 3.307 ns (3.310 ns on the
+seventh pass's clean run, where the lead was 1.258 ns and passed); the cause
+of the 0.056 ns larger lead was not analysed in this pass. It is open, as a
+miss of the project's own check, not of sign-off.
 
 Cells of the final databases (``make cell-breakdown``): the top has 25,676
 placed cells without fill (9,473 synthesized logic, 3,195 flip-flops, 63

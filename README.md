@@ -87,9 +87,11 @@ Open:
   ECO step delays, is not made and has not been run.
 - One uninterrupted `make signoff` of one commit from an empty folder, and
   release 1.1 from it.
-- `check-own` on the eighth pass's clean run: see the record for how far it
-  ran. On the seventh pass's clean run (same clock delay and routing)
-  `check-xprop`, `check-scan`, `check-flat` and `check-targets` passed.
+- `check-targets` fails on the eighth pass's clean run: the SRAM clock
+  leads the slice registers by 1.314 ns at the slow corner, against the
+  derived window of 0.41 to 1.27 ns (1.258 ns on the seventh pass's clean
+  run); the cause was not analysed. `check-xprop`, `check-scan` and
+  `check-flat` (worst hold +0.068 ns, worst setup +1.448 ns) pass on it.
 - The clock stage balances on global routes, and the routed tree differs
   (register mean 2.83 ns there, 3.21 ns routed, pass-through registers up to
   0.85 ns early). The ECO corrects this with delay buffers rather than at
@@ -111,7 +113,7 @@ where it has the figure, and release 1.0 (`tile-signoff-r1`,
 |---|---|---|---|
 | Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.573 ns (release -4.644 ns at 79 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
 | Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.015 ns (release -0.441 ns at 10 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
-| Flat timing across both levels, both corners | 0 ns or more | release: FAIL, setup -3.525 ns at slow on the stall into `u_tile0`'s root clock gates and -4.670 ns on updates, hold -0.439 ns at fast on updates; fourth pass: pass, worst setup +0.731 ns (broadcast, slow), worst hold +0.179 ns (update, fast) | `check-flat` in the release run; on the fourth pass with its sign-off parasitics, commit `bc72b2a` |
+| Flat timing across both levels, both corners | 0 ns or more | pass: worst setup +1.448 ns (stall, slow), worst hold +0.068 ns (update, fast); release: fail | `check-flat` in the eighth pass clean run; release run |
 | Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the release's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r1` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
@@ -120,7 +122,7 @@ where it has the figure, and release 1.0 (`tile-signoff-r1`,
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
 | Static IR drop | 1.8% in the top, 1.2% in the tile | tile 0.06%; top 0.35% (VDD) | `tile-signoff-r1`, `top-signoff-r1` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | release: 1.205 ns at slow, 0.493 ns at fast (inside); `check-targets` fails on the tiles' registers, 0.388 ns early at slow; fourth pass 0.881 ns at slow, 0.384 ns at fast | `check-targets` in the release run; on the fourth pass, commit `bc72b2a` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 1.314 ns at slow (outside, `check-targets` fails), 0.574 ns at fast; seventh pass clean run 1.258 ns and 0.534 ns (inside) | `check-targets` in the eighth pass clean run and on `top-signoff-7c` |
 
 ## Tools
 
