@@ -84,4 +84,4 @@ top-eco-fast-8t5,gcr,ECO fast,0.313,0,0.051,,,,gcr-route-8.rst,trial of a747a51 
 top-eco-guard-8c,gcr,ECO guard,0.575,0,-0.117,,0,,gcr-route-8.rst,clean run at a815a66 (equal to trial t6): 31 weak drivers; session +0.603 ns; no slew or capacitance pin over; one session
 top-eco-hold-8c,gcr,ECO hold round 2,0.269,0,0.027,,0,,gcr-route-8.rst,clean run at a815a66: first session routed -0.018 ns; second +0.027 ns (flow's extraction)
 tile-signoff-8c,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-8.rst,SIGNOFF PASS; clean folder (checkout moves listed in the record)
-top-signoff-8c,gcr,signoff,0.573,0,0.015,0,0,453141,gcr-route-8.rst,clean folder at a815a66 (checkout moves in the record); clocks: clk port skew 0.50036 ns on a pending row; SIGNOFF OPEN, 30 passed; check-flat PASS; check-targets FAIL (SRAM lead 1.314 ns at slow)
+top-signoff-8c,gcr,signoff,0.573,0,0.015,0,0,453141,gcr-route-8.rst,clean folder at a815a66 (checkout moves in the record); clocks: clk port skew 0.50036 ns on a pending row; SIGNOFF OPEN with 30 passed; check-flat PASS; check-targets FAIL (SRAM lead 1.314 ns at slow)
