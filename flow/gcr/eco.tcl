@@ -77,13 +77,17 @@ report_corner_slack "$label, routed, before repair, scan_en free" $corner
 
 # Clock pins of the clk registers on port paths: the first registers after
 # the inputs and the last before the outputs, as sign-off's port skew check
-# counts them. clk itself and the scan inputs, which case analysis holds off
-# in the functional mode, are left out.
+# counts them. clk itself and scan_en, which reaches every scan register, are
+# left out. The scan inputs stay in: sign-off counts the first register of
+# each chain as a port register in the functional mode too, and on the eighth
+# pass's clean run u_regs.stall_count[24], fed only by a scan input, was
+# 0.50036 ns ahead of the mean there, against the limit of 0.5 ns, after this
+# step had left it out.
 proc port_register_pins {} {
     set inputs {}
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
-        if {$name eq "scan_en" || [string match scan_in* $name]} continue
+        if {$name eq "scan_en"} continue
         lappend inputs $port
     }
     set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
@@ -134,16 +138,25 @@ proc insert_clock_delay {net loads count} {
 # Port registers more than port_tolerance ahead of the register mean get
 # enough delay buffers in front of them, on their leaf net, to come within
 # port_aim of the mean; a tile whose clock pin plus its view's latency is more
-# than branch tolerance ahead of the mean gets the same on its clock pin. The
-# counts come from one measurement, because a net that loses loads here also
-# loses its extracted parasitics, and the timer would then read its loads
-# early.
+# than branch tolerance ahead of the mean gets the same on its clock pin; and
+# where the SRAM clock pins lead the accumulation slice registers by more than
+# sram_eco_lead and its tolerance, the SRAM branch gets delay buffers in
+# front of its trunk, to come back to that lead. The clock stage aims the
+# lead at 0.85 ns on global routes, and on the routed and extracted top of the
+# eighth pass's clean run it was 1.314 ns at the slow corner, outside the
+# specification's window of 0.41 to 1.27 ns (check-targets). The counts come
+# from one measurement, because a net that loses loads here also loses its
+# extracted parasitics, and the timer would then read its loads early.
 proc delay_early_clock_sinks {port_tolerance port_aim} {
     global tile_clock_latency
     set arrivals [register_arrivals slow]
     set mean [mean [dict values $arrivals]]
     set step [clock_delay_buffer_delay]
     puts [format "clock delay buffer at the slow corner: %.3f ns; register mean %.3f ns" $step $mean]
+    # The SRAM branch is measured before any other sink is delayed.
+    lassign [sram_lead slow] lead sram_pins
+    set sram_count [expr {int(round(($lead - $::sram_eco_lead) / $step))}]
+    puts [format "SRAM clock lead over the slice registers: %.3f ns, aim %.3f ns" $lead $::sram_eco_lead]
     set early {}
     set worst {}
     dict for {pin time} [port_register_pins] {
@@ -174,7 +187,62 @@ proc delay_early_clock_sinks {port_tolerance port_aim} {
         incr tiles $count
         puts "$name: $count delay buffer(s) on its clock pin"
     }
-    return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers"
+    set srams 0
+    if {$lead > $::sram_eco_lead + $::sram_advance_tolerance && $sram_count >= 1} {
+        set head [sram_trunk_head [lindex $sram_pins 0]]
+        insert_clock_delay [[$head findITerm A] getNet] [list [$head findITerm A]] $sram_count
+        set srams $sram_count
+        puts "SRAM branch: $sram_count delay buffer(s) ahead of [$head getName]"
+    }
+    return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers; SRAMs $srams buffers"
+}
+
+# Mean clock arrival at the accumulation slice registers less the mean at
+# the SRAM clock pins, each midway between early and late, and the SRAM
+# clock pins
+proc sram_lead {corner} {
+    set slice {}
+    dict for {pin time} [register_arrivals $corner] {
+        if {[string match u_accum.g_slice* [get_full_name $pin]]} {
+            lappend slice $time
+        }
+    }
+    set sram_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::sram_master} {
+            lappend sram_pins [$inst findITerm A_CLK] [$inst findITerm B_CLK]
+        }
+    }
+    set sram_mean [mean [lmap iterm $sram_pins {clock_arrival [iterm_pin $iterm] $corner}]]
+    return [list [expr {[mean $slice] - $sram_mean}] $sram_pins]
+}
+
+# The head of the SRAM branch: from a macro clock pin up through the column
+# buffer and any single-load clock buffers, to the buffer whose input net has
+# other loads, as the clock stage finds it
+proc sram_trunk_head {pin_iterm} {
+    set head [clock_net_driver [$pin_iterm getNet]]
+    set head [clock_net_driver [[$head findITerm A] getNet]]
+    while {1} {
+        set net [[$head findITerm A] getNet]
+        if {[llength [clock_net_loads $net]] > 1} {
+            return $head
+        }
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} {
+            return $head
+        }
+        set head $driver
+    }
+}
+
+proc clock_net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
 }
 
 # The kit's via resistances
@@ -579,6 +647,14 @@ read_capacitance_limits
 set port_skew_tolerance 0.3
 set port_skew_aim 0.15
 
+# SRAM lead on the routed tree
+# The specification's windows are 0.41 to 1.27 ns at slow and 0.30 to 1.58 ns
+# at fast, and the fast lead is about 0.44 of the slow one (0.574 against
+# 1.314 ns on the eighth pass's clean run), so slow leads of 0.69 to 1.27 ns
+# keep both corners inside. The slow step brings a larger lead back to the
+# middle of that range.
+set sram_eco_lead 0.98
+
 if {$step eq "slow"} {
     puts "$label: clock leaf buffers moved: [relocate_clock_leaves $clock_leaf_distance]"
     puts "$label: clock leaf buffers sized up: [size_up_clock_leaves $clock_leaf_slew]"
@@ -728,6 +804,11 @@ foreach spef_corner [list $next_corner $corner] {
 }
 read_spef [file rootname $::env(ECO_OUTPUT)]_$corner.spef
 report_corner_slack "$label, routed again, scan_en free" $corner
+if {[catch {lindex [sram_lead $corner] 0} lead]} {
+    puts "$label: SRAM clock lead not measured: $lead"
+} else {
+    puts [format "$label: SRAM clock lead over the slice registers, routed again: %.3f ns at the %s corner" $lead $corner]
+}
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "$label, routed again, scan_en low" $corner
 set direction [expr {$corner eq "slow" ? "max" : "min"}]
