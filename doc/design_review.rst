@@ -394,3 +394,77 @@ and guard steps but not the hold step or second sessions) showed:
        come from ``clk``'s registers); ``fabric_clk`` port skew passed on the
        trial.
      - ``clocks`` (``fabric_clk`` port skew)
+
+Review of the SRAM branch delay in the ECO
+------------------------------------------
+
+The ninth pass lets the slow ECO step count the first register of each scan
+chain as a port register and delay the SRAM clock branch on the routed tree
+when the SRAM clock lead is too large. One reviewer who had only the
+requirements and the changed plan (the specification's sections on clocks,
+floorplan, timing risks and the SRAM clock lead, and a description of the
+change) read it and ran nothing. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - E1
+     - The step might measure the lead on late arrivals while the window is
+       defined midway between early and late.
+     - moderate
+     - Not so: the step's arrivals and ``check-targets`` both take the point
+       midway between early and late.
+     - ``check-targets`` against the step's log
+   * - E2
+     - An aim of 0.85 ns at slow lies only 0.16 ns above the lowest slow lead
+       (0.69 ns) that keeps the fast lead, about 0.44 of the slow one, above
+       0.30 ns, and rounding and the chain's own corner ratio add to that.
+     - serious
+     - The aim was moved to 0.98 ns, the middle of 0.69 to 1.27 ns, before
+       the clean run started.
+     - ``check-targets`` at both corners
+   * - E3
+     - The chain lengthens a branch that shares no buffer with the slice
+       registers, so the derate term of the window grows by about 0.025 ns at
+       slow.
+     - minor
+     - The window keeps its derivation. The lead sits about 0.29 ns inside
+       either edge at the aim.
+     - flat timing (``check-flat``) into and out of the macros
+   * - E4
+     - Less lead leaves the macro inputs less hold at the fast corner, and
+       hold cells on those paths lengthen the ``A_DIN`` setup path.
+     - moderate
+     - The fast step repairs hold on the routed parasitics after the change.
+     - ``timing`` hold at fast; ``check-flat``
+   * - E5
+     - Less lead takes setup time from ``B_DOUT`` into its capture register.
+     - minor
+     - The bound is -0.847 ns, far below any lead in the window.
+     - ``timing`` setup at slow
+   * - E6
+     - The chain's cells may be legalized away from the trunk, adding wire
+       and slew to the clock.
+     - moderate
+     - They are placed at the trunk head's input pin and legalized with the
+       other new cells; clock slew is sign-off's.
+     - ``clocks`` (clock slew)
+   * - E7
+     - The lead is set once and never confirmed after the later steps.
+     - moderate
+     - Each ECO step prints the lead after routing again, and ``check-targets``
+       fails outside either window.
+     - ECO logs; ``check-targets``
+   * - E8
+     - Delaying the first register of a chain worsens hold from the scan input
+       in shift mode.
+     - moderate
+     - The fast step repairs hold with ``scan_en`` free, so the shift paths
+       are repaired too.
+     - ``timing`` in mode ``shift``; ``check-scan``
