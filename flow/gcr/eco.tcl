@@ -140,8 +140,12 @@ proc insert_clock_delay {net loads count} {
 # port_aim of the mean; a tile whose clock pin plus its view's latency is more
 # than branch tolerance ahead of the mean gets the same on its clock pin; and
 # where the SRAM clock pins lead the accumulation slice registers by more than
-# sram_eco_lead and its tolerance, the SRAM branch gets delay buffers in
-# front of its trunk, to come back to that lead. The clock stage aims the
+# sram_eco_lead and its tolerance, the SRAM branch gets delay buffers after
+# the head of its trunk, to come back to that lead. They go after the head
+# and not in front of it, because the head's input net runs 2.5 mm from the
+# clock root beside the clk pin: on a trial of this pass, buffers in front of
+# the head made that net route again, 0.29 ns faster than the route stage
+# had routed it, and the lead grew from 1.225 to 1.444 ns. The clock stage aims the
 # lead at 0.85 ns on global routes, and on the routed and extracted top of the
 # eighth pass's clean run it was 1.314 ns at the slow corner, outside the
 # specification's window of 0.41 to 1.27 ns (check-targets). The counts come
@@ -190,9 +194,10 @@ proc delay_early_clock_sinks {port_tolerance port_aim} {
     set srams 0
     if {$lead > $::sram_eco_lead + $::sram_advance_tolerance && $sram_count >= 1} {
         set head [sram_trunk_head [lindex $sram_pins 0]]
-        insert_clock_delay [[$head findITerm A] getNet] [list [$head findITerm A]] $sram_count
+        set output [[$head findITerm X] getNet]
+        insert_clock_delay $output [clock_net_loads $output] $sram_count
         set srams $sram_count
-        puts "SRAM branch: $sram_count delay buffer(s) ahead of [$head getName]"
+        puts "SRAM branch: $sram_count delay buffer(s) after [$head getName]"
     }
     return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers; SRAMs $srams buffers"
 }
