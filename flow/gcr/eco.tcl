@@ -35,8 +35,16 @@ set label eco_$step[expr {$round > 1 ? "_round$round" : ""}]
 read_db $::env(ECO_INPUT)
 read_corner_views $corner
 read_tile_clock_latency
-read_tree_constraints
+# The parasitics come before the constraints, because the SDC picks the
+# register nearest the mean clock arrival as the port budgets' reference pin
+# when it is read. Read the other way round, the reference came from
+# estimated clock wires: on the ninth pass's trial the hold step timed
+# fb_in_data[13] into u_passthru.stage_a_data[13] against
+# u_resolve.word_magnitude[24] (early arrival 1.889 ns) at +0.128 ns, and
+# sign-off, which picks on its extraction, timed it against
+# u_sequencer.job_bx[12] (1.655 ns) at -0.106 ns.
 read_spef $::env(ECO_SPEF)
+read_tree_constraints
 # Estimates for the nets that the stage makes or changes
 # The routed nets take their extracted parasitics from ECO_SPEF. A net that
 # the resizer creates, or whose pins it changes, is estimated again from the
@@ -508,6 +516,34 @@ proc read_capacitance_limits {} {
     if {[dict size $capacitance_limits] < 60} {
         error "read_capacitance_limits: only [dict size $capacitance_limits] output pin limits in the slow Liberty"
     }
+
+    # SRAM outputs
+    # The macro's read data buses have a limit of 64 fF. On the ninth pass's
+    # trial, B_DOUT[2] of u_bin_buffer.g_buffer[1].g_row[2] drove 240 um to
+    # its first buffer, 68.26 fF at sign-off's slow corner, and repair_design
+    # left it. Such a pin gets a buffer beside it.
+    set bus_limits [dict create]
+    set channel [open $::env(PLATFORM_DIR)/lib/${::sram_master}_slow_1p08V_125C.lib]
+    set bus ""
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*bus\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> bus]} {
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s\[]+)"?\s*\)} $line]} {
+            set bus ""
+        } elseif {$bus ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+            dict set bus_limits $bus $limit
+        }
+    }
+    close $channel
+    set sram_pins 0
+    foreach mterm [[[ord::get_db] findMaster $::sram_master] getMTerms] {
+        if {![regexp {^([^\[]+)\[} [$mterm getName] -> name] || ![dict exists $bus_limits $name]} continue
+        if {[$mterm getIoType] ne "OUTPUT"} continue
+        dict set capacitance_limits $::sram_master/[$mterm getName] [dict get $bus_limits $name]
+        incr sram_pins
+    }
+    if {$sram_pins < 64} {
+        error "read_capacitance_limits: only $sram_pins SRAM output pin limits"
+    }
 }
 proc size_up_loaded_drivers {fraction scale buffer} {
     global capacitance_limits
@@ -532,7 +568,11 @@ proc size_up_loaded_drivers {fraction scale buffer} {
             }
             if {$clock_load} continue
             set limit [dict get $capacitance_limits $key]
-            set pin [iterm_pin $iterm]
+            # find_pin takes the macro's bus pins (B_DOUT[2]) literally.
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL"} {
+                error "size_up_loaded_drivers: no timing pin for $key on [[$iterm getInst] getName]"
+            }
             set load [expr {[[get_nets -of_objects $pin] capacitance $scene max] * 1e12 * $scale}]
             if {$load <= $fraction * $limit} continue
             set choice ""
