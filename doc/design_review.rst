@@ -427,7 +427,8 @@ change) read it and ran nothing. Its findings:
        0.30 ns, and rounding and the chain's own corner ratio add to that.
      - serious
      - The aim was moved to 0.98 ns, the middle of 0.69 to 1.27 ns, before
-       the clean run started.
+       the clean run started. Release 1.1 reads 1.090 ns at slow and 0.486 ns
+       at fast, inside both windows.
      - ``check-targets`` at both corners
    * - E3
      - The chain lengthens a branch that shares no buffer with the slice
@@ -452,19 +453,25 @@ change) read it and ran nothing. Its findings:
      - The chain's cells may be legalized away from the trunk, adding wire
        and slew to the clock.
      - moderate
-     - They are placed at the trunk head's input pin and legalized with the
-       other new cells; clock slew is sign-off's.
+     - Confirmed in another form. Placed in front of the head, the buffers
+       made the head's 2.5 mm input net route again, 0.29 ns faster, and the
+       lead grew (trial of ``0f6f532``). They now go after the head, on a
+       12 um net. Clock slew passes at sign-off (83.5 ps at typical).
      - ``clocks`` (clock slew)
    * - E7
      - The lead is set once and never confirmed after the later steps.
      - moderate
      - Each ECO step prints the lead after routing again, and ``check-targets``
-       fails outside either window.
+       fails outside either window. On release 1.1 the steps read 1.093,
+       0.481, 1.095 and 0.486 ns (slow, fast, slow, fast).
      - ECO logs; ``check-targets``
    * - E8
      - Delaying the first register of a chain worsens hold from the scan input
        in shift mode.
      - moderate
      - The fast step repairs hold with ``scan_en`` free, so the shift paths
-       are repaired too.
+       are repaired too. On release 1.1 no scan input path misses hold, and
+       ``check-scan`` passes. The one hold miss is at the pass-through data
+       inputs, whose registers the slow step delayed before too, and its
+       cause is the ECO's reference pin (``runs/gcr-route-9.rst``).
      - ``timing`` in mode ``shift``; ``check-scan``

@@ -833,16 +833,27 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   stood 0.393 ns ahead of the mean on average and up to 0.848 ns (sign-off's
   port skew limit is 0.5 ns), and the tiles' registers 0.23 to 0.30 ns.
   Every register on a ``clk`` port path (found from the ports through the
-  timing graph, ``scan_en`` and ``scan_in`` left out) that stands more than
+  timing graph, ``scan_en`` left out) that stands more than
   0.3 ns ahead of the mean gets a chain of ``sg13g2_buf_4`` clock buffers on
   its leaf net, enough to come within 0.15 ns of the mean at the median
   delay of the tree's own ``sg13g2_buf_4`` delay buffers (0.130 ns on the
   release's routed database, which took 131 buffers on 47 leaf nets). A tile
   whose clock pin plus its view's latency stands more than 0.05 ns ahead of
   the mean gets the nearest whole number of them on its clock pin (two each
-  there). The counts come from one measurement, because a net that loses
-  loads also loses its extracted parasitics, and the timer would then read
-  its remaining loads early.
+  there). The first register of each scan chain counts as a port register,
+  because sign-off counts it in the functional mode too: left out, one of
+  them (``u_regs.stall_count[24]``) missed the ``clk`` port skew by 0.36 ps
+  on the eighth pass. Where the SRAM clock pins lead the accumulation slice
+  registers by more than 0.98 + 0.15 ns, the SRAM branch gets the nearest
+  whole number of buffers after the head of its trunk, to come back to
+  0.98 ns, the middle of the slow leads that keep both corners inside the
+  specification's windows. The clock stage aims at 0.85 ns on global
+  routes, and routed the lead was 1.225 ns (1.314 ns at sign-off on the
+  eighth pass). Buffers in front of the head made its 2.5 mm input net from
+  the clock root route again, 0.29 ns faster, and the lead grew instead
+  (ninth pass record). The counts come from one measurement, because a net
+  that loses loads also loses its extracted parasitics, and the timer would
+  then read its remaining loads early.
 
 * ``eco_slow`` first moves every clock leaf buffer that stands more than
   100 um from the centroid of its registers' clock pins to that centroid. On
@@ -933,6 +944,15 @@ this stage on the fifth pass's routed database, the fast repair inserted
 22,053 violations to 4,697 in eleven iterations (26 minutes), when the trial
 was stopped (sixth pass record).
 
+Each session reads its parasitics before the SDC. The SDC picks the
+register nearest the mean clock arrival as the port budgets' reference pin
+when it is read, and on estimated clock wires it picked one 0.23 ns later at
+the fast corner than sign-off did: release 1.1's hold step saw the
+pass-through inputs at +0.128 ns, and sign-off read -0.106 ns. The driver
+sizing also takes the SRAM's read data limit of 64 fF, which one read data
+pin of release 1.1 exceeded after its neighbours were routed again (68.26 fF
+at sign-off's slow corner).
+
 Repair after detailed routing was first tried inside the route stage, after
 ``read_spef``, and stopped with ``EST-0104`` (inconsistent parasitics state);
 a session that extracted the routed database before its repair stopped the
@@ -955,7 +975,8 @@ Results
 The figures of each pass, with the tool's own lines, are in the run records
 (``runs/gcr-congestion.rst``, ``runs/gcr-route.rst``, ``runs/gcr-route-2.rst``,
 ``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``,
-``runs/gcr-route-6.rst``, ``runs/release-1.0.rst``)
+``runs/gcr-route-6.rst``, ``runs/release-1.0.rst``, ``runs/gcr-route-7.rst``,
+``runs/gcr-route-8.rst``, ``runs/gcr-route-9.rst``)
 and in the run table
 ``runs/runs.csv``.
 

@@ -10,9 +10,10 @@ output is on the south edge, and the GPU's frame-buffer read-return bus runs
 straight across the block from west to east. The function is given in the
 *Glyph coverage rasterizer specification* and every port and register in the
 *Glyph coverage rasterizer interface*. The pin figures below are read from the
-routed database that the top's fourth sign-off run (``top-signoff-4``, run
-record *gcr fourth full pass: ECO stages with sign-off's margins*) judged, and
-the timing and power figures name the run that made them.
+routed database of release 1.1 (commit ``dfe5561``, run ``top-signoff-r11``,
+run record *gcr ninth pass*), whose pins are those of every routed pass
+since the fourth, and the timing and power figures name the run that made
+them.
 
 .. image:: floorplan.png
    :width: 900
@@ -160,7 +161,7 @@ Integration must keep these rules:
 Port budgets count from the mean clock arrival at our registers. For the
 budgets to hold as written, the chip's clock tree must deliver ``clk`` to our
 pin earlier than to the neighbours' registers by the insertion delay below.
-The figures are from ``top-signoff-4``, with the run's extracted parasitics.
+The figures are from release 1.1 (run ``top-signoff-r11``), with the run's extracted parasitics.
 The port skew is the largest distance of a port register's clock arrival from
 that mean, against a limit of 0.5 ns.
 
@@ -173,20 +174,20 @@ that mean, against a limit of 0.5 ns.
      - ``clk`` port skew (ns)
      - ``fabric_clk`` port skew (ns)
    * - ``slow_1p08V_125C``
-     - 2.882
-     - 3.092
-     - 0.257
-     - 0.501 (open)
+     - 3.439
+     - 3.428
+     - 0.398
+     - 0.132
    * - ``typ_1p20V_25C``
-     - 1.858
-     - 2.003
-     - 0.210
-     - 0.324
+     - 2.383
+     - 2.334
+     - 0.298
+     - 0.081
    * - ``fast_1p32V_m40C``
-     - 1.281
-     - 1.385
-     - 0.188
-     - 0.219
+     - 1.742
+     - 1.673
+     - 0.230
+     - 0.052
 
 Resets
 ------
@@ -341,9 +342,9 @@ our pins. The measured drops are well inside both shares.
      - Run
    * - ``gcr`` (top)
      - 1.8%
-     - 0.34% (4.11 mV)
-     - 0.25% (3.01 mV)
-     - ``top-signoff-4``
+     - 0.28% (3.36 mV)
+     - 0.25% (3.03 mV)
+     - ``top-signoff-r11``
    * - ``gcr_tile``
      - 1.2%
      - 0.06% (0.72 mV)
@@ -353,12 +354,12 @@ our pins. The measured drops are well inside both shares.
 The tile's figure comes from its sign-off run in the run record *gcr_tile first
 full pass*, and the clean rebuild on commit ``641300b`` (``tile-signoff-2``)
 gave the same. Added up at their worst points, which are not at the same place,
-the block takes about 0.40% of ``VDD`` and 0.31% of ``VSS``. Both analyses are
+the block takes about 0.34% of ``VDD`` and 0.31% of ``VSS``. Both analyses are
 static, at the typical corner with the activity of the sustained workload, and
 hold the supply pins of their own level ideal. At the top those pins are the
 whole TopMetal2 straps, so the drop along the straps from where the chip feeds
-them is not part of the figure. The block draws 159.1 mW at the typical corner
-on that workload (``top-signoff-4``), which is about 133 mA from 1.2 V.
+them is not part of the figure. The block draws 164.0 mW at the typical corner
+on that workload (``top-signoff-r11``), which is about 137 mA from 1.2 V.
 
 Estimates
 ---------
@@ -377,7 +378,7 @@ than on a layout of every level, and they are estimates:
 * The kit has no fast view of the SRAM at -40 C, so every fast-corner figure
   that involves the macros takes their ``fast_1p32V_m55C`` view beside the
   cells' ``fast_1p32V_m40C`` view.
-* The power of 159.1 mW and the top's IR drop take each tile, through its
+* The power of 164.0 mW and the top's IR drop take each tile, through its
   abstract, as one load of 26.95 mW, the figure of its own run. They take the
   SRAMs' 17.9 mW from the kit's Liberty model of the macro at the typical
   corner. The activity comes from a simulation without cell delays, so glitch
@@ -418,45 +419,29 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
 Open items
 ----------
 
-The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.0's
-top (the views that ``make views`` writes from it) goes to GDS and gives
-``SIGNOFF FAIL`` (``runs/release-1.0.rst``); the fourth pass's top
-(``top-signoff-4``, commit ``d7b2b72``) met setup and hold at every corner in
-both modes, passed DRC, LVS, antennas and the power grid, and left 31
-capacitance, 10 slew, 2 clock slew pins and a ``fabric_clk`` port skew of
-0.50094 ns open, but was built against tile views without wires. Every miss of
-the release stands with its figure in the pending list, ``signoff/pending``.
-What they mean for integration:
+The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.1's
+top (the views that ``make views`` writes from it) goes to GDS, passes setup
+at every corner (+0.486 ns at slow), the port skew of both clocks, DRC, LVS,
+antennas, IR drop and gate-level simulation, and gives ``SIGNOFF FAIL`` on two
+checks (``runs/gcr-route-9.rst``). What they mean for integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.0 figure
+     - Release 1.1 figure
      - What it means for integration
-   * - setup at the slow corner on the pass-through inputs
-     - -4.644 ns at 79 endpoints (``fb_in_data`` into the first pass-through
-       stage)
-     - the ``fb_in_*`` input budget is not met by the release; the neighbour's
-       budget in the tables above is unchanged, the block misses its own
-       side
-   * - setup at the ``fb_out_data[118]`` output
-     - -0.165 ns at the slow corner
-     - the output budget is missed by that much on one pin
-   * - hold inside the top
-     - -0.441 ns at 10 endpoints at the fast corner, -0.105 and -0.251 ns at
-       one and three endpoints at slow and typical
-     - internal paths; the block does not work at those corners as built
-   * - hold at ``scan_out[15]``
-     - -0.033 ns at the fast corner
-     - shift mode only
-   * - capacitance and slew on routed nets inside the top
-     - 48 and 108 pins at the slow corner (worst 1.237 pF, 11.13 ns)
-     - internal nets only
-   * - ``clk`` port skew
-     - 0.850 ns against 0.5 ns at 77 of 555 port registers at the slow corner
-     - the port registers behind ``fb_out_*`` and others are clocked up to
-       0.85 ns apart, which the port budgets do not allow for
+   * - hold at the pass-through inputs
+     - -0.106 ns at 16 endpoints at the fast corner and -0.022 ns at one
+       at typical, ``fb_in_data`` into the first pass-through stage
+     - the block misses its own side of the ``fb_in_*`` hold budget of 0 ns;
+       a neighbour whose data changes no earlier than 0.11 ns after the clock
+       edge at our registers covers it until it is fixed
+   * - capacitance at one SRAM output
+     - ``B_DOUT[2]`` of ``u_bin_buffer.g_buffer[1].g_row[2]``, 68.26 fF
+       against the macro's 64 fF at the slow corner
+     - internal net only; the read data path into its capture register has
+       setup to spare
 
 None of these rows changes a port budget or the outline. The pass-through
 pins are fixed by the floorplan script and stay where the tables put them. The

@@ -85,3 +85,9 @@ top-eco-guard-8c,gcr,ECO guard,0.575,0,-0.117,,0,,gcr-route-8.rst,clean run at a
 top-eco-hold-8c,gcr,ECO hold round 2,0.269,0,0.027,,0,,gcr-route-8.rst,clean run at a815a66: first session routed -0.018 ns; second +0.027 ns (flow's extraction)
 tile-signoff-8c,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-8.rst,SIGNOFF PASS; clean folder (checkout moves listed in the record)
 top-signoff-8c,gcr,signoff,0.573,0,0.015,0,0,453141,gcr-route-8.rst,clean folder at a815a66 (checkout moves in the record); clocks: clk port skew 0.50036 ns on a pending row; SIGNOFF OPEN with 30 passed; check-flat PASS; check-targets FAIL (SRAM lead 1.314 ns at slow)
+top-eco-slow-9a,gcr,ECO slow,-0.132,-0.327,-0.092,,,,gcr-route-9.rst,trial of 0f6f532: SRAM buffers in front of the branch head; route-stage lead 1.225 ns and 1.444 ns after routing again (the head's 2.5 mm input net routed again 0.29 ns faster); stopped
+top-eco-slow-9t,gcr,ECO slow,-0.132,-0.327,-0.092,,0,,gcr-route-9.rst,trial chain of dfe5561 (equal to release 1.1): 133 port and 2 SRAM delay buffers; SRAM lead 1.093 ns routed again
+top-eco-hold-9t,gcr,ECO hold round 2,2.194,0,-0.032,,0,,gcr-route-9.rst,trial chain of dfe5561 (equal to release 1.1): flow's hold against a reference pin chosen on estimated clock wires
+top-signoff-9t,gcr,signoff,0.486,0,-0.107,,,457140,gcr-route-9.rst,--only slack/placement/routing and electrical/clocks on the trial chain of dfe5561: clocks PASS (clk port skew 0.398 ns); hold FAIL at fb_in_data[13]; B_DOUT[2] 68.26 fF against 64
+tile-signoff-r11,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-9.rst,release 1.1 (dfe5561) make signoff from an empty folder: SIGNOFF PASS
+top-signoff-r11,gcr,signoff,0.486,0,-0.107,0,0,457140,gcr-route-9.rst,release 1.1 (dfe5561) make signoff from an empty folder: SIGNOFF FAIL on slack (hold -0.106 ns fast) and electrical (B_DOUT[2] 68.26 fF); clocks PASS; check-flat PASS; check-targets FAIL (tiles -0.167 ns)

@@ -11,11 +11,11 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is release 1.0's routed top, drawn by
+The picture is release 1.1's routed top, drawn by
 `scripts/floorplan_picture.py`: the four tiles along the north, the spine with
 the two pass-through stages, and the two macro rows with the accumulation
 slices and the resolve in the channel between them. The routed metal is in
-`runs/pictures/gcr-release-1.0.png` (the fourth pass's in `runs/pictures/gcr.png`).
+`runs/pictures/gcr-release-1.1.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
@@ -29,100 +29,79 @@ of each level.
 
 ## Status
 
-**Latest: the eighth pass's clean run (flow of commit `a815a66`, record
-`runs/gcr-route-8.rst`, runs `tile-signoff-8c` and `top-signoff-8c`).**
-`gcr_tile` gives `SIGNOFF PASS` (setup +0.267 ns, hold +0.047 ns). `gcr` is
-not signed off: its one failing item is the `clk` port skew at the slow
-corner, 0.50036 ns against 0.5 ns, on one of 555 port registers
-(`u_regs.stall_count[24]`, whose scan data comes from a scan input and which
-the slow ECO step does not count as a port register). It stands as a row
-in `signoff/pending`, and the run's verdict is `SIGNOFF OPEN gcr (not
-signed off): 30 passed; open: clocks`. Setup (+0.573 ns at the slow
-corner) and hold (+0.015 ns at the fast corner) pass in both modes at every
-corner, no pin breaks the slew or capacitance limit, and DRC, LVS, antennas,
-IR drop, gate-level simulation (`span_rate` 0.999) and `record` pass. The
-build folder started empty, but the checkout moved three times during the
-run (the record lists each move and why); it is not one uninterrupted
-`make signoff` of one commit.
+**Release 1.1 (commit `dfe5561`, record `runs/gcr-route-9.rst`, runs
+`tile-signoff-r11` and `top-signoff-r11`) is not signed off.** It is one
+`make signoff` from an empty build folder, start to end, with the views,
+and the checkout did not move during it. `gcr_tile` gives `SIGNOFF PASS`.
+`gcr` gives `SIGNOFF FAIL gcr (not signed off): 29 passed; failed: slack,
+electrical`:
 
-Release 1.0 (commit `4cdd3f1`, tag `release-1.0`, record
-`runs/release-1.0.rst`) is not signed off: its top missed setup by 4.644 ns,
-hold by 0.441 ns, 48 capacitance and 108 slew pins and the `clk` port skew
-(0.850 ns). No later release has been made.
+- hold at the pass-through data inputs, -0.106 ns at the fast corner (16
+  endpoints) and -0.022 ns at typical (one), in both modes;
+- capacitance at one SRAM read data pin, 68.26 fF against the macro's 64 fF
+  at the slow corner.
 
-The ECO stages since the release (records `runs/gcr-route-7.rst` and
-`runs/gcr-route-8.rst`) hold every routed instance while they legalize,
-delay the clocks of early `clk` port registers and tiles on the routed
-tree, read parasitics at sign-off's corner scaling, and run in four steps
-(slow, fast, a slow-corner guard and a fast-corner hold step). The eighth
-pass gave them an estimate for every net that they change (before, such
-nets had none, and the guard step saw +0.291 ns where routing gave
--0.071 ns; now +0.603 ns against +0.575 ns), buffers slow drivers on
-critical paths, and sizes up drivers near their capacitance limit.
+Everything else passes on the release: setup (+0.486 ns at slow), the port
+skew of both clocks (`clk` 0.398 ns, closing the eighth pass's 0.50036 ns),
+clock slew, DRC, LVS, antennas, IR drop, gate-level simulation, power and
+`record`. Of the own checks, `check-xprop`, `check-scan` and `check-flat`
+pass, and `check-targets` fails: the SRAM clock lead is back inside its
+windows (1.090 ns at slow, 0.486 ns at fast), but the tiles' registers are
+0.167 ns ahead of the top's at slow, against a tolerance of 0.150 ns.
 
-Closed on the release (record `runs/gcr-route-6.rst`):
-
-- The ECO stage moves no clock buffer. The clock stage now splits leaf nets
-  whose registers spread over 120 um and moves leaf buffers to their
-  registers before routing: leaf nets with a register over 100 um from its
-  buffer went from 120 to 1, and the slow ECO moved none (80 on the fourth
-  pass, 31 on the fifth).
-- Clock slew at the registers and the `fabric_clk` port skew pass at
-  sign-off on the release; their rows are out of `signoff/pending`.
-- The fifth pass's stop in the fast ECO (`DRT-0352`) does not recur: the
-  release's fast ECO routed to 0 violations.
-
-Closed before, and still standing (records `runs/gcr-route-5.rst` and
-`runs/gcr-route-4.rst`): flat timing and `check-targets` pass on the fourth
-pass's database with its sign-off parasitics (worst flat hold +0.179 ns,
-worst flat setup +0.731 ns; SRAM clock lead 0.881 ns at slow and 0.384 ns at
-fast inside the derived window); the tile's Liberty views carry wires and are
-written one corner a session; `make views` builds the hand-off views of both
-levels; the bench's core reset waits on observable state.
+Both sign-off misses have their cause in the ECO steps, and commit
+`0b04b0f` fixes them: each ECO session now reads its parasitics before the
+constraints, so that the port budgets' reference register is chosen as
+sign-off chooses it, and the SRAM's output bus limits join the driver
+sizing. @@TRIAL9U@@ No clean `make signoff` of that commit has been run.
 
 Open:
 
-- The `clk` port skew (0.50036 ns against 0.5 ns, above). The fix, counting
-  registers fed from the scan inputs among the port registers that the slow
-  ECO step delays, is not made and has not been run.
-- One uninterrupted `make signoff` of one commit from an empty folder, and
-  release 1.1 from it.
-- `check-targets` fails on the eighth pass's clean run: the SRAM clock
-  leads the slice registers by 1.314 ns at the slow corner, against the
-  derived window of 0.41 to 1.27 ns (1.258 ns on the seventh pass's clean
-  run); the cause was not analysed. `check-xprop`, `check-scan` and
-  `check-flat` (worst hold +0.068 ns, worst setup +1.448 ns) pass on it.
+- `SIGNOFF PASS` of `gcr` from one `make signoff` of the fixed ECO, and a
+  release from it.
+- `check-targets`: the tiles' registers 0.167 ns ahead of the top's at slow
+  (tolerance 0.150 ns). The likely cause, that the slow ECO step measures
+  the tiles against the register mean before it delays the early port
+  registers, has not been confirmed by a run.
 - The clock stage balances on global routes, and the routed tree differs
-  (register mean 2.83 ns there, 3.21 ns routed, pass-through registers up to
-  0.85 ns early). The ECO corrects this with delay buffers rather than at
+  (register mean 2.83 ns there, 3.21 ns routed; SRAM lead 0.778 ns there,
+  1.225 ns routed). The ECO corrects this with delay buffers rather than at
   its cause.
-- New cells of the ECO land up to 382 um from where the repair put them in
-  the channel between the macro rows; the ECO estimates their nets where
-  they land and repairs again, but does not make room for them.
-- The slow ECO step loses 0.32 ns between its repair and routing; the guard
-  step makes it up.
+- New cells of the ECO may land far from where the repair put them in the
+  channel between the macro rows; the ECO estimates their nets where they
+  land and repairs again, but does not make room for them.
+
+Release 1.0 (commit `4cdd3f1`, tag `release-1.0`, record
+`runs/release-1.0.rst`) is not signed off either: its top missed setup by
+4.644 ns, hold by 0.441 ns, 48 capacitance and 108 slew pins and the `clk`
+port skew (0.850 ns). The records of the passes in between are
+`runs/gcr-route-5.rst` to `runs/gcr-route-8.rst`.
 
 ## Targets and results
 
-Each row gives the eighth pass's clean run (flow of commit `a815a66`, runs
-`tile-signoff-8c` and `top-signoff-8c`, record `runs/gcr-route-8.rst`)
-where it has the figure, and release 1.0 (`tile-signoff-r1`,
-`top-signoff-r1`, record `runs/release-1.0.rst`) for comparison.
+Each row gives release 1.1 (commit `dfe5561`, runs `tile-signoff-r11` and
+`top-signoff-r11` and the own checks of the same `make signoff`, record
+`runs/gcr-route-9.rst`), and, where it differs, the trial of the fixed ECO
+(commit `0b04b0f`, run `top-signoff-9u`, same record).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.573 ns (release -4.644 ns at 79 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.015 ns (release -0.441 ns at 10 endpoints) | `tile-signoff-8c`, `top-signoff-8c`, `top-signoff-r1` |
-| Flat timing across both levels, both corners | 0 ns or more | pass: worst setup +1.448 ns (stall, slow), worst hold +0.068 ns (update, fast); release: fail | `check-flat` in the eighth pass clean run; release run |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and 0.999 on the release's final netlist (45,054 span updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r1` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.486 ns (trial of `0b04b0f` +0.563 ns) | `tile-signoff-r11`, `top-signoff-r11`, `top-signoff-9u` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.106 ns at 16 endpoints, and -0.022 ns at typical (trial of `0b04b0f` +0.011 ns) | `tile-signoff-r11`, `top-signoff-r11`, `top-signoff-9u` |
+| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.1 run |
+| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist | bench `+test=workload`; `gatesim` in `top-signoff-r11` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 102,792 (4 x 19,279 + 25,676, of which 1,047 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on the eighth pass clean run's final databases |
+| Placed cells, four tiles and the top | about 83,000 | 103,087 (4 x 19,279 + 25,971, of which 1,145 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on release 1.1 |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | tile 0.06%; top 0.35% (VDD) | `tile-signoff-r1`, `top-signoff-r1` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 1.314 ns at slow (outside, `check-targets` fails), 0.574 ns at fast; seventh pass clean run 1.258 ns and 0.534 ns (inside) | `check-targets` in the eighth pass clean run and on `top-signoff-7c` |
+| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.28% (`VDD`), 0.25% (`VSS`); tile 0.06% | `top-signoff-r11`, `tile-signoff-r11` |
+| `clk` port skew | 0.5 ns | 0.398 ns at slow (eighth pass 0.50036 ns) | `top-signoff-r11` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 1.090 ns at slow, 0.486 ns at fast (eighth pass 1.314 ns at slow) | `check-targets` in the release 1.1 run |
+| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | -0.167 ns (fails; eighth pass -0.130 ns) | `check-targets` in the release 1.1 run |
+| Power, sustained workload, typical corner | reported | 164.0 mW | `top-signoff-r11` |
+
 
 ## Tools
 
