@@ -188,4 +188,64 @@ Metal1 to Metal5 of its GDS, drawn by ``flow/common/picture.py``:
 
 .. image:: pictures/gcr-release-1.1.png
 
-@@TRIAL9U@@
+Trial chain of ``0b04b0f``
+--------------------------
+
+The same trial folder ran the four ECO steps of ``0b04b0f`` again from the
+routed database (the stages before them are unchanged), then finish, GDS,
+views, a full ``signoff run --record`` (run ``top-signoff-9u``) and the own
+checks. This is a trial: the folder's stages up to routing were built at
+``772ebfe``, whose inputs to those stages equal ``0b04b0f``'s, and no
+``make signoff`` of ``0b04b0f`` from an empty folder has been run.
+
+.. code-block:: text
+
+   eco_slow, routed again, scan_en low, slow corner: setup WNS -0.132 ns, hold WNS -0.092 ns; SRAM lead 1.093 ns
+   eco_fast: drivers near the capacitance limit: 15 sized up, 16 buffered
+   eco_fast_round2, routed again, scan_en low, fast corner: hold WNS -0.016 ns; SRAM lead 0.396 ns
+   eco_guard, routed again, scan_en low, slow corner: setup WNS 0.562 ns, hold WNS 0.189 ns; SRAM lead 1.011 ns (one session)
+   eco_hold, routed again, scan_en free, fast corner: hold WNS 0.011 ns; SRAM lead 0.436 ns (one session)
+
+With the reference register chosen on the extracted parasitics, the flow's
+own figures now equal sign-off's: setup +0.5625 ns at slow and hold
++0.0114 ns at fast in both.
+
+Its sign-off:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed      (setup +0.5625 ns slow, hold +0.0114 ns fast)
+   PASS  clocks       13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 3560 s
+   ERROR lvs          11 of 12 items passed
+           error inside/gcr_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  levels       0 of 1 items passed
+           fail gcr_tile: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: cell_area_um2=4.5288e+05 wire_length_um=2.4119e+06 power_mw=55.909 setup_slack_ns=0.5625 hold_slack_ns=0.011383
+   SIGNOFF FAIL gcr (not signed off): 28 passed; failed: lvs, levels; not applicable: frozen, rebuilt, faults, record
+
+Both failing checks come from the trial folder, which holds no sign-off run
+of the tile: ``lvs`` and ``levels`` take the tile as clean only from the
+tile's own report, and the power figure (55.9 mW) leaves out the four tiles'
+power (4 x 26.95 mW), which comes from the same report. They do not judge the
+top. The figures that ``--record`` wrote were therefore not committed, and
+``runs/signoff.csv`` keeps the eighth pass's. The release run of the same
+tile signed it off (``tile-signoff-r11``), and a ``make signoff`` runs both.
+
+Own checks on the trial: ``check-xprop``, ``check-scan`` and ``check-flat``
+pass, and ``check-targets`` fails on the tiles' registers alone (-0.156 ns
+at slow against 0.150 ns), with the SRAM lead at 1.016 ns at slow and
+0.436 ns at fast.
+
+Not done in this pass
+---------------------
+
+* ``make signoff`` of ``0b04b0f`` from an empty folder. The trial says it
+  should pass sign-off at the top, and fail ``check-targets`` on the tiles'
+  registers.
+* The tiles' registers against the top's (``check-targets``): the cause is
+  not confirmed.
+* The routed tree's drift from the clock stage's global routes (register
+  mean, SRAM lead) is still corrected by delay buffers in the ECO, not at its
+  cause.

@@ -91,3 +91,5 @@ top-eco-hold-9t,gcr,ECO hold round 2,2.194,0,-0.032,,0,,gcr-route-9.rst,trial ch
 top-signoff-9t,gcr,signoff,0.486,0,-0.107,,,457140,gcr-route-9.rst,--only slack/placement/routing and electrical/clocks on the trial chain of dfe5561: clocks PASS (clk port skew 0.398 ns); hold FAIL at fb_in_data[13]; B_DOUT[2] 68.26 fF against 64
 tile-signoff-r11,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-9.rst,release 1.1 (dfe5561) make signoff from an empty folder: SIGNOFF PASS
 top-signoff-r11,gcr,signoff,0.486,0,-0.107,0,0,457140,gcr-route-9.rst,release 1.1 (dfe5561) make signoff from an empty folder: SIGNOFF FAIL on slack (hold -0.106 ns fast) and electrical (B_DOUT[2] 68.26 fF); clocks PASS; check-flat PASS; check-targets FAIL (tiles -0.167 ns)
+top-eco-hold-9u,gcr,ECO hold,2.489,0,0.011,,0,,gcr-route-9.rst,trial chain of 0b04b0f on the routed database of release 1.1: SPEF before SDC; fast step two sessions; guard and hold one each; SRAM lead 1.011 ns slow
+top-signoff-9u,gcr,signoff,0.5625,0,0.0114,0,0,452880,gcr-route-9.rst,full sign-off of the trial chain of 0b04b0f: slack/electrical/clocks/DRC PASS; lvs and levels fail for want of a tile sign-off report in the trial folder; check-targets FAIL (tiles -0.156 ns)

@@ -53,7 +53,11 @@ Both sign-off misses have their cause in the ECO steps, and commit
 `0b04b0f` fixes them: each ECO session now reads its parasitics before the
 constraints, so that the port budgets' reference register is chosen as
 sign-off chooses it, and the SRAM's output bus limits join the driver
-sizing. @@TRIAL9U@@ No clean `make signoff` of that commit has been run.
+sizing. On a trial of that commit on the same routed
+database (run `top-signoff-9u`), slack (setup +0.563 ns, hold +0.011 ns),
+electrical, clocks and DRC pass; its only failing checks, `lvs` and
+`levels`, come from the trial folder, which holds no sign-off run of the
+tile. No clean `make signoff` of that commit has been run.
 
 Open:
 
