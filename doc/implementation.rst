@@ -839,8 +839,18 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   delay of the tree's own ``sg13g2_buf_4`` delay buffers (0.130 ns on the
   release's routed database, which took 131 buffers on 47 leaf nets). A tile
   whose clock pin plus its view's latency stands more than 0.05 ns ahead of
-  the mean gets the nearest whole number of them on its clock pin (two each
-  there). The first register of each scan chain counts as a port register,
+  the mean gets the nearest whole number of them on its clock pin, counted
+  against the mean that the port registers' buffers will give. The tiles
+  are measured on the slow corner's extraction of the routed database,
+  which a session before the step writes (``flow/gcr/extract.tcl``), and
+  not on the route stage's own nominal parasitics, which the rest of the
+  step reads: on those, release 1.1's step saw the tiles 0.232 to 0.301 ns
+  ahead of a mean of 3.210 ns and gave each two buffers, and check-targets
+  then found the tiles' registers 0.167 ns ahead of the top's (tolerance
+  0.150 ns). The top's register tree is about twice as long as a tile
+  pin's path in the top and grows more with capacitance, while the view's
+  latency stays: on the extraction the same database has its mean at
+  3.388 ns and the tiles 0.294 to 0.369 ns ahead (tenth pass record). The first register of each scan chain counts as a port register,
   because sign-off counts it in the functional mode too: left out, one of
   them (``u_regs.stall_count[24]``) missed the ``clk`` port skew by 0.36 ps
   on the eighth pass. Where the SRAM clock pins lead the accumulation slice
@@ -853,7 +863,15 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   the clock root route again, 0.29 ns faster, and the lead grew instead
   (ninth pass record). The counts come from one measurement, because a net
   that loses loads also loses its extracted parasitics, and the timer would
-  then read its remaining loads early.
+  then read its remaining loads early. Every buffer of a chain starts at
+  its loads' centroid, and where the rows there are full the legalizer
+  puts them on both sides of it: on the tenth pass's trial the six buffers
+  after ``clkbuf_leaf_41_clk`` stood alternately about 95 um left and right
+  of it, three of the chain's nets crossed 190 um, and one routed at
+  0.525 pF (hold -1.100 ns at the slow corner). Once legalized, the
+  buffers of each chain are therefore connected again in the order that
+  makes the path from the chain's driver through them to its loads
+  shortest.
 
 * ``eco_slow`` first moves every clock leaf buffer that stands more than
   100 um from the centroid of its registers' clock pins to that centroid. On

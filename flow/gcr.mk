@@ -31,10 +31,10 @@ $(GCR_ENV) openroad -threads $(or $(2),4) -exit -no_init -no_splash flow/gcr/$(1
 endef
 
 # One repair session on the routed top: step $(1), input $(2), its
-# parasitics $(3), output $(4), log eco_$(1).log
+# parasitics $(3), output $(4), further environment $(5), log eco_$(1).log
 define gcr_eco
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
-$(GCR_ENV) ECO_STEP=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) \
+$(GCR_ENV) ECO_STEP=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) $(5) \
     openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/eco.tcl > $(GCR_BUILD)/logs/eco_$(1).log 2>&1 || \
     { tail -30 $(GCR_BUILD)/logs/eco_$(1).log; exit 1; }
 endef
@@ -134,30 +134,38 @@ gcr-route: $(GCR_RESULTS)/5_route.odb
 # Repair on the routed top's extracted parasitics: clock delay, slew,
 # capacitance and setup at the slow corner, hold at the fast corner, then
 # slew, capacitance and setup at the slow corner again and hold at the fast
-# corner again, each in a session of its own and each routed again
+# corner again, each in a session of its own and each routed again. The
+# first step repairs on the route stage's parasitics and measures the tiles'
+# clock on the slow corner's extraction, made in a session before it
+# (flow/gcr/extract.tcl).
+GCR_ECO_TCL = flow/gcr/eco.tcl flow/gcr/parasitics.tcl
+
 $(GCR_STAMPS)/eco_slow: $(GCR_RESULTS)/5_route.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) flow/gcr/extract.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_2_eco_slow.odb: $(GCR_STAMPS)/eco_slow
-	rm -f $@
-	$(call gcr_eco,slow,$(GCR_RESULTS)/5_route.odb,$(GCR_REPORTS)/route.spef,$@)
+	rm -f $@ $(GCR_RESULTS)/5_route_slow.spef $(GCR_RESULTS)/5_route_fast.spef
+	$(GCR_ENV) EXTRACT_INPUT=$(CURDIR)/$(GCR_RESULTS)/5_route.odb \
+	    openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/extract.tcl > $(GCR_BUILD)/logs/extract_route.log 2>&1 || \
+	    { tail -30 $(GCR_BUILD)/logs/extract_route.log; exit 1; }
+	$(call gcr_eco,slow,$(GCR_RESULTS)/5_route.odb,$(GCR_REPORTS)/route.spef,$@,ECO_CLOCK_SPEF=$(CURDIR)/$(GCR_RESULTS)/5_route_slow.spef)
 
 $(GCR_STAMPS)/eco_fast: $(GCR_RESULTS)/5_2_eco_slow.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_3_eco_fast.odb: $(GCR_STAMPS)/eco_fast
 	rm -f $@
 	$(call gcr_eco,fast,$(GCR_RESULTS)/5_2_eco_slow.odb,$(GCR_RESULTS)/5_2_eco_slow_fast.spef,$@)
 
 $(GCR_STAMPS)/eco_guard: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_4_eco_guard.odb: $(GCR_STAMPS)/eco_guard
 	rm -f $@
 	$(call gcr_eco,guard,$(GCR_RESULTS)/5_3_eco_fast.odb,$(GCR_RESULTS)/5_3_eco_fast_slow.spef,$@)
 
 $(GCR_STAMPS)/eco_hold: $(GCR_RESULTS)/5_4_eco_guard.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/eco.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_5_eco_hold.odb: $(GCR_STAMPS)/eco_hold
 	rm -f $@

@@ -14,6 +14,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
+source [file join $flow_dir parasitics.tcl]
 
 # Margins of the slow repair
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
@@ -134,19 +135,183 @@ proc clock_delay_buffer_delay {} {
 }
 
 # A chain of count clock delay buffers between a net and some of its loads
+# Each chain is recorded in clock_delay_chains as its input net, its buffers
+# from the input on, and its loads.
+set clock_delay_chains {}
 proc insert_clock_delay {net loads count} {
+    set input $net
+    set buffers {}
     for {set step 0} {$step < $count} {incr step} {
         set inst [insert_clock_buffer $net $loads $::clock_delay_buffer]
         set net [[$inst findITerm X] getNet]
+        # Each new buffer goes between the last one and the loads.
+        lappend buffers $inst
     }
+    if {$count > 0} {
+        lappend ::clock_delay_chains [list $input $buffers $loads]
+    }
+}
+
+# Order of the delay buffers along each chain, once they are legalized
+# Every buffer of a chain starts at its loads' centroid, and where the rows
+# there are full the legalizer puts them on both sides of it. In the
+# slow step of the tenth pass's trial, the six buffers of the chain from
+# clkbuf_leaf_41_clk stood alternately at x = 2,066 to 2,073 um and at
+# x = 1,884 um, so three of the chain's nets crossed 190 um, and one of them
+# routed at 0.525 pF (1.0 ns at the slow corner; hold -1.100 ns into
+# u_passthru.fb_out_data[40]). The buffers of a chain are alike, so they are
+# connected again in the order that makes the path from the chain's driver
+# through them to its loads' centroid shortest (every order for up to seven
+# buffers, nearest next beyond that).
+proc center {iterm_or_inst} {
+    set box [$iterm_or_inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc path_length {start points end} {
+    set length 0
+    set last $start
+    foreach point $points {
+        incr length [distance $last $point]
+        set last $point
+    }
+    return [expr {$length + [distance $last $end]}]
+}
+
+# Index orders of n items, each order a list
+proc permutations {items} {
+    if {[llength $items] <= 1} {
+        return [list $items]
+    }
+    set orders {}
+    foreach item $items {
+        set rest [lsearch -all -inline -not -exact $items $item]
+        foreach order [permutations $rest] {
+            lappend orders [concat [list $item] $order]
+        }
+    }
+    return $orders
+}
+
+proc order_clock_delay_chains {} {
+    set reordered 0
+    set before 0
+    set after 0
+    foreach chain $::clock_delay_chains {
+        lassign $chain input buffers loads
+        set count [llength $buffers]
+        set start ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set start [center [$iterm getInst]]
+            }
+        }
+        if {$start eq ""} {
+            error "no driver on the clock delay chain's input net [$input getName]"
+        }
+        set xs [lmap iterm $loads {lindex [center [$iterm getInst]] 0}]
+        set ys [lmap iterm $loads {lindex [center [$iterm getInst]] 1}]
+        set end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set points [lmap inst $buffers {center $inst}]
+        set length [path_length $start $points $end]
+        incr before $length
+        set indexes {}
+        for {set i 0} {$i < $count} {incr i} {
+            lappend indexes $i
+        }
+        set best $indexes
+        set best_length $length
+        if {$count <= 7} {
+            foreach order [permutations $indexes] {
+                set order_length [path_length $start [lmap i $order {lindex $points $i}] $end]
+                if {$order_length < $best_length} {
+                    set best $order
+                    set best_length $order_length
+                }
+            }
+        } else {
+            set left $indexes
+            set order {}
+            set last $start
+            while {[llength $left] > 0} {
+                set next [lindex $left 0]
+                foreach i $left {
+                    if {[distance $last [lindex $points $i]] < [distance $last [lindex $points $next]]} {
+                        set next $i
+                    }
+                }
+                lappend order $next
+                set last [lindex $points $next]
+                set left [lsearch -all -inline -not -exact $left $next]
+            }
+            set order_length [path_length $start [lmap i $order {lindex $points $i}] $end]
+            if {$order_length < $best_length} {
+                set best $order
+                set best_length $order_length
+            }
+        }
+        incr after $best_length
+        if {$best eq $indexes} continue
+        # The nets stay where they are along the chain; the buffers between
+        # them change.
+        set nets [list $input]
+        foreach inst $buffers {
+            lappend nets [[$inst findITerm X] getNet]
+        }
+        foreach inst $buffers {
+            [$inst findITerm A] disconnect
+            [$inst findITerm X] disconnect
+        }
+        set position 0
+        foreach i $best {
+            set inst [lindex $buffers $i]
+            [$inst findITerm A] connect [lindex $nets $position]
+            [$inst findITerm X] connect [lindex $nets [expr {$position + 1}]]
+            incr position
+        }
+        foreach inst $buffers {
+            foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
+                foreach sta_net [get_nets -of_objects [iterm_pin $iterm]] {
+                    est::estimate_parasitic_net $sta_net
+                }
+            }
+        }
+        incr reordered
+    }
+    return [format "%d of %d chains reordered, path %.0f um before and %.0f um after" \
+        $reordered [llength $::clock_delay_chains] [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
+}
+
+# The tiles' registers against the top's, at the slow corner
+# Each tile's clock pin arrival plus its view's latency, less the mean of the
+# top's register arrivals, in ns, and the median delay of the tree's delay
+# buffers, as the loaded parasitics give them
+proc tile_clock_offsets {} {
+    global tile_clock_latency
+    set mean [mean [dict values [register_arrivals slow]]]
+    set offsets {}
+    foreach name $::tile_names {
+        set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
+        set time [expr {[clock_arrival [iterm_pin $iterm] slow] + [dict get $tile_clock_latency slow]}]
+        dict set offsets $name [expr {$time - $mean}]
+        puts [format "%s registers at %.3f ns, %+.3f against the mean of %.3f ns" $name $time [expr {$time - $mean}] $mean]
+    }
+    return [list $offsets [clock_delay_buffer_delay]]
 }
 
 # Clock delay for early port registers and early tiles, measured on the
 # routed parasitics
 # Port registers more than port_tolerance ahead of the register mean get
 # enough delay buffers in front of them, on their leaf net, to come within
-# port_aim of the mean; a tile whose clock pin plus its view's latency is more
-# than branch tolerance ahead of the mean gets the same on its clock pin; and
+# port_aim of the mean; a tile that stands more than branch tolerance ahead
+# of the mean (tile_offsets, measured on the slow corner's extraction with
+# tile_step the delay buffers' delay there) gets the nearest whole number of
+# them on its clock pin, counted against the mean that the port registers'
+# delay buffers will give; and
 # where the SRAM clock pins lead the accumulation slice registers by more than
 # sram_eco_lead and its tolerance, the SRAM branch gets delay buffers after
 # the head of its trunk, to come back to that lead. They go after the head
@@ -159,8 +324,7 @@ proc insert_clock_delay {net loads count} {
 # specification's window of 0.41 to 1.27 ns (check-targets). The counts come
 # from one measurement, because a net that loses loads here also loses its
 # extracted parasitics, and the timer would then read its loads early.
-proc delay_early_clock_sinks {port_tolerance port_aim} {
-    global tile_clock_latency
+proc delay_early_clock_sinks {port_tolerance port_aim tile_offsets tile_step} {
     set arrivals [register_arrivals slow]
     set mean [mean [dict values $arrivals]]
     set step [clock_delay_buffer_delay]
@@ -181,20 +345,24 @@ proc delay_early_clock_sinks {port_tolerance port_aim} {
         }
     }
     set buffers 0
+    set delayed 0
     dict for {net loads} $early {
         set count [expr {int(ceil(($mean - $port_aim - [dict get $worst $net]) / $step))}]
         insert_clock_delay $net $loads $count
         incr buffers $count
+        incr delayed [expr {$count * [llength $loads]}]
         puts [format "early port registers on %s: %d, earliest %.3f ns, %d delay buffer(s)" \
             [$net getName] [llength $loads] [dict get $worst $net] $count]
     }
+    set shift [expr {$step * $delayed / double([dict size $arrivals])}]
+    puts [format "register mean moved by the port registers' delay buffers: %+.3f ns" $shift]
     set tiles 0
     foreach name $::tile_names {
         set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-        set time [expr {[clock_arrival [iterm_pin $iterm] slow] + [dict get $tile_clock_latency slow]}]
-        set count [expr {int(round(($mean - $time) / $step))}]
-        puts [format "%s registers at %.3f ns, %+.3f against the mean" $name $time [expr {$time - $mean}]]
-        if {$mean - $time <= $::branch_tolerance || $count < 1} continue
+        set early_by [expr {$shift - [dict get $tile_offsets $name]}]
+        set count [expr {int(round($early_by / $tile_step))}]
+        puts [format "%s registers %.3f ns ahead of the moved mean, on the slow extraction" $name $early_by]
+        if {$early_by <= $::branch_tolerance || $count < 1} continue
         insert_clock_delay [$iterm getNet] [list $iterm] $count
         incr tiles $count
         puts "$name: $count delay buffer(s) on its clock pin"
@@ -256,28 +424,6 @@ proc clock_net_driver {net} {
         }
     }
     return NULL
-}
-
-# The kit's via resistances
-# Every stage sources setRC.tcl, which writes the estimate's via resistances,
-# a tenth of the kit's, into the database. Before extraction the kit's values
-# are taken from its technology LEF again, as the views do.
-proc restore_via_resistance {} {
-    set file [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
-    set cut_layer ""
-    foreach line [split [read $file] "\n"] {
-        regexp {^LAYER\s+(\S+)} $line -> layer_name
-        if {[regexp {^\s*TYPE\s+CUT} $line]} {
-            set cut_layer $layer_name
-        }
-        if {[regexp {^END\s} $line]} {
-            set cut_layer ""
-        }
-        if {$cut_layer ne "" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-            [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
-        }
-    }
-    close $file
 }
 
 # The first name of prefix and a number that no instance or net of the
@@ -689,6 +835,21 @@ read_capacitance_limits
 # limit of 0.5 ns), and the tiles' registers to 0.23 to 0.30 ns ahead. The
 # slow step measures the routed tree and puts delay buffers in front of the
 # early ones, before any repair, so that the setup and hold repairs see them.
+#
+# The route stage's parasitics, which the step repairs on, are nominal and
+# carry the estimate's via resistances. On them the release run's step read
+# the tiles 0.232 to 0.301 ns ahead, gave each two buffers, and check-targets
+# then found the tiles' registers 0.167 ns ahead of the top's at sign-off's
+# slow corner (tolerance 0.150 ns): the top's register tree is about twice
+# as long as a tile pin's path in the top, and grows more with capacitance,
+# while the view's latency inside the tile stays. On the slow corner's
+# extraction of the same database the tiles stood 0.294 to 0.369 ns ahead of
+# a mean of 3.388 ns (tenth pass). So the tiles are measured on that
+# extraction. The port registers and the SRAM branch stay measured on the
+# route stage's parasitics, since each compares the top's registers with
+# the top's own tree; a trial that read the extraction for the whole step
+# moved the port delay chains, and one chain's last net, legalized 190 um
+# from its driver, routed at 0.597 pF (hold -1.409 ns at the slow corner).
 set port_skew_tolerance 0.3
 set port_skew_aim 0.15
 
@@ -703,8 +864,15 @@ set sram_eco_lead 0.98
 if {$step eq "slow"} {
     puts "$label: clock leaf buffers moved: [relocate_clock_leaves $clock_leaf_distance]"
     puts "$label: clock leaf buffers sized up: [size_up_clock_leaves $clock_leaf_slew]"
-    puts "$label: clock delay: [delay_early_clock_sinks $port_skew_tolerance $port_skew_aim]"
+    # The tiles are measured on the slow corner's extraction, and the rest
+    # of the step reads the route stage's parasitics again (see below).
+    read_spef $::env(ECO_CLOCK_SPEF)
+    lassign [tile_clock_offsets] tile_offsets tile_step
+    puts [format "clock delay buffer on the slow extraction: %.3f ns" $tile_step]
+    read_spef $::env(ECO_SPEF)
+    puts "$label: clock delay: [delay_early_clock_sinks $port_skew_tolerance $port_skew_aim $tile_offsets $tile_step]"
     legalize_new_cells
+    puts "$label: clock delay buffers: [order_clock_delay_chains]"
     set_case_analysis 0 [get_ports scan_en]
     report_corner_slack "$label, routed, before repair, scan_en low" $corner
     puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer]"
@@ -838,15 +1006,8 @@ finish_stage $label $::env(ECO_OUTPUT)
 # fast step. On the release run the fast step repaired hold on nominal
 # parasitics, and sign-off's fast corner then found scan_out[15] at
 # -0.033 ns, where the flow's timing gave +0.066 ns.
-restore_via_resistance
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef_factors {slow 1.12 fast 0.88}
 set next_corner [expr {$corner eq "slow" ? "fast" : "slow"}]
-foreach spef_corner [list $next_corner $corner] {
-    set factor [dict get $spef_factors $spef_corner]
-    adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-    write_spef [file rootname $::env(ECO_OUTPUT)]_$spef_corner.spef
-}
+write_corner_parasitics [file rootname $::env(ECO_OUTPUT)] [list $next_corner $corner]
 read_spef [file rootname $::env(ECO_OUTPUT)]_$corner.spef
 report_corner_slack "$label, routed again, scan_en free" $corner
 if {[catch {lindex [sram_lead $corner] 0} lead]} {
