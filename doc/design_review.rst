@@ -475,3 +475,97 @@ change) read it and ran nothing. Its findings:
        inputs, whose registers the slow step delayed before too, and its
        cause is the ECO's reference pin (``runs/gcr-route-9.rst``).
      - ``timing`` in mode ``shift``; ``check-scan``
+
+Review of the tiles' clock measurement in the ECO
+-------------------------------------------------
+
+The tenth pass measures the tiles' clock in the slow ECO step on the slow
+corner's extraction, and connects the buffers of each clock delay chain
+again in their shortest order once they are legalized. One reviewer who had
+only the requirements and a description and diff of the change read it and
+ran nothing. Its findings, with the answers from the pass's trial chain
+(``10c``, on release 1.1's routed database, ``runs/gcr-route-10.rst``) and
+release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - E9
+     - The tiles are counted on the slow extraction and everything else on
+       the route stage's parasitics, but the two measurements are linked,
+       because the port delay buffers move the mean that the tiles aim at.
+     - moderate
+     - The link is taken into account: the tiles are counted against the
+       mean moved by the port buffers (+0.032 ns). The whole step on the
+       extraction was tried (``10a``) and gave the same tile counts but
+       other port chains, one of which routed a 190 um net at 0.597 pF. After
+       the second reading of ``route.spef`` the step reads the register mean
+       as 3.210 ns, as release 1.1 did.
+     - ECO log; ``check-targets``
+   * - E10
+     - The acceptance check itself (flat timing with the tiles' netlists)
+       would be the cleaner measure, and four more routings follow the
+       step.
+     - moderate
+     - The steps after this one moved the tiles by +0.03 to +0.13 ns against
+       the mean in ``10c``. The tiles then stood -0.037 to +0.096 ns from the
+       mean on the last step's own extraction. ``check-targets`` judges the
+       final database with flat timing.
+     - ``check-targets``
+   * - E11
+     - The predicted shift leaves out the chains' wire delay, and all four
+       residuals after the step fall early, which points to a bias.
+     - moderate
+     - The residuals after the slow step were -0.103 to -0.037 ns, and after
+       the last step -0.037 to +0.096 ns. The step's own log gives each
+       tile's measured lead and count.
+     - ECO log; ``check-targets``
+   * - E12
+     - The reorder keeps function and polarity, but its end point for a tile
+       chain is the tile's centre, not its clock pin, and its start is the
+       driver's centre.
+     - moderate
+     - Confirmed. A tile chain's length is then measured to the middle of the
+       tile, so the order favours buffers nearer the middle. The tile chains
+       are three buffers beside one pin, so the error is a few microns per
+       net. LVS and the router's counts judge the result.
+     - ``lvs``; ECO logs
+   * - E13
+     - A shorter total path can still hold a longer single net, and Manhattan
+       length ignores the macros and tiles.
+     - moderate
+     - Not changed. In ``10c`` no chain net was among the worst paths after
+       the step, while the nets that the router moved (a leaf net at
+       0.389 pF, a trunk net with 0.965 ns) were existing ones. Listed as a
+       weakness.
+     - ``clocks``; ``slack``
+   * - E14
+     - Port chains are counted on the nominal parasitics, so long chains may
+       overshoot to the late side of the port skew limit.
+     - serious
+     - Sign-off's port skew check measures every port register on its own
+       extraction of the final database.
+     - ``clocks`` (port skew)
+   * - E15
+     - The step leaves slow-corner hold misses, and the later steps repair
+       hold only at the fast corner.
+     - serious
+     - The guard step works at the slow corner and reported slow hold after
+       routing (+0.121 ns in ``10c``). On the last step's database slow hold
+       was +0.199 ns. Sign-off checks hold at every corner in both modes.
+     - ``slack``; ``check-flat``
+   * - E16
+     - The trunk net with 0.965 ns of wire and the 0.677 pF register net are
+       detours that repair cannot shorten, and the trunk moves the mean.
+     - serious
+     - Confirmed as a weakness of the ECO's detailed routing in the band
+       between the upper macro row and the tiles, where the clock has only
+       Metal4 and Metal5. It is listed as open. Release 1.2's figures are in
+       its record.
+     - ``slack``; ``clocks``; ``check-targets``

@@ -93,3 +93,7 @@ tile-signoff-r11,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-9.rst,relea
 top-signoff-r11,gcr,signoff,0.486,0,-0.107,0,0,457140,gcr-route-9.rst,release 1.1 (dfe5561) make signoff from an empty folder: SIGNOFF FAIL on slack (hold -0.106 ns fast) and electrical (B_DOUT[2] 68.26 fF); clocks PASS; check-flat PASS; check-targets FAIL (tiles -0.167 ns)
 top-eco-hold-9u,gcr,ECO hold,2.489,0,0.011,,0,,gcr-route-9.rst,trial chain of 0b04b0f on the routed database of release 1.1: SPEF before SDC; fast step two sessions; guard and hold one each; SRAM lead 1.011 ns slow
 top-signoff-9u,gcr,signoff,0.5625,0,0.0114,0,0,452880,gcr-route-9.rst,full sign-off of the trial chain of 0b04b0f: slack/electrical/clocks/DRC PASS; lvs and levels fail for want of a tile sign-off report in the trial folder; check-targets FAIL (tiles -0.156 ns)
+top-eco-slow-10a,gcr,ECO slow,-0.210,-1.260,-1.409,,,,gcr-route-10.rst,trial on release 1.1's 5_route with the whole slow step on the slow extraction: tiles 2/3/3/2 buffers; 144 port buffers; a port chain net routed at 0.597 pF; stopped
+top-eco-slow-10b,gcr,ECO slow,-0.271,-0.588,-1.100,,,,gcr-route-10.rst,trial: only the tiles measured on the slow extraction (2/3/3/3 buffers); port chain after clkbuf_leaf_41_clk spread 95 um either side and one net routed at 0.525 pF; stopped
+top-eco-slow-10c,gcr,ECO slow,-1.013,-2.339,-0.263,,0,,gcr-route-10.rst,trial of 72e1bce: 10b and chains connected in shortest order (29 of 53); tiles -0.103 to -0.037 ns after the step
+top-eco-hold-10c,gcr,ECO hold,2.242,0,0.031,,0,,gcr-route-10.rst,trial chain of 72e1bce: guard slow setup +0.540 and slow hold +0.121 ns; tiles -0.037 to +0.096 ns on the last step's slow extraction

@@ -1,0 +1,134 @@
+gcr tenth pass: the tiles' clock measured on the slow extraction, and release 1.2
+===================================================================================
+
+This pass changes the slow ECO step only (commit ``72e1bce``). The stages up
+to routing are those of release 1.1 (same content stamps), so every trial
+here starts from release 1.1's routed database (folder ``gcr-r6``), and the
+clean run's stages up to routing give the same databases. The ECO sessions
+run on eight threads, as in ``make``.
+
+Cause of the tiles' miss
+------------------------
+
+Release 1.1 failed one own target: ``check-targets`` found the tiles'
+registers 0.167 ns ahead of the top's at the slow corner, against a
+tolerance of 0.150 ns. The slow ECO step had measured the tiles and given
+each two delay buffers on its clock pin. We timed the databases of release
+1.1 again, with the step's own procedures, on different parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - Database and parasitics
+     - Register mean
+     - Tiles against the mean (``u_tile0`` to ``u_tile3``)
+   * - routed, route stage's ``route.spef`` (what the step read)
+     - 3.210 ns
+     - -0.232, -0.301, -0.294, -0.246 ns
+   * - after the slow step, its own slow extraction
+     - 3.438 ns
+     - -0.143, -0.202, -0.211, -0.185 ns
+   * - after the last ECO step, its own slow extraction
+     - 3.439 ns
+     - -0.103, -0.174, -0.174, -0.122 ns
+
+The port registers' delay buffers move the mean by only 0.032 ns (759
+buffer-register pairs of 0.130 ns over 3,114 registers), so the likely cause
+named in release 1.1's notes is a small part. Most of the error is in the
+parasitics. ``route.spef`` is extracted at nominal capacitance with the
+estimate's via resistances (a tenth of the kit's), while the views and
+sign-off extract the slow corner at 1.12 times nominal with the kit's. The
+top's register tree is about 3.2 ns long and slows with the capacitance,
+while a tile stands at its clock pin (about 1.6 ns into the top) plus the
+view's fixed latency (1.310 ns). On the slow extraction of the same routed
+database the mean is 3.388 ns and the tiles stand 0.294 to 0.369 ns ahead.
+
+Trials of the slow step
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 18 18 18
+
+   * - Trial
+     - Change
+     - Tile buffers
+     - Slow setup after the step (``scan_en`` low)
+     - Slow hold after the step
+   * - release 1.1
+     - none (``route.spef`` for everything)
+     - 2, 2, 2, 2
+     - -0.132 ns
+     - -0.092 ns
+   * - 10a
+     - the whole step on the slow extraction
+     - 2, 3, 3, 2
+     - -0.210 ns
+     - -1.409 ns
+   * - 10b
+     - only the tiles measured on the slow extraction, counted against the
+       mean after the port buffers
+     - 2, 3, 3, 3
+     - -0.271 ns
+     - -1.100 ns
+   * - 10c
+     - 10b, and each delay chain connected again in its shortest order
+     - 2, 3, 3, 3
+     - -1.013 ns
+     - -0.263 ns
+
+10a also changed the port registers' counts (50 leaf nets and 144 buffers
+against 48 and 133) and buffered 20 weak drivers instead of 8. Its hold
+miss and 10b's have one cause. The six buffers of the port delay chain
+after ``clkbuf_leaf_41_clk`` start at their loads' centroid, where the rows
+are full, and the legalizer put them alternately about 95 um either side:
+
+.. code-block:: text
+
+   clkbuf_leaf_41_clk  1975.2 495.2
+   clkbuf_gcr_1103     2071.2 495.2
+   clkbuf_gcr_1104     2069.8 514.1
+   clkbuf_gcr_1105     1883.5 517.9    net to 1106 routed at 0.525 pF (10b)
+   clkbuf_gcr_1106     2065.9 506.5
+   clkbuf_gcr_1107     2073.6 514.1
+   clkbuf_gcr_1108     1885.4 514.1    8 registers, u_passthru.fb_out_data[40..47]
+
+Release 1.1 had the same places, and its router happened to route the three
+190 um nets short. In 10a and 10b one of them detoured to 0.525 to 0.597 pF,
+and the clock of ``u_passthru.fb_out_data[40]`` came 1.0 ns late. Trial 10c
+connects each chain's buffers again, once legalized, in the order that makes
+the path from the driver through them to the loads shortest (29 of 53 chains
+reordered, 7,853 um to 6,889 um in all). Its leftover misses are routes of
+existing nets that the detailed router moved: the leaf net of
+``clkbuf_leaf_7_clk`` (110 um to the first chain buffer, routed at
+0.389 pF), the trunk net after ``clkbuf_3_1_0_clk`` (0.965 ns) and the Q net
+of ``u_passthru.fb_out_data[118]`` (0.677 pF, 4.25 ns of slew). The later
+steps are there for such misses. 10b's and 10c's tiles measured after the
+step, on its own slow extraction:
+
+.. code-block:: text
+
+   10b: u_tile0 -0.144  u_tile1 -0.073  u_tile2 -0.075  u_tile3 -0.060 ns (mean 3.442 ns)
+   10c: u_tile0 -0.103  u_tile1 -0.043  u_tile2 -0.058  u_tile3 -0.037 ns (mean 3.435 ns)
+
+``72e1bce`` is 10c.
+
+Trial chain of ``72e1bce``
+--------------------------
+
+The fast, guard and hold steps of ``72e1bce`` then ran on 10c's database in
+the trial folder (run ``top-eco-hold-10c``). Each needed one session, except
+the guard step, which took a second round for one capacitance pin.
+
+.. code-block:: text
+
+   eco_slow, routed again, scan_en low, slow corner: setup WNS -1.013 ns, hold WNS -0.263 ns; SRAM lead 1.053 ns
+   eco_fast, routed again, scan_en low, fast corner: setup WNS 2.253 ns, hold WNS 0.001 ns; SRAM lead 0.400 ns
+   eco_guard_round2, routed again, scan_en low, slow corner: setup WNS 0.540 ns, hold WNS 0.121 ns; SRAM lead 0.977 ns
+   eco_hold, routed again, scan_en low, fast corner: setup WNS 2.242 ns, hold WNS 0.031 ns; SRAM lead 0.405 ns
+
+On the hold step's own slow extraction the register mean is 3.432 ns, the
+tiles stand at -0.037, +0.019, +0.036 and +0.096 ns against it, and the
+worst hold at the slow corner is +0.199 ns. The slow step's leftover misses
+were repaired by the later steps.
