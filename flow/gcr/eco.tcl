@@ -378,6 +378,66 @@ proc delay_early_clock_sinks {port_tolerance port_aim tile_offsets tile_step} {
     return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers; SRAMs $srams buffers"
 }
 
+# Late port registers on the routed clock
+# A delay chain ahead of early port registers can come out late once routed:
+# on the clean run of the tenth pass the leaf net from clkbuf_leaf_7_clk to
+# its chain's first buffer routed at 0.370 pF (0.700 ns), and the eight
+# registers behind that chain stood 0.563 ns after the register mean, over
+# sign-off's port skew limit of 0.5 ns. Every port register more than
+# tolerance after the mean loses enough buffers from the end of its chain to
+# come within tolerance, at the median buffer delay, and at most the whole
+# chain. The buffers come off the end, so that the chain's longer nets keep
+# their routes. A chain is the run of single-load clock delay buffers that
+# drives the register's clock net.
+proc clock_delay_chain {net} {
+    set chain {}
+    while {1} {
+        set driver [clock_net_driver $net]
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::clock_delay_buffer ||
+                ![string match clkbuf_gcr_* [$driver getName]]} {
+            return $chain
+        }
+        if {[llength $chain] > 0 && [llength [clock_net_loads $net]] != 1} {
+            return $chain
+        }
+        lappend chain $driver
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc shorten_late_clock_chains {tolerance} {
+    set arrivals [register_arrivals slow]
+    set mean [mean [dict values $arrivals]]
+    set step [clock_delay_buffer_delay]
+    set latest {}
+    dict for {pin time} [port_register_pins] {
+        if {$time <= $mean + $tolerance} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {![dict exists $latest $net] || $time > [dict get $latest $net]} {
+            dict set latest $net $time
+        }
+    }
+    set removed 0
+    dict for {net time} $latest {
+        set chain [clock_delay_chain $net]
+        set count [expr {min([llength $chain], int(ceil(($time - $mean - $tolerance) / $step)))}]
+        puts [format "late port registers on %s at %.3f ns, mean %.3f ns: %d of %d chain buffer(s) removed" \
+            [$net getName] $time $mean $count [llength $chain]]
+        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+            set output [[$inst findITerm X] getNet]
+            set input [[$inst findITerm A] getNet]
+            odb::dbInst_destroy $inst
+            foreach iterm [$output getITerms] {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return "[dict size $latest] late port register clock nets, $removed buffers removed"
+}
+
 # Mean clock arrival at the accumulation slice registers less the mean at
 # the SRAM clock pins, each midway between early and late, and the SRAM
 # clock pins
@@ -933,6 +993,7 @@ if {$step eq "slow"} {
     # slow corner) and repairs slew, capacitance and setup at the slow corner
     # once more, and holds routed cells as the others do. A stronger driver
     # makes its paths faster, so the hold step follows.
+    puts "$label: clock delay: [shorten_late_clock_chains $port_skew_tolerance]"
     set_case_analysis 0 [get_ports scan_en]
     puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer \
         $eco_critical_slew $eco_setup_margin]"
