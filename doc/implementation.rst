@@ -920,7 +920,15 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   net took 0.105 pF, the arc was 0.262 ns faster and hold was -0.131 ns. The
   stage therefore runs a second session, as described below.
 
-* ``eco_guard`` buffers weak drivers as ``eco_slow`` does and repairs slew,
+* ``eco_guard`` first measures the port registers on the slow parasitics
+  that ``eco_fast`` wrote. A delay chain of ``eco_slow`` can come out late
+  once routed: on release 1.2 the first net of the chain from
+  ``clkbuf_leaf_7_clk`` routed at 0.370 pF, and its eight registers were
+  clocked 0.563 ns after the mean (port skew limit 0.5 ns). Every port
+  register more than 0.3 ns after the mean loses buffers from the end of
+  its chain, enough to come back within 0.3 ns at the median buffer delay.
+  They come off the end, so that the chain's longer nets keep their routes.
+  The step then buffers weak drivers as ``eco_slow`` does and repairs slew,
   capacitance and setup at the slow corner once more, with the margins of
   ``eco_slow`` and ``scan_en`` held low, on the slow parasitics that
   ``eco_fast`` wrote. The fast stage loads only the
@@ -994,7 +1002,7 @@ The figures of each pass, with the tool's own lines, are in the run records
 (``runs/gcr-congestion.rst``, ``runs/gcr-route.rst``, ``runs/gcr-route-2.rst``,
 ``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``,
 ``runs/gcr-route-6.rst``, ``runs/release-1.0.rst``, ``runs/gcr-route-7.rst``,
-``runs/gcr-route-8.rst``, ``runs/gcr-route-9.rst``)
+``runs/gcr-route-8.rst``, ``runs/gcr-route-9.rst``, ``runs/gcr-route-10.rst``)
 and in the run table
 ``runs/runs.csv``.
 

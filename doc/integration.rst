@@ -10,8 +10,8 @@ output is on the south edge, and the GPU's frame-buffer read-return bus runs
 straight across the block from west to east. The function is given in the
 *Glyph coverage rasterizer specification* and every port and register in the
 *Glyph coverage rasterizer interface*. The pin figures below are read from the
-routed database of release 1.1 (commit ``dfe5561``, run ``top-signoff-r11``,
-run record *gcr ninth pass*), whose pins are those of every routed pass
+routed database of release 1.2 (commit ``72e1bce``, run ``top-signoff-r12``,
+run record *gcr tenth pass*), whose pins are those of every routed pass
 since the fourth, and the timing and power figures name the run that made
 them.
 
@@ -161,7 +161,7 @@ Integration must keep these rules:
 Port budgets count from the mean clock arrival at our registers. For the
 budgets to hold as written, the chip's clock tree must deliver ``clk`` to our
 pin earlier than to the neighbours' registers by the insertion delay below.
-The figures are from release 1.1 (run ``top-signoff-r11``), with the run's extracted parasitics.
+The figures are from release 1.2 (run ``top-signoff-r12``), with the run's extracted parasitics.
 The port skew is the largest distance of a port register's clock arrival from
 that mean, against a limit of 0.5 ns.
 
@@ -174,19 +174,19 @@ that mean, against a limit of 0.5 ns.
      - ``clk`` port skew (ns)
      - ``fabric_clk`` port skew (ns)
    * - ``slow_1p08V_125C``
-     - 3.439
-     - 3.428
-     - 0.398
-     - 0.132
+     - 3.432
+     - 3.456
+     - 0.563
+     - 0.130
    * - ``typ_1p20V_25C``
-     - 2.383
-     - 2.334
-     - 0.298
-     - 0.081
+     - 2.376
+     - 2.350
+     - 0.495
+     - 0.080
    * - ``fast_1p32V_m40C``
-     - 1.742
-     - 1.673
-     - 0.230
+     - 1.736
+     - 1.689
+     - 0.432
      - 0.052
 
 Resets
@@ -342,9 +342,9 @@ our pins. The measured drops are well inside both shares.
      - Run
    * - ``gcr`` (top)
      - 1.8%
-     - 0.28% (3.36 mV)
-     - 0.25% (3.03 mV)
-     - ``top-signoff-r11``
+     - 0.27% (3.24 mV)
+     - 0.28% (3.33 mV)
+     - ``top-signoff-r12``
    * - ``gcr_tile``
      - 1.2%
      - 0.06% (0.72 mV)
@@ -354,12 +354,12 @@ our pins. The measured drops are well inside both shares.
 The tile's figure comes from its sign-off run in the run record *gcr_tile first
 full pass*, and the clean rebuild on commit ``641300b`` (``tile-signoff-2``)
 gave the same. Added up at their worst points, which are not at the same place,
-the block takes about 0.34% of ``VDD`` and 0.31% of ``VSS``. Both analyses are
+the block takes about 0.33% of ``VDD`` and 0.34% of ``VSS``. Both analyses are
 static, at the typical corner with the activity of the sustained workload, and
 hold the supply pins of their own level ideal. At the top those pins are the
 whole TopMetal2 straps, so the drop along the straps from where the chip feeds
 them is not part of the figure. The block draws 164.0 mW at the typical corner
-on that workload (``top-signoff-r11``), which is about 137 mA from 1.2 V.
+on that workload (``top-signoff-r12``), which is about 137 mA from 1.2 V.
 
 Estimates
 ---------
@@ -419,31 +419,29 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
 Open items
 ----------
 
-The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.1's
+The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.2's
 top (the views that ``make views`` writes from it) goes to GDS, passes setup
-at every corner (+0.486 ns at slow), the port skew of both clocks, DRC, LVS,
-antennas, IR drop and gate-level simulation, and gives ``SIGNOFF FAIL`` on two
-checks (``runs/gcr-route-9.rst``). What they mean for integration:
+and hold at every corner (+0.540 ns setup at slow, +0.031 ns hold at fast),
+slew and capacitance, DRC, LVS, antennas, IR drop and gate-level simulation,
+and gives ``SIGNOFF FAIL`` on one check (``runs/gcr-route-10.rst``). What it
+means for integration:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.1 figure
+     - Release 1.2 figure
      - What it means for integration
-   * - hold at the pass-through inputs
-     - -0.106 ns at 16 endpoints at the fast corner and -0.022 ns at one
-       at typical, ``fb_in_data`` into the first pass-through stage
-     - the block misses its own side of the ``fb_in_*`` hold budget of 0 ns;
-       a neighbour whose data changes no earlier than 0.11 ns after the clock
-       edge at our registers covers it until it is fixed
-   * - capacitance at one SRAM output
-     - ``B_DOUT[2]`` of ``u_bin_buffer.g_buffer[1].g_row[2]``, 68.26 fF
-       against the macro's 64 fF at the slow corner
-     - internal net only; the read data path into its capture register has
-       setup to spare
+   * - ``clk`` port skew
+     - 0.563 ns at the slow corner against 0.5 ns. Eight registers of the
+       first pass-through stage (``u_passthru.stage_a_data[40, 49, 57, 58,
+       59, 67, 76, 85]``) are clocked 0.563 ns after the mean arrival.
+     - Setup and hold of the ``fb_in_*`` inputs still pass at every corner
+       against the budgets as written, so no budget changes. The late clock
+       takes 0.063 ns more of the skew allowance than the specification
+       allows.
 
-None of these rows changes a port budget or the outline. The pass-through
+This row changes no port budget or the outline. The pass-through
 pins are fixed by the floorplan script and stay where the tables put them. The
 north and south pins are placed by the flow and can move if the top is placed
 again, so the LEF view of each hand-off is the one to use.

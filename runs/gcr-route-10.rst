@@ -132,3 +132,65 @@ On the hold step's own slow extraction the register mean is 3.432 ns, the
 tiles stand at -0.037, +0.019, +0.036 and +0.096 ns against it, and the
 worst hold at the slow corner is +0.199 ns. The slow step's leftover misses
 were repaired by the later steps.
+
+Release 1.2: one make signoff from an empty folder
+--------------------------------------------------
+
+A fresh clone at ``72e1bce``, with ``build/`` a link to an empty folder, ran
+``make signoff`` once, from 04:11 to 07:07 UTC, on this machine (15 cores)
+with ``FLOW_HOME`` and ``PDK_ROOT`` at their installed places and
+``TMPDIR=/tmp``. Nothing in the checkout changed during the run. Its routed
+database equals release 1.1's byte for byte, and every ECO step log reads as
+the trial chain's above (runs ``tile-signoff-r12`` and ``top-signoff-r12``).
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        30 of 30 items passed
+         setup/func/slow_1p08V_125C 0.53959 ns, u_accum.fetch_addr[1] to u_accum.g_slice[2].u_slice.add_written
+         hold/func/fast_1p32V_m40C 0.030859 ns; hold/func/slow_1p08V_125C 0.19875 ns
+   FAIL  clocks       12 of 13 items passed
+         fail port_skew/func/slow_1p08V_125C/clk: 0.56265 ns (at most 0.5), u_passthru.stage_a_data[85]$_DFF_P_/CLK at 3.994, mean 3.432; 8 of 555 port registers over
+   PASS  drc, lvs, antenna, ir (VSS 0.278%, VDD 0.270%), gatesim, power (164.01 mW), record
+   SIGNOFF FAIL gcr (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, faults
+   check-xprop: PASS on the RTL in rtl
+   check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+   check-flat: PASS at both corners with extracted parasitics and propagated clocks
+   TARGET clock gcr slow tile registers' mean is +0.004 ns from the top registers' mean (tolerance 0.150 at slow)
+   TARGET clock gcr slow SRAMs lead the slice registers by 0.977 ns (window 0.41 to 1.27)
+   TARGET clock gcr fast SRAMs lead the slice registers by 0.405 ns (window 0.30 to 1.58)
+   check-targets: PASS
+
+Both of release 1.1's sign-off misses are closed (hold at the pass-through
+inputs and the SRAM read data pin), and so is its own-target miss (the
+tiles from -0.167 to +0.004 ns). One new miss came in. The eight registers
+``u_passthru.stage_a_data[40, 49, 57, 58, 59, 67, 76, 85]`` stand 0.563 ns
+after the mean at the slow corner, 0.063 ns over the limit. They sit behind
+the four-buffer chain from ``clkbuf_leaf_7_clk``, which the slow step
+reordered. Its first net, 110 um long, routed at 0.370 pF:
+
+.. code-block:: text
+
+   clkbuf_3_1_0_clk/X   0.139 pF  0.968 ns   (trunk net, routed by the ECO steps)
+   clkbuf_leaf_7_clk/X  0.370 pF  0.350 ns
+   clkbuf_gcr_1159/X    0.005 pF  0.700 ns   (wire delay of the net before it)
+   clkbuf_gcr_1160/X    0.011 pF  0.158 ns
+   clkbuf_gcr_1158/X    0.009 pF  0.143 ns
+   clkbuf_gcr_1157/X    0.056 pF  0.199 ns   8 registers at 4.194 ns (late arrival)
+
+This is finding E13 of the review: a reordered chain can hold a long net.
+Release 1.1 connected the same leaf to ``clkbuf_gcr_1157`` and routed it
+short.
+
+Cells of the final databases (``make cell-breakdown``): the top has 25,681
+placed cells without fill (9,473 synthesized logic, 3,195 flip-flops, 63
+clock gates, 1,920 clock tree buffers, 3,084 repair buffers, 1,660 delay
+cells, 1,043 antenna diodes, 5,243 tie cells), and each tile 19,279. All
+levels: 4 x 19,279 + 25,681 = 102,797 placed cells without fill.
+
+The pin order tables, generated again from this run's database by ``make
+pin-order``, are unchanged. ``doc/floorplan.png`` is drawn from it.
+Metal1 to Metal5 of its GDS, drawn by ``flow/common/picture.py``:
+
+.. image:: pictures/gcr-release-1.2.png

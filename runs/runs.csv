@@ -97,3 +97,6 @@ top-eco-slow-10a,gcr,ECO slow,-0.210,-1.260,-1.409,,,,gcr-route-10.rst,trial on 
 top-eco-slow-10b,gcr,ECO slow,-0.271,-0.588,-1.100,,,,gcr-route-10.rst,trial: only the tiles measured on the slow extraction (2/3/3/3 buffers); port chain after clkbuf_leaf_41_clk spread 95 um either side and one net routed at 0.525 pF; stopped
 top-eco-slow-10c,gcr,ECO slow,-1.013,-2.339,-0.263,,0,,gcr-route-10.rst,trial of 72e1bce: 10b and chains connected in shortest order (29 of 53); tiles -0.103 to -0.037 ns after the step
 top-eco-hold-10c,gcr,ECO hold,2.242,0,0.031,,0,,gcr-route-10.rst,trial chain of 72e1bce: guard slow setup +0.540 and slow hold +0.121 ns; tiles -0.037 to +0.096 ns on the last step's slow extraction
+top-eco-hold-r12,gcr,ECO hold,2.242,0,0.031,,0,,gcr-route-10.rst,release 1.2 (72e1bce) make signoff from an empty folder: ECO logs equal to trial chain 10c
+tile-signoff-r12,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-10.rst,release 1.2 (72e1bce) make signoff from an empty folder: SIGNOFF PASS
+top-signoff-r12,gcr,signoff,0.5396,0,0.0309,0,0,453550,gcr-route-10.rst,release 1.2 (72e1bce) make signoff from an empty folder: SIGNOFF FAIL on clocks only (clk port skew 0.563 ns at stage_a_data behind one ECO delay chain); slack and electrical PASS; check-xprop/scan/flat/targets PASS (tiles +0.004 ns)

@@ -11,11 +11,11 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is release 1.1's routed top, drawn by
+The picture is release 1.2's routed top, drawn by
 `scripts/floorplan_picture.py`: the four tiles along the north, the spine with
 the two pass-through stages, and the two macro rows with the accumulation
 slices and the resolve in the channel between them. The routed metal is in
-`runs/pictures/gcr-release-1.1.png`.
+`runs/pictures/gcr-release-1.2.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
@@ -29,82 +29,71 @@ of each level.
 
 ## Status
 
-**Release 1.1 (commit `dfe5561`, record `runs/gcr-route-9.rst`, runs
-`tile-signoff-r11` and `top-signoff-r11`) is not signed off.** It is one
-`make signoff` from an empty build folder, start to end, with the views,
-and the checkout did not move during it. `gcr_tile` gives `SIGNOFF PASS`.
-`gcr` gives `SIGNOFF FAIL gcr (not signed off): 29 passed; failed: slack,
-electrical`:
+**Release 1.2 (commit `72e1bce`, tag `release-1.2`, record
+`runs/gcr-route-10.rst`, runs `tile-signoff-r12` and `top-signoff-r12`) is
+not signed off.** It is one `make signoff` from an empty build folder, start
+to end, with the views, and the checkout did not move during it. `gcr_tile`
+gives `SIGNOFF PASS`. `gcr` gives `SIGNOFF FAIL gcr (not signed off): 30
+passed; failed: clocks`, on one item: the `clk` port skew at the slow corner
+is 0.563 ns against 0.5 ns. Eight pass-through registers
+(`u_passthru.stage_a_data[...]`) sit behind a clock delay chain of the ECO
+whose first net routed long (0.370 pF), and their clock comes 0.563 ns after
+the mean.
 
-- hold at the pass-through data inputs, -0.106 ns at the fast corner (16
-  endpoints) and -0.022 ns at typical (one), in both modes;
-- capacitance at one SRAM read data pin, 68.26 fF against the macro's 64 fF
-  at the slow corner.
+Everything else passes on the release: setup (+0.540 ns at slow), hold
+(+0.031 ns at fast, +0.199 ns at slow), slew and capacitance, clock slew,
+DRC, LVS, antennas, IR drop, gate-level simulation, power and `record`. All
+four own checks pass: `check-xprop`, `check-scan`, `check-flat` and
+`check-targets` (tiles +0.004 ns from the top's registers, SRAM lead
+0.977 ns at slow and 0.405 ns at fast). Release 1.1's three misses (hold at
+the pass-through inputs, one SRAM read data pin's capacitance, and the
+tiles' registers 0.167 ns ahead of the top's) are closed.
 
-Everything else passes on the release: setup (+0.486 ns at slow), the port
-skew of both clocks (`clk` 0.398 ns, closing the eighth pass's 0.50036 ns),
-clock slew, DRC, LVS, antennas, IR drop, gate-level simulation, power and
-`record`. Of the own checks, `check-xprop`, `check-scan` and `check-flat`
-pass, and `check-targets` fails: the SRAM clock lead is back inside its
-windows (1.090 ns at slow, 0.486 ns at fast), but the tiles' registers are
-0.167 ns ahead of the top's at slow, against a tolerance of 0.150 ns.
-
-Both sign-off misses have their cause in the ECO steps, and commit
-`0b04b0f` fixes them: each ECO session now reads its parasitics before the
-constraints, so that the port budgets' reference register is chosen as
-sign-off chooses it, and the SRAM's output bus limits join the driver
-sizing. On a trial of that commit on the same routed
-database (run `top-signoff-9u`), slack (setup +0.563 ns, hold +0.011 ns),
-electrical, clocks and DRC pass; its only failing checks, `lvs` and
-`levels`, come from the trial folder, which holds no sign-off run of the
-tile. No clean `make signoff` of that commit has been run.
+TRIAL_PARAGRAPH
 
 Open:
 
-- `SIGNOFF PASS` of `gcr` from one `make signoff` of the fixed ECO, and a
-  release from it.
-- `check-targets`: the tiles' registers 0.167 ns ahead of the top's at slow
-  (tolerance 0.150 ns). The likely cause, that the slow ECO step measures
-  the tiles against the register mean before it delays the early port
-  registers, has not been confirmed by a run.
+- `SIGNOFF PASS` of `gcr` from one `make signoff` of commit `339fe0e` or
+  later, and a release from it.
+- The ECO's detailed routing in the band between the upper macro row and the
+  tiles, where the clock has only Metal4 and Metal5, can route a short clock
+  net long (0.37 to 0.60 pF on 110 to 190 um nets in this pass's runs). The
+  guard step now corrects late port registers, but the cause is not fixed.
 - The clock stage balances on global routes, and the routed tree differs
-  (register mean 2.83 ns there, 3.21 ns routed; SRAM lead 0.778 ns there,
-  1.225 ns routed). The ECO corrects this with delay buffers rather than at
-  its cause.
+  (register mean 2.83 ns there, 3.43 ns routed at sign-off's slow corner).
+  The ECO corrects this with delay buffers rather than at its cause.
 - New cells of the ECO may land far from where the repair put them in the
   channel between the macro rows; the ECO estimates their nets where they
   land and repairs again, but does not make room for them.
 
-Release 1.0 (commit `4cdd3f1`, tag `release-1.0`, record
-`runs/release-1.0.rst`) is not signed off either: its top missed setup by
-4.644 ns, hold by 0.441 ns, 48 capacitance and 108 slew pins and the `clk`
-port skew (0.850 ns). The records of the passes in between are
-`runs/gcr-route-5.rst` to `runs/gcr-route-8.rst`.
+Release 1.1 (commit `dfe5561`, record `runs/gcr-route-9.rst`) and release 1.0
+(commit `4cdd3f1`, record `runs/release-1.0.rst`) are not signed off either.
+The records of the passes in between are `runs/gcr-route-5.rst` to
+`runs/gcr-route-8.rst`.
 
 ## Targets and results
 
-Each row gives release 1.1 (commit `dfe5561`, runs `tile-signoff-r11` and
-`top-signoff-r11` and the own checks of the same `make signoff`, record
-`runs/gcr-route-9.rst`), and, where it differs, the trial of the fixed ECO
-(commit `0b04b0f`, run `top-signoff-9u`, same record).
+Each row gives release 1.2 (commit `72e1bce`, runs `tile-signoff-r12` and
+`top-signoff-r12` and the own checks of the same `make signoff`, record
+`runs/gcr-route-10.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.486 ns (trial of `0b04b0f` +0.563 ns) | `tile-signoff-r11`, `top-signoff-r11`, `top-signoff-9u` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top -0.106 ns at 16 endpoints, and -0.022 ns at typical (trial of `0b04b0f` +0.011 ns) | `tile-signoff-r11`, `top-signoff-r11`, `top-signoff-9u` |
-| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.1 run |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist | bench `+test=workload`; `gatesim` in `top-signoff-r11` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.540 ns | `tile-signoff-r12`, `top-signoff-r12` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.031 ns (+0.199 ns at slow, +0.114 ns at typical) | `tile-signoff-r12`, `top-signoff-r12` |
+| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.2 run |
+| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist | bench `+test=workload`; `gatesim` in `top-signoff-r12` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 103,087 (4 x 19,279 + 25,971, of which 1,145 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on release 1.1 |
+| Placed cells, four tiles and the top | about 83,000 | 102,797 (4 x 19,279 + 25,681, of which 1,043 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on release 1.2 |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.28% (`VDD`), 0.25% (`VSS`); tile 0.06% | `top-signoff-r11`, `tile-signoff-r11` |
-| `clk` port skew | 0.5 ns | 0.398 ns at slow (eighth pass 0.50036 ns) | `top-signoff-r11` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 1.090 ns at slow, 0.486 ns at fast (eighth pass 1.314 ns at slow) | `check-targets` in the release 1.1 run |
-| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | -0.167 ns (fails; eighth pass -0.130 ns) | `check-targets` in the release 1.1 run |
-| Power, sustained workload, typical corner | reported | 164.0 mW | `top-signoff-r11` |
+| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.27% (`VDD`), 0.28% (`VSS`); tile 0.06% | `top-signoff-r12`, `tile-signoff-r12` |
+| `clk` port skew | 0.5 ns | 0.563 ns at slow (fails; release 1.1 0.398 ns) PORT_TRIAL | `top-signoff-r12` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.977 ns at slow, 0.405 ns at fast | `check-targets` in the release 1.2 run |
+| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | +0.004 ns (release 1.1 -0.167 ns) | `check-targets` in the release 1.2 run |
+| Power, sustained workload, typical corner | reported | 164.0 mW | `top-signoff-r12` |
 
 
 ## Tools
