@@ -484,8 +484,9 @@ corner's extraction, and connects the buffers of each clock delay chain
 again in their shortest order once they are legalized. One reviewer who had
 only the requirements and a description and diff of the change read it and
 ran nothing. Its findings, with the answers from the pass's trial chain
-(``10c``, on release 1.1's routed database, ``runs/gcr-route-10.rst``) and
-release 1.2:
+(``10c``, on release 1.1's routed database), release 1.2 and the trial of
+the guard step's correction (``top-signoff-10d``), all in
+``runs/gcr-route-10.rst``:
 
 .. list-table::
    :header-rows: 1
@@ -540,17 +541,22 @@ release 1.2:
      - A shorter total path can still hold a longer single net, and Manhattan
        length ignores the macros and tiles.
      - moderate
-     - Not changed. In ``10c`` no chain net was among the worst paths after
-       the step, while the nets that the router moved (a leaf net at
-       0.389 pF, a trunk net with 0.965 ns) were existing ones. Listed as a
-       weakness.
+     - Confirmed on release 1.2. The reorder connected the leaf of
+       ``clkbuf_leaf_7_clk`` to another buffer of its chain, 110 um away,
+       and that net routed at 0.370 pF. Its eight registers missed the
+       ``clk`` port skew (0.563 ns). The order rule is not changed. The
+       guard step now takes buffers off any chain whose port registers come
+       out late (``339fe0e``), which the trial ``top-signoff-10d`` passes.
      - ``clocks``; ``slack``
    * - E14
      - Port chains are counted on the nominal parasitics, so long chains may
        overshoot to the late side of the port skew limit.
      - serious
-     - Sign-off's port skew check measures every port register on its own
-       extraction of the final database.
+     - Confirmed on release 1.2 (0.563 ns, see E13), though through a long
+       routed net rather than the buffers' own delay. The guard step now
+       measures the port registers on the routed extraction and corrects
+       late ones. Sign-off's port skew check judges every port register on
+       its own extraction of the final database.
      - ``clocks`` (port skew)
    * - E15
      - The step leaves slow-corner hold misses, and the later steps repair

@@ -194,3 +194,59 @@ pin-order``, are unchanged. ``doc/floorplan.png`` is drawn from it.
 Metal1 to Metal5 of its GDS, drawn by ``flow/common/picture.py``:
 
 .. image:: pictures/gcr-release-1.2.png
+
+Trial of ``339fe0e``: late port registers in the guard step
+-----------------------------------------------------------
+
+``339fe0e`` lets the guard step measure the port registers on the slow
+parasitics that the fast step wrote, and take buffers off the end of any
+chain whose registers stand more than 0.3 ns after the mean. The slow and
+fast steps run the same code as in ``72e1bce``, so their databases are
+release 1.2's. The trial ran the guard and hold steps of ``339fe0e`` on
+release 1.2's fast-step database, in a copy of release 1.2's build folder
+whose ECO stamps were written again for the new script, so that ``make gcr
+views-gcr`` then ran only finish, GDS and views. The full ``signoff run``
+followed (run ``top-signoff-10d``), with release 1.2's tile sign-off report.
+
+.. code-block:: text
+
+   late port registers on clknet_gcr_1160 at 4.000 ns, mean 3.436 ns: 3 of 4 chain buffer(s) removed
+   eco_guard_round2, routed again, scan_en low, slow corner: setup WNS 0.540 ns, hold WNS 0.141 ns
+   eco_hold, routed again, scan_en low, fast corner: setup WNS 2.300 ns, hold WNS 0.027 ns
+
+   PASS  clocks       13 of 13 items passed
+         port_skew/func/slow_1p08V_125C/clk 0.37213 ns (at most 0.5), u_resolve.cov_data[35]$_DFF_P_/CLK at 3.059, mean 3.432
+         port_skew/func/fast_1p32V_m40C/clk 0.25063 ns, u_passthru.stage_a_data[85]$_DFF_P_/CLK at 1.987, mean 1.737
+   PASS  slack        30 of 30 items passed
+         setup/func/slow_1p08V_125C 0.54025 ns; hold/func/fast_1p32V_m40C 0.027401 ns; hold/func/slow_1p08V_125C 0.19986 ns
+   PASS  electrical, drc, lvs, antenna, ir (VSS 0.277%, VDD 0.271%), gatesim, power (164.00 mW), record
+   SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (``top-signoff-r12``)
+     - Trial of ``339fe0e`` (``top-signoff-10d``)
+   * - ``clk`` port skew at slow
+     - 0.563 ns (fails)
+     - 0.372 ns
+   * - setup at slow
+     - +0.540 ns
+     - +0.540 ns
+   * - hold at fast / slow
+     - +0.031 / +0.199 ns
+     - +0.027 / +0.200 ns
+   * - power
+     - 164.01 mW
+     - 164.00 mW
+
+``make check-own`` in the trial folder passes: ``check-xprop``,
+``check-scan``, ``check-flat`` at both corners, and ``check-targets`` with
+the tiles' registers -0.040 ns from the top's at slow and the SRAM lead at
+0.980 ns at slow and 0.407 ns at fast.
+
+The trial is not a clean ``make signoff``. Its stamps were written by hand,
+and it reuses release 1.2's slow and fast step databases and tile. A clean
+run of ``339fe0e`` from an empty folder has not been made.

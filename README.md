@@ -49,7 +49,15 @@ four own checks pass: `check-xprop`, `check-scan`, `check-flat` and
 the pass-through inputs, one SRAM read data pin's capacitance, and the
 tiles' registers 0.167 ns ahead of the top's) are closed.
 
-TRIAL_PARAGRAPH
+Commit `339fe0e` corrects the cause in the ECO's guard step, which now
+takes buffers off any delay chain whose port registers come out late. On a
+trial of it on release 1.2's database (run `top-signoff-10d`, guard and hold
+steps run again, then finish, views and a full `signoff run`), `gcr` gives
+`SIGNOFF PASS gcr: 31 passed`, with the `clk` port skew at 0.372 ns, setup
++0.540 ns and hold +0.027 ns, and `make check-own` passes. The trial's
+stamps were written by hand and it reuses the release's earlier steps, so
+it is not a clean `make signoff`. No clean `make signoff` of `339fe0e` has
+been run. The port skew miss stands in `signoff/pending` until one passes.
 
 Open:
 
@@ -90,7 +98,7 @@ Each row gives release 1.2 (commit `72e1bce`, runs `tile-signoff-r12` and
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
 | Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.27% (`VDD`), 0.28% (`VSS`); tile 0.06% | `top-signoff-r12`, `tile-signoff-r12` |
-| `clk` port skew | 0.5 ns | 0.563 ns at slow (fails; release 1.1 0.398 ns) PORT_TRIAL | `top-signoff-r12` |
+| `clk` port skew | 0.5 ns | 0.563 ns at slow (fails; release 1.1 0.398 ns); 0.372 ns on the trial of `339fe0e` (`top-signoff-10d`) | `top-signoff-r12` |
 | SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.977 ns at slow, 0.405 ns at fast | `check-targets` in the release 1.2 run |
 | Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | +0.004 ns (release 1.1 -0.167 ns) | `check-targets` in the release 1.2 run |
 | Power, sustained workload, typical corner | reported | 164.0 mW | `top-signoff-r12` |
