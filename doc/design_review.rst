@@ -546,7 +546,8 @@ the guard step's correction (``top-signoff-10d``), all in
        and that net routed at 0.370 pF. Its eight registers missed the
        ``clk`` port skew (0.563 ns). The order rule is not changed. The
        guard step now takes buffers off any chain whose port registers come
-       out late (``339fe0e``), which the trial ``top-signoff-10d`` passes.
+       out late (``339fe0e``), which the trial ``top-signoff-10d`` and
+       release 1.3 (``top-signoff-r13``, 0.372 ns) pass.
      - ``clocks``; ``slack``
    * - E14
      - Port chains are counted on the nominal parasitics, so long chains may
@@ -556,7 +557,8 @@ the guard step's correction (``top-signoff-10d``), all in
        routed net rather than the buffers' own delay. The guard step now
        measures the port registers on the routed extraction and corrects
        late ones. Sign-off's port skew check judges every port register on
-       its own extraction of the final database.
+       its own extraction of the final database. Release 1.3: 0.372 ns at
+       the slow corner.
      - ``clocks`` (port skew)
    * - E15
      - The step leaves slow-corner hold misses, and the later steps repair

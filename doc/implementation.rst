@@ -928,6 +928,8 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   register more than 0.3 ns after the mean loses buffers from the end of
   its chain, enough to come back within 0.3 ns at the median buffer delay.
   They come off the end, so that the chain's longer nets keep their routes.
+  On release 1.3 it took three of that chain's four buffers off, and the
+  ``clk`` port skew at sign-off was 0.372 ns.
   The step then buffers weak drivers as ``eco_slow`` does and repairs slew,
   capacitance and setup at the slow corner once more, with the margins of
   ``eco_slow`` and ``scan_en`` held low, on the slow parasitics that
@@ -1002,7 +1004,8 @@ The figures of each pass, with the tool's own lines, are in the run records
 (``runs/gcr-congestion.rst``, ``runs/gcr-route.rst``, ``runs/gcr-route-2.rst``,
 ``runs/gcr-route-3.rst``, ``runs/gcr-route-4.rst``, ``runs/gcr-route-5.rst``,
 ``runs/gcr-route-6.rst``, ``runs/release-1.0.rst``, ``runs/gcr-route-7.rst``,
-``runs/gcr-route-8.rst``, ``runs/gcr-route-9.rst``, ``runs/gcr-route-10.rst``)
+``runs/gcr-route-8.rst``, ``runs/gcr-route-9.rst``, ``runs/gcr-route-10.rst``,
+``runs/release-1.3.rst``)
 and in the run table
 ``runs/runs.csv``.
 

@@ -10,8 +10,9 @@ output is on the south edge, and the GPU's frame-buffer read-return bus runs
 straight across the block from west to east. The function is given in the
 *Glyph coverage rasterizer specification* and every port and register in the
 *Glyph coverage rasterizer interface*. The pin figures below are read from the
-routed database of release 1.2 (commit ``72e1bce``, run ``top-signoff-r12``,
-run record *gcr tenth pass*), whose pins are those of every routed pass
+routed database of release 1.3 (commit ``84a613e``, run ``top-signoff-r13``,
+run record *Release 1.3: make signoff from an empty build folder, both levels
+signed off*), whose pins are those of every routed pass
 since the fourth, and the timing and power figures name the run that made
 them.
 
@@ -161,7 +162,7 @@ Integration must keep these rules:
 Port budgets count from the mean clock arrival at our registers. For the
 budgets to hold as written, the chip's clock tree must deliver ``clk`` to our
 pin earlier than to the neighbours' registers by the insertion delay below.
-The figures are from release 1.2 (run ``top-signoff-r12``), with the run's extracted parasitics.
+The figures are from release 1.3 (run ``top-signoff-r13``), with the run's extracted parasitics.
 The port skew is the largest distance of a port register's clock arrival from
 that mean, against a limit of 0.5 ns.
 
@@ -176,17 +177,17 @@ that mean, against a limit of 0.5 ns.
    * - ``slow_1p08V_125C``
      - 3.432
      - 3.456
-     - 0.563
+     - 0.372
      - 0.130
    * - ``typ_1p20V_25C``
-     - 2.376
+     - 2.377
      - 2.350
-     - 0.495
+     - 0.276
      - 0.080
    * - ``fast_1p32V_m40C``
-     - 1.736
+     - 1.737
      - 1.689
-     - 0.432
+     - 0.251
      - 0.052
 
 Resets
@@ -342,24 +343,23 @@ our pins. The measured drops are well inside both shares.
      - Run
    * - ``gcr`` (top)
      - 1.8%
-     - 0.27% (3.24 mV)
-     - 0.28% (3.33 mV)
-     - ``top-signoff-r12``
+     - 0.27% (3.25 mV)
+     - 0.28% (3.32 mV)
+     - ``top-signoff-r13``
    * - ``gcr_tile``
      - 1.2%
      - 0.06% (0.72 mV)
      - 0.06% (0.72 mV)
-     - ``tile-signoff-1``
+     - ``tile-signoff-r13``
 
-The tile's figure comes from its sign-off run in the run record *gcr_tile first
-full pass*, and the clean rebuild on commit ``641300b`` (``tile-signoff-2``)
-gave the same. Added up at their worst points, which are not at the same place,
+Both figures are from release 1.3's run; the tile's equal those of its first
+full pass (``tile-signoff-1``). Added up at their worst points, which are not at the same place,
 the block takes about 0.33% of ``VDD`` and 0.34% of ``VSS``. Both analyses are
 static, at the typical corner with the activity of the sustained workload, and
 hold the supply pins of their own level ideal. At the top those pins are the
 whole TopMetal2 straps, so the drop along the straps from where the chip feeds
 them is not part of the figure. The block draws 164.0 mW at the typical corner
-on that workload (``top-signoff-r12``), which is about 137 mA from 1.2 V.
+on that workload (``top-signoff-r13``), which is about 137 mA from 1.2 V.
 
 Estimates
 ---------
@@ -419,29 +419,30 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
 Open items
 ----------
 
-The block is not signed off. The tile gives ``SIGNOFF PASS``. Release 1.2's
-top (the views that ``make views`` writes from it) goes to GDS, passes setup
-and hold at every corner (+0.540 ns setup at slow, +0.031 ns hold at fast),
-slew and capacitance, DRC, LVS, antennas, IR drop and gate-level simulation,
-and gives ``SIGNOFF FAIL`` on one check (``runs/gcr-route-10.rst``). What it
-means for integration:
+The block is signed off at both levels: release 1.3 (commit ``84a613e``)
+gives ``SIGNOFF PASS`` for ``gcr_tile`` and ``gcr`` from one ``make
+signoff`` (run record *Release 1.3: make signoff from an empty build folder,
+both levels signed off*), and its views are the ones ``make views`` writes
+from it. What is left for integration to know:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.2 figure
+     - Release 1.3 figure
      - What it means for integration
+   * - Hold margin at the top
+     - +0.027 ns at the fast corner, inside the top
+       (``u_resolve.cov_data[39]`` to a scan data pin); +0.067 ns at the
+       ``cov_data`` outputs
+     - Nothing inside the block. The output hold budget holds as written
+       when the chip's clock tree delivers ``clk`` with the insertion delay
+       given under the port budgets above.
    * - ``clk`` port skew
-     - 0.563 ns at the slow corner against 0.5 ns. Eight registers of the
-       first pass-through stage (``u_passthru.stage_a_data[40, 49, 57, 58,
-       59, 67, 76, 85]``) are clocked 0.563 ns after the mean arrival.
-     - Setup and hold of the ``fb_in_*`` inputs still pass at every corner
-       against the budgets as written, so no budget changes. The late clock
-       takes 0.063 ns more of the skew allowance than the specification
-       allows.
+     - 0.372 ns at the slow corner against 0.5 ns
+     - The port budgets hold as written.
 
-This row changes no port budget or the outline. The pass-through
+The rows change no port budget or the outline. The pass-through
 pins are fixed by the floorplan script and stay where the tables put them. The
 north and south pins are placed by the flow and can move if the top is placed
 again, so the LEF view of each hand-off is the one to use.

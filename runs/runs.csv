@@ -101,3 +101,6 @@ top-eco-hold-r12,gcr,ECO hold,2.242,0,0.031,,0,,gcr-route-10.rst,release 1.2 (72
 tile-signoff-r12,gcr_tile,signoff,0.267,0,0.047,0,0,315160,gcr-route-10.rst,release 1.2 (72e1bce) make signoff from an empty folder: SIGNOFF PASS
 top-signoff-r12,gcr,signoff,0.5396,0,0.0309,0,0,453550,gcr-route-10.rst,release 1.2 (72e1bce) make signoff from an empty folder: SIGNOFF FAIL on clocks only (clk port skew 0.563 ns at stage_a_data behind one ECO delay chain); slack and electrical PASS; check-xprop/scan/flat/targets PASS (tiles +0.004 ns)
 top-signoff-10d,gcr,signoff,0.5403,0,0.0274,0,0,453570,gcr-route-10.rst,trial of 339fe0e on release 1.2's fast-step database (guard removed 3 chain buffers; stamps written by hand; not a clean run): SIGNOFF PASS gcr; clk port skew 0.372 ns; check-own PASS (tiles -0.040 ns)
+top-eco-hold-r13,gcr,ECO hold,2.300,0,0.027,,0,,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: guard removed 3 of 4 chain buffers on clknet_gcr_1160 as in trial 10d; hold step database equal to 10d's
+tile-signoff-r13,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: SIGNOFF PASS
+top-signoff-r13,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: SIGNOFF PASS gcr (31 passed); clk port skew 0.372 ns; check-xprop/scan/flat/targets PASS (tiles -0.040 ns); gatesim span_rate 0.999

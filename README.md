@@ -11,11 +11,11 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is release 1.2's routed top, drawn by
+The picture is release 1.3's routed top, drawn by
 `scripts/floorplan_picture.py`: the four tiles along the north, the spine with
 the two pass-through stages, and the two macro rows with the accumulation
 slices and the resolve in the channel between them. The routed metal is in
-`runs/pictures/gcr-release-1.2.png`.
+`runs/pictures/gcr-release-1.3.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
@@ -29,79 +29,75 @@ of each level.
 
 ## Status
 
-**Release 1.2 (commit `72e1bce`, tag `release-1.2`, record
-`runs/gcr-route-10.rst`, runs `tile-signoff-r12` and `top-signoff-r12`) is
-not signed off.** It is one `make signoff` from an empty build folder, start
-to end, with the views, and the checkout did not move during it. `gcr_tile`
-gives `SIGNOFF PASS`. `gcr` gives `SIGNOFF FAIL gcr (not signed off): 30
-passed; failed: clocks`, on one item: the `clk` port skew at the slow corner
-is 0.563 ns against 0.5 ns. Eight pass-through registers
-(`u_passthru.stage_a_data[...]`) sit behind a clock delay chain of the ECO
-whose first net routed long (0.370 pF), and their clock comes 0.563 ns after
-the mean.
+**Release 1.3 (commit `84a613e`, tag `release-1.3`, record
+`runs/release-1.3.rst`, runs `tile-signoff-r13` and `top-signoff-r13`) is
+signed off at both levels.** It is one `make signoff` from an empty build
+folder, start to end (2026-12-24, 08:00 to 10:14 UTC), with the views, and
+the checkout did not move during it. Its lines:
 
-Everything else passes on the release: setup (+0.540 ns at slow), hold
-(+0.031 ns at fast, +0.199 ns at slow), slew and capacitance, clock slew,
-DRC, LVS, antennas, IR drop, gate-level simulation, power and `record`. All
-four own checks pass: `check-xprop`, `check-scan`, `check-flat` and
-`check-targets` (tiles +0.004 ns from the top's registers, SRAM lead
-0.977 ns at slow and 0.405 ns at fast). Release 1.1's three misses (hold at
-the pass-through inputs, one SRAM read data pin's capacitance, and the
-tiles' registers 0.167 ns ahead of the top's) are closed.
+    SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+    check-xprop: PASS on the RTL in rtl
+    check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+    check-flat: PASS at both corners with extracted parasitics and propagated clocks
+    check-targets: PASS
 
-Commit `339fe0e` corrects the cause in the ECO's guard step, which now
-takes buffers off any delay chain whose port registers come out late. On a
-trial of it on release 1.2's database (run `top-signoff-10d`, guard and hold
-steps run again, then finish, views and a full `signoff run`), `gcr` gives
-`SIGNOFF PASS gcr: 31 passed`, with the `clk` port skew at 0.372 ns, setup
-+0.540 ns and hold +0.027 ns, and `make check-own` passes. The trial's
-stamps were written by hand and it reuses the release's earlier steps, so
-it is not a clean `make signoff`. No clean `make signoff` of `339fe0e` has
-been run. The port skew miss stands in `signoff/pending` until one passes.
+`signoff/pending` is empty. Gate-level simulation of the final netlist in
+that run printed `FIGURE span_rate 0.999` (45,054 span updates in 45,104
+cycles, workload test). Release 1.2's one miss, the `clk` port skew of
+0.563 ns, is 0.372 ns: the ECO's guard step (commit `339fe0e`) took three
+buffers off the clock delay chain behind the late pass-through registers.
+The flow's stages through the fast ECO step gave the same databases as
+release 1.2, and the hold step's database equals that of the trial
+`top-signoff-10d`.
 
-Open:
+Open (weaknesses, none of them a sign-off miss):
 
-- `SIGNOFF PASS` of `gcr` from one `make signoff` of commit `339fe0e` or
-  later, and a release from it.
 - The ECO's detailed routing in the band between the upper macro row and the
   tiles, where the clock has only Metal4 and Metal5, can route a short clock
-  net long (0.37 to 0.60 pF on 110 to 190 um nets in this pass's runs). The
-  guard step now corrects late port registers, but the cause is not fixed.
+  net long (0.37 to 0.60 pF on 110 to 190 um nets in the tenth pass's runs).
+  The guard step corrects late port registers, but the cause is not fixed.
 - The clock stage balances on global routes, and the routed tree differs
   (register mean 2.83 ns there, 3.43 ns routed at sign-off's slow corner).
-  The ECO corrects this with delay buffers rather than at its cause.
+  The ECO corrects this with delay buffers (1,658 delay cells in the top)
+  rather than at its cause.
 - New cells of the ECO may land far from where the repair put them in the
   channel between the macro rows; the ECO estimates their nets where they
   land and repairs again, but does not make room for them.
+- Hold at the fast corner has +0.027 ns of margin at the top.
+- The mutants check notes survivor 91 (`rtl/gcr_bin_buffer.sv:154`), listed
+  with its reasoning in `doc/verification.rst`.
 
-Release 1.1 (commit `dfe5561`, record `runs/gcr-route-9.rst`) and release 1.0
-(commit `4cdd3f1`, record `runs/release-1.0.rst`) are not signed off either.
-The records of the passes in between are `runs/gcr-route-5.rst` to
-`runs/gcr-route-8.rst`.
+Release 1.2 (commit `72e1bce`, record `runs/gcr-route-10.rst`), release 1.1
+(commit `dfe5561`, record `runs/gcr-route-9.rst`) and release 1.0 (commit
+`4cdd3f1`, record `runs/release-1.0.rst`) are not signed off. The records of
+the passes in between are `runs/gcr-route-5.rst` to `runs/gcr-route-8.rst`.
 
 ## Targets and results
 
-Each row gives release 1.2 (commit `72e1bce`, runs `tile-signoff-r12` and
-`top-signoff-r12` and the own checks of the same `make signoff`, record
-`runs/gcr-route-10.rst`).
+Each row gives release 1.3 (commit `84a613e`, runs `tile-signoff-r13` and
+`top-signoff-r13` and the own checks of the same `make signoff`, record
+`runs/release-1.3.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.540 ns | `tile-signoff-r12`, `top-signoff-r12` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.031 ns (+0.199 ns at slow, +0.114 ns at typical) | `tile-signoff-r12`, `top-signoff-r12` |
-| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.2 run |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist | bench `+test=workload`; `gatesim` in `top-signoff-r12` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.540 ns | `tile-signoff-r13`, `top-signoff-r13` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.027 ns (+0.200 ns at slow, +0.114 ns at typical) | `tile-signoff-r13`, `top-signoff-r13` |
+| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.3 run |
+| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist (45,054 updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r13` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 102,797 (4 x 19,279 + 25,681, of which 1,043 antenna diodes and 5,243 tie cells), fill left out | `make cell-breakdown` on release 1.2 |
+| Placed cells, four tiles and the top | about 83,000 | 102,799 (4 x 19,279 + 25,683, of which 1,044 antenna diodes and 5,243 tie cells in the top), fill left out | `scripts/cell_breakdown.tcl` on release 1.3 |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.27% (`VDD`), 0.28% (`VSS`); tile 0.06% | `top-signoff-r12`, `tile-signoff-r12` |
-| `clk` port skew | 0.5 ns | 0.563 ns at slow (fails; release 1.1 0.398 ns); 0.372 ns on the trial of `339fe0e` (`top-signoff-10d`) | `top-signoff-r12` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.977 ns at slow, 0.405 ns at fast | `check-targets` in the release 1.2 run |
-| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | +0.004 ns (release 1.1 -0.167 ns) | `check-targets` in the release 1.2 run |
-| Power, sustained workload, typical corner | reported | 164.0 mW | `top-signoff-r12` |
+| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.27% (`VDD`), 0.28% (`VSS`); tile 0.06% | `top-signoff-r13`, `tile-signoff-r13` |
+| `clk` port skew | 0.5 ns | 0.372 ns at slow, 0.276 ns at typical, 0.251 ns at fast (release 1.2 0.563 ns) | `top-signoff-r13` |
+| `fabric_clk` port skew | 0.5 ns | 0.130 ns at slow | `top-signoff-r13` |
+| Clock slew | 150 ps | 83.6 ps (typical corner) | `top-signoff-r13` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.980 ns at slow, 0.407 ns at fast | `check-targets` in the release 1.3 run |
+| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | -0.040 ns | `check-targets` in the release 1.3 run |
+| Power, sustained workload, typical corner | reported | 164.0 mW (tile alone 26.9 mW) | `top-signoff-r13`, `tile-signoff-r13` |
 
 
 ## Tools
