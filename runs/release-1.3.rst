@@ -157,8 +157,19 @@ Recorded figures
 
 After the release run, ``signoff run signoff/gcr_tile.toml --record`` and
 ``signoff run signoff/gcr.toml --record`` ran on the same build folder, each
-with its own ``--out``, and wrote ``runs/signoff.csv``. The tile's figures
-were unchanged from the recorded ones.
+with its own ``--out``, and wrote ``runs/signoff.csv`` (runs
+``tile-signoff-r13-record`` and ``top-signoff-r13-record``). Both gave the
+same verdict and figures as the release run, with ``record`` not applicable
+since it writes rather than compares:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+   SIGNOFF PASS gcr: 30 passed; not applicable: frozen, rebuilt, faults, record
+   figures: setup_slack_ns=0.54025 hold_slack_ns=0.02739 power_mw=164 cell_area_um2=4.5357e+05
+
+The tile's recorded figures were unchanged. The top's replaced those of
+the eighth pass (setup 0.573 ns, hold 0.015 ns, 163.47 mW).
 
 What is still open
 ------------------

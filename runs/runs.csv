@@ -104,3 +104,5 @@ top-signoff-10d,gcr,signoff,0.5403,0,0.0274,0,0,453570,gcr-route-10.rst,trial of
 top-eco-hold-r13,gcr,ECO hold,2.300,0,0.027,,0,,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: guard removed 3 of 4 chain buffers on clknet_gcr_1160 as in trial 10d; hold step database equal to 10d's
 tile-signoff-r13,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: SIGNOFF PASS
 top-signoff-r13,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: SIGNOFF PASS gcr (31 passed); clk port skew 0.372 ns; check-xprop/scan/flat/targets PASS (tiles -0.040 ns); gatesim span_rate 0.999
+tile-signoff-r13-record,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.3.rst,signoff run --record on release 1.3's build folder: SIGNOFF PASS; recorded figures unchanged
+top-signoff-r13-record,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,signoff run --record on release 1.3's build folder: SIGNOFF PASS gcr (30 passed; record written not compared); runs/signoff.csv from it

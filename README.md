@@ -25,7 +25,7 @@ the notes for chip integration, with the pass-through pin order, in
 `doc/integration.rst`. Each run that decided something has a record in
 `runs/`, and `runs/runs.csv` is the table of runs. `runs/signoff.csv` is
 written by `signoff run --record` and holds the last recorded sign-off figures
-of each level.
+of each level, now release 1.3's.
 
 ## Status
 
