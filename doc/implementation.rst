@@ -570,8 +570,11 @@ on each macro (the BIST port, the mask bits, ``A_DLY`` and ``B_DLY``) and the
 ``RESET_B`` pin of every flop, 3,195 of them, since our resets are synchronous
 and every flop of the kit has an asynchronous reset pin. Before the synthesis
 buffers are removed, ``repair_tie_fanout`` gives every tied pin its own tie
-cell, 1,776 ``sg13g2_tielo`` and 3,471 ``sg13g2_tiehi`` in all. Without this step
-one tie net spanned the die and the macros' mask pins saw slews of 166 ns.
+cell, 5,243 in all. Without this step one tie net spanned the die and the
+macros' mask pins saw slews of 166 ns. Once the cells are placed, nearby pins
+of one kind share a tie cell again, up to the kit's fanout of 8 and within
+40 um (width plus height of their box), and the shared cell moves to their
+centroid. This leaves about 1,640 tie cells.
 
 Pins
 ~~~~
@@ -586,7 +589,7 @@ Pins
      - ``seg_*``, ``s_axil_*``, ``fabric_phase``, ``clk``, ``rst_n``, ``scan_*``
      - Metal4
    * - south
-     - ``cov_*``, within 300 um of the middle, below the middle gap of the
+     - ``cov_*``, within 150 um of the middle, below the middle gap of the
        lower row
      - Metal4
    * - west
@@ -596,12 +599,26 @@ Pins
      - ``fb_out_*``
      - Metal3
 
-The north and south pins are placed by ``place_pins``, once at the floorplan
-and again after a first global placement. The pass-through pins are fixed by
-the floorplan. From south to north both edges carry ``side[0]`` to ``side[7]``
-and ``data[0]`` to ``data[127]`` on adjacent Metal3 tracks (0.42 um), centred in
-the spine, from y = 501.48 um to 558.18 um. An east pin is at the same height as
-its west pin.
+``clk`` sits at the middle of the north edge (x = 1,480.32 um), over the
+channel between tiles 1 and 2, where the clock tree's root buffer stands
+below it. The other north and south pins are placed by query, not by the pin
+placer. After a first global placement without pins, each interface gets a
+window of adjacent slots, one every four Metal4 tracks (1.92 um), with its
+bits in order from west to east, centred over the mean x of the cells on its
+ports' nets. The interfaces are the segment input (``seg_valid``,
+``seg_ready``, ``seg_data[0]`` to ``[111]``), the AXI4-Lite port (``aresetn``,
+then the ``aw``, ``w``, ``b``, ``ar`` and ``r`` channels), ``fabric_phase``,
+``rst_n``, ``scan_en`` and the coverage output. A window that would overlap
+the one before it moves east. Each tile chain's ports sit over the tile's own
+scan pins, and once the top's chains are stitched their ports move over each
+chain's first and last register. The timing-driven placement that follows
+then sees every pin where it stays. The generated tables in the integration
+notes give every pin's place.
+
+The pass-through pins are fixed by the floorplan. From south to north both
+edges carry ``side[0]`` to ``side[7]`` and ``data[0]`` to ``data[127]`` on
+adjacent Metal3 tracks (0.42 um), centred in the spine, from y = 501.48 um to
+558.18 um. An east pin is at the same height as its west pin.
 
 Pass-through stages
 ~~~~~~~~~~~~~~~~~~~
@@ -614,6 +631,16 @@ width (from x = 905.76 um and 1,895.04 um, rows from y = 498.96 um). A row of
 j mod 9, and each bit runs straight across at about its pins' height. The three
 legs, from the west pins to the first block, between the blocks and on to the
 east pins, are each about 990 um long between centres.
+
+Every bit gets five ``sg13g2_buf_4`` repeaters, placed and fixed in the same
+way: a port buffer at the west and at the east edge of the core, and one in the
+middle of each leg (blocks from x = 20.16, 474.24, 1,461.12, 2,448.00 and
+2,898.72 um). No wire of the bus is then longer than about 500 um. Their nets
+are dont_touch, so that ``buffer_ports`` and repair keep the chain; only the
+stages' outputs stay free, because the scan chains join them. Without the
+repeaters ``buffer_ports`` gave each pin a ``sg13g2_buf_1``, and on release
+1.3 one of them drove 1 mm into the first stage (0.775 pF and 4.8 ns of slew at
+the tree stage, -2.286 ns of setup routed), which only the ECO mended.
 
 We first tried exclusive regions for the two stages. On this OpenROAD the
 global placer reset the regions' target density to -0.05 (GPL-0302) and then
@@ -728,40 +755,65 @@ Clock tree
 The tree stage (``flow/gcr/cts.tcl``) takes the SRAMs' and tiles' clock pins
 off ``clk`` first, because the tree builder would put them on one macro tree,
 while the tiles need the clock earlier by their own latency and the SRAMs only
-by about 0.5 ns (R8). The register tree is then built with leaf clusters of at
-most 8 sinks within 100 um and a trunk buffer every 150 um (``sg13g2_buf_8``
-and ``buf_16``). Any clock net still above 8 loads is split. Registers that
-come out early against the median, the free-running ones mostly, get delay
-buffers in front of them, a round at a time.
+by about 0.85 ns (R8).
 
-The blocks then get branches of their own: one buffer beside each tile's clock
-pin and one in the channel for each macro column, each group under a trunk
-buffer that the clock port drives. Delay buffers are added until each tile's
-pin plus its view's clock latency is within 0.05 ns of the registers' mean
-arrival and the SRAM pins lead the slice registers by 0.85 ns, within 0.15 ns,
-which is the middle of the window that the specification derives (SRAM clock
-lead). Setup is repaired at the slow corner with ``scan_en`` low and hold with
-it free.
+The RTL's clock gates are cloned next. A gate serves up to 185 registers spread
+over 1.9 mm, and on release 1.3 the tree builder gave each such gate a subtree
+of up to five levels, so that gated registers came up to 1.7 ns after the free
+ones and the difference went into delay buffers. Every gate except the fabric
+clock's now gets copies, each serving at most 8 registers within 100 um
+(width plus height of their box), found by halving the registers along the
+longer side of their box. A copy shares the gate's clock, enable and test
+enable, sits at its registers' centroid, and drives them through one
+``sg13g2_buf_4`` leaf buffer (``clkleaf_gcr_*``). The fabric gate stays single,
+because the constraints define ``fabric_clk`` on its output. The 63 gates became
+654, and the enable nets, which now reach far more gate pins, are repaired
+again.
 
-These figures rest on placement estimates, and on the fourth pass the routed
-clock moved by up to 1.4 ns against them, because the trunks and some leaves
-detour round the tiles and macros. The clock stage (``flow/gcr/clock_route.tcl``)
-therefore balances the tree again on global routes at the slow corner. It
-first moves every leaf buffer that stands more than 50 um from the centroid of
-its registers to that centroid, and puts one root buffer beside the ``clk``
-pin. Then it routes globally and works in rounds, each of one kind of change
-followed by an incremental global route:
+``clk`` enters at the middle of the north edge, and a root buffer
+(``sg13g2_buf_16``) stands 20 um below the pin. The registers lie in two bands,
+the north band and the channel with the spine, about 750 um apart across the
+tile row, so the root drives one band root buffer for each, at its sinks'
+centroid, besides the tile and SRAM branches. The tree builder then builds a
+tree below each band root and below the fabric gate only (``-clk_nets``),
+with leaf clusters of at most 8 sinks within 80 um and a buffer at least
+every 300 um (``sg13g2_buf_8`` and ``buf_16``), so that no wire of the tree
+takes much more than a buffer's delay. Its sinks are the gate copies and the
+free-running registers. Registers that come out early against the median,
+the free-running ones, get delay buffers in front of them, a round at a time.
 
-#. a leaf net whose registers spread over 120 um (width plus height of their
+The blocks get branches of their own: one buffer beside each tile's clock pin
+and one in the channel for each macro column, each group under a trunk buffer
+on the root's net. Each tile's pin plus its view's clock latency is brought
+within 0.075 ns of the registers' mean arrival, and the SRAM pins to a lead of
+0.85 ns over the slice registers, within 0.15 ns, which is the middle of the
+window that the specification derives (SRAM clock lead). A tile branch that
+is late loses its delay buffer, or else every other branch of the root gets a
+delay buffer beside its head. One buffer in front of all of them drove 2 mm of
+wire and cost 0.6 ns in one step. The tolerance of 0.075 ns is half what
+``check-targets`` allows the tiles, and the delay buffers step by about
+0.12 ns, so a tighter one made the loop alternate. Setup is repaired at the
+slow corner with ``scan_en`` low and hold with it free.
+
+These figures rest on placement estimates. The clock stage
+(``flow/gcr/clock_route.tcl``) therefore balances the tree again on global
+routes at the slow corner. It first moves every leaf buffer that stands more
+than 50 um from the centroid of its registers to that centroid. Then it
+routes globally and works in rounds, each of one kind of change followed by
+an incremental global route:
+
+#. a leaf net whose sinks spread over 300 um (width plus height of their
    box) split in two along the longer side, each half behind a buffer at its
-   centroid (the tree stage clusters some gated clocks' registers across the
-   die, up to 870 um apart on one leaf),
+   centroid; at 120 um, the limit before the gates were cloned, the splits
+   pushed their parents over the fanout limit, and the splits of those made a
+   quarter of the registers late by a buffer,
 #. a leaf buffer more than 50 um from its registers' centroid moved there,
    at most twice (the legalizer may put it far again),
 #. a delay buffer in front of registers more than 0.15 ns ahead of the
    median,
-#. the tree stage's delay buffer removed in front of registers more than
-   0.15 ns behind it (a register made earlier so is never delayed again),
+#. the tree stage's delay buffer (``clkbuf_gcr_*``, never a gate's leaf
+   buffer) removed in front of registers more than 0.15 ns behind it (a
+   register made earlier so is never delayed again),
 #. a delay buffer in front of ``fabric_clk`` port registers more than 0.15 ns
    ahead of their mean,
 #. clock nets over the fanout limit of 8 split,
@@ -770,15 +822,13 @@ followed by an incremental global route:
    ``sg13g2_buf_16``,
 #. the tile and SRAM branches brought to their targets, by a delay buffer in
    front of the branch that is early, or by removing the delay buffer at the
-   head of a branch that is late.
+   head of a branch that is late, or by a delay buffer beside each other
+   branch.
 
 The 0.15 ns slew target at the slow corner leaves the typical corner, where
 sign-off's 150 ps limit applies, with margin. The fast corner's hold is then
 repaired in a session of its own (``flow/gcr/hold.tcl``) on placement
-estimates with a margin of 0.15 ns. On global routes the fast corner reads
-about -1 ns of hold at over 870 endpoints, far below what extraction gives
-after routing, and a repair there either stalled or added enough buffers to
-overflow the router (fifth pass record).
+estimates with a margin of 0.15 ns.
 
 The slow corner's wire estimates are scaled to what extraction gives: by 1.09
 for placement-style estimates and 1.31 for the layers that global routes use,
@@ -790,19 +840,33 @@ upper macro row.
 Routing
 ~~~~~~~
 
-The route stage (``flow/gcr/route.tcl``) loads both corners. It first places an
-antenna diode beside each tile input pin and beside each gate that a tile
-output drives, because the tile's abstract carries no antenna figures. Global
-routing uses Metal2 to Metal5 for signals and Metal4 and Metal5 for clocks, and
-the stage fails on any overflow left after the router's extra iterations
-(with overflow the router keeps no routes to estimate parasitics from,
+The route stage (``flow/gcr/route.tcl``) loads both corners. Global routing
+uses Metal2 to Metal5 for signals and Metal4 and Metal5 for clocks, and the
+stage fails on any overflow left after the router's extra iterations (with
+overflow the router keeps no routes to estimate parasitics from,
 ``EST-0005``). In this stage and the ECO stages Metal3 keeps 0.4 of its
 tracks in reserve, against the platform's 0.5 that the clock stage keeps: with
 the clock stage's leaf splits the router left 31 overflow on Metal5 in one
 column of gcells across the channel under tile 2, each one track over (sixth
 pass record).
-Slew, capacitance and setup are repaired on the router's estimates, with the
-changes routed incrementally, and antenna repair follows on the global routes.
+
+Antenna diodes go only where the router finds a violation. The tile's
+abstract now carries its pins' antenna figures (see Hand-off views), so
+``repair_antennas`` on the global routes sees the gates behind the tile's
+inputs and the drivers behind its outputs, and release 1.3's 1,044 diodes
+placed by rule beside every tile pin are gone. The pass-through's dont_touch
+nets are freed while ``repair_antennas`` runs, because it stops when it puts a
+diode on one (``ODB-0373``).
+
+Slew, capacitance and setup are then repaired on the router's estimates, with
+the changes routed incrementally. Detailed routing starts only when the
+global routes after that repair meet setup at the slow corner and hold at
+the fast corner within 0.3 ns; otherwise the stage fails and keeps the
+global-route database. Hold is judged there on the paths within ``clk``,
+because with both corners loaded ``fabric_clk`` takes the slow corner's latency
+up to its gate at the fast corner too, and its paths read up to 1 ns short.
+The fast ECO step judges those with one corner loaded, and ``check-targets``
+measures the routed top before the ECO at both corners.
 
 After detailed routing and up to three rounds of antenna repair, the stage
 writes its database and only then extracts the layout for its timing report,
@@ -826,76 +890,34 @@ fast one, as the views and sign-off extract them. On release 1.0 the fast
 stage repaired hold on nominal parasitics, and sign-off's fast corner then
 found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
 
-* ``eco_slow`` first measures the routed clock. The tree stage balances the
-  registers on global routes, and the routed tree differs: on release 1.0 the
-  registers' mean arrival at the slow corner was 2.839 ns on the clock
-  stage's global routes and 3.210 ns routed, the pass-through registers
-  stood 0.393 ns ahead of the mean on average and up to 0.848 ns (sign-off's
-  port skew limit is 0.5 ns), and the tiles' registers 0.23 to 0.30 ns.
-  Every register on a ``clk`` port path (found from the ports through the
-  timing graph, ``scan_en`` left out) that stands more than
-  0.3 ns ahead of the mean gets a chain of ``sg13g2_buf_4`` clock buffers on
-  its leaf net, enough to come within 0.15 ns of the mean at the median
-  delay of the tree's own ``sg13g2_buf_4`` delay buffers (0.130 ns on the
-  release's routed database, which took 131 buffers on 47 leaf nets). A tile
-  whose clock pin plus its view's latency stands more than 0.05 ns ahead of
-  the mean gets the nearest whole number of them on its clock pin, counted
-  against the mean that the port registers' buffers will give. The tiles
-  are measured on the slow corner's extraction of the routed database,
-  which a session before the step writes (``flow/gcr/extract.tcl``), and
-  not on the route stage's own nominal parasitics, which the rest of the
-  step reads: on those, release 1.1's step saw the tiles 0.232 to 0.301 ns
-  ahead of a mean of 3.210 ns and gave each two buffers, and check-targets
-  then found the tiles' registers 0.167 ns ahead of the top's (tolerance
-  0.150 ns). The top's register tree is about twice as long as a tile
-  pin's path in the top and grows more with capacitance, while the view's
-  latency stays: on the extraction the same database has its mean at
-  3.388 ns and the tiles 0.294 to 0.369 ns ahead (tenth pass record). The first register of each scan chain counts as a port register,
-  because sign-off counts it in the functional mode too: left out, one of
-  them (``u_regs.stall_count[24]``) missed the ``clk`` port skew by 0.36 ps
-  on the eighth pass. Where the SRAM clock pins lead the accumulation slice
-  registers by more than 0.98 + 0.15 ns, the SRAM branch gets the nearest
-  whole number of buffers after the head of its trunk, to come back to
-  0.98 ns, the middle of the slow leads that keep both corners inside the
-  specification's windows. The clock stage aims at 0.85 ns on global
-  routes, and routed the lead was 1.225 ns (1.314 ns at sign-off on the
-  eighth pass). Buffers in front of the head made its 2.5 mm input net from
-  the clock root route again, 0.29 ns faster, and the lead grew instead
-  (ninth pass record). The counts come from one measurement, because a net
-  that loses loads also loses its extracted parasitics, and the timer would
-  then read its remaining loads early. Every buffer of a chain starts at
-  its loads' centroid, and where the rows there are full the legalizer
-  puts them on both sides of it: on the tenth pass's trial the six buffers
-  after ``clkbuf_leaf_41_clk`` stood alternately about 95 um left and right
-  of it, three of the chain's nets crossed 190 um, and one routed at
-  0.525 pF (hold -1.100 ns at the slow corner). Once legalized, the
-  buffers of each chain are therefore connected again in the order that
-  makes the path from the chain's driver through them to its loads
-  shortest.
+* ``eco_slow`` first reports the routed clock and changes nothing in it: the
+  tiles against the top's registers on the slow corner's extraction, which a
+  session before the step writes (``flow/gcr/extract.tcl``), and the SRAM
+  clock lead. Until release 1.3 the step put chains of delay buffers in front
+  of early port registers, the tiles and the SRAM branch, moved leaf buffers
+  and sized them up, because the routed tree differed from the one balanced
+  on global routes (on release 1.3 the registers' mean went from 2.84 ns on
+  global routes to 3.43 ns at sign-off, and the ECO added 144 clock cells and
+  reordered 29 chains). With the gates cloned and the trunk repeated, no
+  stage after the clock stage adds, moves or resizes a clock cell, and
+  ``check-targets`` compares the clock cells of the routed and final
+  databases.
 
-* ``eco_slow`` first moves every clock leaf buffer that stands more than
-  100 um from the centroid of its registers' clock pins to that centroid. On
-  the second pass the tree builder had left such buffers of the gated clocks
-  far from their registers (one at the tile row's lower edge for registers in
-  the north band), and those leaf nets broke the clock slew limit on the
-  routed top. It then puts a ``sg13g2_buf_8`` beside every driver whose slew
+* ``eco_slow`` then puts a ``sg13g2_buf_8`` beside every driver whose slew
   at the slow corner is above 2.0 ns (at 1.0 ns it took 617 buffers, mostly
   on pass-through and port nets within the kit's slew limits, and the
-  detailed router stalled above 20,000 violations): one gate of the resolve drove a net that
-  the detailed router had made long (0.29 pF, 2.8 ns of slew), missed setup
-  by 3.2 ns on the second pass, and the resizer could neither size it up nor
-  rebuild the net (``RSZ-0075``). It also sizes up to ``sg13g2_buf_8``
-  every one of the tree stage's ``sg13g2_buf_4`` clock leaves whose
-  registers see more than 0.25 ns of clock slew at the slow corner (two on
-  the fourth pass, behind 7 clock slew misses of the third). Last come the
+  detailed router stalled above 20,000 violations): one gate of the resolve
+  drove a net that the detailed router had made long (0.29 pF, 2.8 ns of
+  slew), missed setup by 3.2 ns on the second pass, and the resizer could
+  neither size it up nor rebuild the net (``RSZ-0075``). Last come the
   resizer's slew and capacitance repair with 20% margins and its setup repair
   with a 0.6 ns margin at the slow corner, with ``scan_en`` held low. The
   margins stand for sign-off's extraction of the slow corner at 1.12 times
   the flow's nominal capacitance: on the third pass, with the stage's
   default margins, a path that the flow timed at +0.337 ns missed by
   0.133 ns at sign-off. The stage ends with hold repair at the slow corner,
-  with ``scan_en`` free and a 0.05 ns margin: the leaves that it moves
-  change the registers' clock arrivals, and on the fifth pass the slow
+  with ``scan_en`` free and a 0.05 ns margin: on the fifth pass, when the
+  step still moved clock leaves, the slow
   corner's hold after this stage was -0.303 ns, which the fast stage, with
   only the fast corner loaded, never sees.
 * ``eco_fast`` repairs hold at the fast corner with ``scan_en`` free and a
@@ -920,17 +942,10 @@ found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
   net took 0.105 pF, the arc was 0.262 ns faster and hold was -0.131 ns. The
   stage therefore runs a second session, as described below.
 
-* ``eco_guard`` first measures the port registers on the slow parasitics
-  that ``eco_fast`` wrote. A delay chain of ``eco_slow`` can come out late
-  once routed: on release 1.2 the first net of the chain from
-  ``clkbuf_leaf_7_clk`` routed at 0.370 pF, and its eight registers were
-  clocked 0.563 ns after the mean (port skew limit 0.5 ns). Every port
-  register more than 0.3 ns after the mean loses buffers from the end of
-  its chain, enough to come back within 0.3 ns at the median buffer delay.
-  They come off the end, so that the chain's longer nets keep their routes.
-  On release 1.3 it took three of that chain's four buffers off, and the
-  ``clk`` port skew at sign-off was 0.372 ns.
-  The step then buffers weak drivers as ``eco_slow`` does and repairs slew,
+* ``eco_guard`` works on the slow parasitics that ``eco_fast`` wrote. Until
+  release 1.3 it first took buffers off delay chains of ``eco_slow`` whose
+  port registers came out late once routed (release 1.2 missed the ``clk``
+  port skew by 0.063 ns so), and there are no such chains now. The step buffers weak drivers as ``eco_slow`` does and repairs slew,
   capacitance and setup at the slow corner once more, with the margins of
   ``eco_slow`` and ``scan_en`` held low, on the slow parasitics that
   ``eco_fast`` wrote. The fast stage loads only the
@@ -1084,7 +1099,8 @@ the early tile abstract about 15 s, one session after the other.
    * - abstract
      - ``LEVEL.lef``
      - ``write_abstract_lef -bloat_occupied_layers``: outline, signal pins with
-       their layers, supply pins, and every layer that the level uses obstructed
+       their layers, supply pins, and every layer that the level uses
+       obstructed; then each pin's antenna figures and ``USE CLOCK`` on ``clk``
    * - timing models
      - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model``, one corner a session, on that corner's SPEF with
@@ -1101,6 +1117,29 @@ the early tile abstract about 15 s, one session after the other.
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - each mode's file with the common file in place of its ``source`` line
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+``write_abstract_lef`` writes no antenna figures, so the view script adds them
+in the same session, and the top's flow and sign-off and chip integration can
+check the nets that reach a level's pins. For each signal pin it sums, over
+the cell pins on the pin's net in the routed database, the gate area of the
+cell inputs and the diffusion area of the output drivers and antenna diodes.
+The cell figures are read from the kit's standard-cell LEF and checked against
+the database's antenna models. The gate area is written as
+``ANTENNAGATEAREA`` on the pin's layer, as if every gate joined there, which is
+the cautious side. The diffusion area is written as ``ANTENNADIFFAREA`` on the
+highest layer that the net's own wires use, because a driver that the level
+joins only through an upper layer does not protect the lower wires outside it:
+stated on the pin's layer, a tile output whose buffer joins its Metal2 pin
+through Metal3 would have let 250 um of top Metal2 into a slice register pass
+at a ratio of 221 against 200. ``ANTENNAPARTIALMETALAREA`` gives the net's
+routed metal on each layer, counted whole and without cuts. Pins on the clock
+net are written ``USE CLOCK``. The session stops with an error, and writes no
+LEF, if a pin's figures can't be found. Inputs whose nets reach no cell carry
+no figures; in the top these are ``s_axil_araddr[1:0]``,
+``s_axil_awaddr[1:0]`` and ``seg_data[111:105]``.
 
 Parasitics
 ~~~~~~~~~~

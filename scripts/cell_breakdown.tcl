@@ -91,6 +91,9 @@ proc kind {inst} {
     if {[regexp $repair_pattern $leaf]} {
         return "repair buffers"
     }
+    if {[string match passthrough_repeater_* $leaf]} {
+        return "pass-through repeaters"
+    }
 
     # Synthesis names its cells _N_ or after the register or net they drive,
     # with the instance path of a kept module in front.
@@ -103,7 +106,7 @@ proc kind {inst} {
 # Count and area by kind
 set kinds {
     "synthesized logic" "flip-flops" "clock gates" "clock tree buffers" "repair buffers"
-    "delay cells" "antenna diodes" "tie cells" "fill, tap and decap"
+    "pass-through repeaters" "delay cells" "antenna diodes" "tie cells" "fill, tap and decap"
 }
 set counts [dict create]
 set areas [dict create]

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Targets that sign-off does not measure: tile utilization, outline,
-# pass-through stages, and the clock trees of both levels
+# pass-through stages, the routed top before its repair stage, and the clock
+# trees of both levels
 # Usage: check_targets.sh TILE_FLOORPLAN_DB TOP_DB TILE_CLOCK_DB TOP_CLOCK_DB OUT_DIR [TILE_SPEF TOP_SPEF]
 # A SPEF path may hold the word CORNER, which is replaced by slow or fast.
 set -u
@@ -47,6 +48,30 @@ if [ $status -ne 0 ] || ! tail -1 "$out/layout.log" | grep -q '^TARGET layout: d
     echo "check-targets: layout targets failed or did not finish, see $out/layout.log"
     failed=1
 fi
+
+# Routed top before its repair stage, and what the repair stage did
+# Each corner's slack is read in a session of its own, on the extraction that
+# the flow made of the routed database for its first repair session.
+routed_db=${CHECK_TOP_ROUTED:-build/gcr/results/5_route.odb}
+routed_root=${routed_db%.odb}
+for file in "$routed_db" "${routed_root}_slow.spef" "${routed_root}_fast.spef"; do
+    [ -f "$file" ] || fail "$file does not exist, so the routed top's targets cannot be measured"
+done
+for kind in slack-slow slack-fast cells; do
+    corner=${kind#slack-}
+    status=0
+    TARGET_KIND=${kind%-*} TARGET_CORNER=$corner TARGET_SPEF=${routed_root}_$corner.spef \
+        TARGET_ROUTED_DB=$routed_db TARGET_TOP_DB=$top_db PLATFORM_DIR=$platform \
+        TILE_ABSTRACT=${CHECK_TILE_ABSTRACT:-build/gcr_tile/abstract} \
+        timeout 1800 openroad -threads "$threads" -exit -no_init -no_splash scripts/targets_routed.tcl \
+        > "$out/routed_$kind.log" 2>&1 || status=$?
+    grep '^TARGET' "$out/routed_$kind.log" | grep -v '^TARGET clock cell .* after routing'
+    if [ $status -ne 0 ] || ! tail -1 "$out/routed_$kind.log" | grep -q '^TARGET routed: done$'; then
+        grep -v '^TARGET' "$out/routed_$kind.log" | tail -10
+        echo "check-targets: routed targets ($kind) failed or did not finish, see $out/routed_$kind.log"
+        failed=1
+    fi
+done
 
 # Clock netlists
 # A final database is measured with its extracted parasitics, which must then

@@ -97,3 +97,24 @@ reason = "registers are word-aligned and address bits 1:0 are ignored"
 what = "unread_input"
 names = ["seg_data[105]", "seg_data[106]", "seg_data[107]", "seg_data[108]", "seg_data[109]", "seg_data[110]", "seg_data[111]"]
 reason = "bits 111:105 of a segment word are reserved and ignored"
+
+# Release 1.4 targets that sign-off measures
+[[goal]]
+figure = "clock_arrival_clk_func_slow_1p08V_125C_ns"
+max = 2.5
+
+[[goal]]
+figure = "hold_slack_func_fast_1p32V_m40C_ns"
+min = 0.05
+
+[[goal]]
+figure = "clock_power_mw"
+max = 17.5
+
+[[goal]]
+figure = "power_mw"
+max = 160.0
+
+[[goal]]
+figure = "placed_cells"
+max = 25682

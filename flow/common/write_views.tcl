@@ -109,8 +109,167 @@ if {$kind eq "timing"} {
 }
 
 # Abstract
+# write_abstract_lef writes no antenna figures and gives every pin USE SIGNAL.
+# The figures are found before it runs, so that a pin without them stops the
+# session with no LEF written, and are added to its LEF after. A pin's gate
+# and diffusion areas are the sums over the cell pins on its net. The gate
+# area is stated on the pin's layer, as if every gate joined there, and the
+# diffusion area on the highest layer that the net's own wires use, because a
+# driver that the block joins only through an upper layer does not yet
+# protect the top's wires on the lower ones. The partial metal area is
+# the net's routed metal on each layer, without cuts; a placed database has
+# none.
 if {$kind eq "abstract"} {
+    set block [ord::get_db_block]
+
+    # Cell figures
+    # Tcl can't take the vectors in which odb returns antenna areas, so the
+    # figures are read from the kit's LEF that the database was built from. A
+    # cell pin that states one area on two layers counts it once, as
+    # check_antennas does.
+    set file [open $platform_dir/lef/sg13g2_stdcell.lef]
+    set cell_figures [dict create]
+    foreach line [split [read $file] "\n"] {
+        regexp {^MACRO\s+(\S+)} $line -> master_name
+        regexp {^\s*PIN\s+(\S+)} $line -> pin_name
+        if {[regexp {^\s*ANTENNAMODEL\s+(\S+)} $line -> model] && $model ne "OXIDE1"} {
+            error "sg13g2_stdcell.lef: $master_name/$pin_name has ANTENNAMODEL $model, and only OXIDE1 is read"
+        }
+        if {[regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+(\S+)} $line -> figure value]} {
+            set key $master_name/$pin_name
+            if {![dict exists $cell_figures $key]} {
+                dict set cell_figures $key {GATE 0.0 DIFF 0.0}
+            }
+            if {$value > [dict get $cell_figures $key $figure]} {
+                dict set cell_figures $key $figure $value
+            }
+        }
+    }
+    close $file
+
+    # Pin figures
+    set dbu [$block getDbUnitsPerMicron]
+    set path_iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set pin_figures [dict create]
+    set floating {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set pin_name [$bterm getName]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} {
+            error "$level.lef: pin $pin_name has no net"
+        }
+        if {[llength [$net getITerms]] == 0} {
+            lappend floating $pin_name
+            continue
+        }
+        set pin_layers {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pin_layers [[$box getTechLayer] getName]
+            }
+        }
+        set pin_layers [lsort -unique $pin_layers]
+        if {[llength $pin_layers] != 1} {
+            error "$level.lef: pin $pin_name lies on [llength $pin_layers] layers ($pin_layers), and one is expected"
+        }
+        set pin_layer [lindex $pin_layers 0]
+
+        set gate_area 0.0
+        set diff_area 0.0
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            set key [[$mterm getMaster] getName]/[$mterm getName]
+            if {![dict exists $cell_figures $key]} {
+                error "$level.lef: $key on the net of pin $pin_name has no antenna figure in sg13g2_stdcell.lef"
+            }
+            set cell_gate [dict get $cell_figures $key GATE]
+            if {($cell_gate > 0) != [$mterm hasDefaultAntennaModel]} {
+                error "$level.lef: the gate area of $key differs between sg13g2_stdcell.lef and the database"
+            }
+            set gate_area [expr {$gate_area + $cell_gate}]
+            set diff_area [expr {$diff_area + [dict get $cell_figures $key DIFF]}]
+        }
+        if {[$bterm getIoType] eq "INPUT" && $gate_area == 0} {
+            error "$level.lef: input $pin_name reaches no gate"
+        }
+        if {[$bterm getIoType] eq "OUTPUT" && $diff_area == 0} {
+            error "$level.lef: output $pin_name has no driver's diffusion"
+        }
+
+        set metal_areas [dict create]
+        if {[$net getWire] ne "NULL"} {
+            $path_iterator begin [$net getWire]
+            while {[$path_iterator getNextPath $path]} {
+                while {[$path_iterator getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    if {![$shape isVia]} {
+                        dict incr metal_areas [[$shape getTechLayer] getName] [expr {[$shape getDX] * [$shape getDY]}]
+                    }
+                }
+            }
+        }
+
+        set lines {}
+        foreach metal_layer [lsort [dict keys $metal_areas]] {
+            set area [expr {double([dict get $metal_areas $metal_layer]) / $dbu / $dbu}]
+            lappend lines [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;" $area $metal_layer]
+        }
+        set diff_layer $pin_layer
+        foreach metal_layer [dict keys $metal_areas] {
+            set tech [ord::get_db_tech]
+            if {[[$tech findLayer $metal_layer] getRoutingLevel] > [[$tech findLayer $diff_layer] getRoutingLevel]} {
+                set diff_layer $metal_layer
+            }
+        }
+        if {$diff_area > 0} {
+            lappend lines [format "    ANTENNADIFFAREA %.4f LAYER %s ;" $diff_area $diff_layer]
+        }
+        if {$gate_area > 0} {
+            lappend lines "    ANTENNAMODEL OXIDE1 ;"
+            lappend lines [format "      ANTENNAGATEAREA %.4f LAYER %s ;" $gate_area $pin_layer]
+        }
+        dict set pin_figures $pin_name $lines
+    }
+    if {$floating ne ""} {
+        puts "no antenna figures, as their nets reach no cell: $floating"
+    }
+
+    # Clock pins
+    # The database is not written back.
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $bterm setSigType CLOCK
+            puts "[$bterm getName]: USE CLOCK"
+        }
+    }
+
     write_abstract_lef -bloat_occupied_layers $out/$level.lef
+
+    # Figures into the LEF, after each pin's USE line
+    set file [open $out/$level.lef]
+    set text [read $file]
+    close $file
+    set written {}
+    set pin_name ""
+    foreach line [split [string trimright $text "\n"] "\n"] {
+        regexp {^  PIN\s+(\S+)} $line -> pin_name
+        lappend written $line
+        if {[regexp {^    USE\s} $line] && [dict exists $pin_figures $pin_name]} {
+            lappend written {*}[dict get $pin_figures $pin_name]
+            dict unset pin_figures $pin_name
+        }
+    }
+    if {[dict size $pin_figures] > 0} {
+        file delete $out/$level.lef
+        error "$level.lef: no USE line for [dict keys $pin_figures]"
+    }
+    set file [open $out/$level.lef w]
+    puts $file [join $written "\n"]
+    close $file
 }
 
 # Netlists

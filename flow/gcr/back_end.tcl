@@ -5,14 +5,20 @@ set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_library sg13g2_stdcell_slow_1p08V_125C
 set clock_cluster_size 8
-set clock_cluster_diameter 100
-set clock_buffer_distance 500
+set clock_cluster_diameter 80
+set clock_buffer_distance 300
 set clock_branch_buffer sg13g2_buf_8
+set clock_leaf_buffer sg13g2_buf_4
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_group 8
+set clock_gate_span 100
 set clock_delay_buffer sg13g2_buf_4
 set clock_layer_min Metal4
 set clock_layer_max Metal5
 set leaf_tolerance 0.15
-set branch_tolerance 0.05
+# The delay buffers step by about 0.12 ns on global routes, and check-targets
+# allows the tiles 0.150 ns against the top's registers.
+set branch_tolerance 0.075
 # The SRAM clock leads the slice registers by the middle of the window that
 # the specification derives from the macro's views (0.41 to 1.27 ns at the
 # slow corner).
@@ -29,7 +35,26 @@ set hold_margin 0.05
 # Routing
 set antenna_cell sg13g2_antennanp
 set route_end_iteration 64
+set route_slack_limit -0.3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Antenna repair on every net
+# The pass-through's planned nets are dont_touch, which keeps the resizer
+# off them, but repair_antennas then stops when it puts a diode on one
+# (ODB-0373). Their flag is cleared while it runs.
+proc repair_antennas_on_all_nets {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend held $net
+        }
+    }
+    repair_antennas {*}$args
+    foreach net $held {
+        $net setDoNotTouch 1
+    }
+}
 
 # Horizontal capacity of the route and ECO stages
 # With the clock stage's leaf splits, the route stage's global router left
@@ -42,7 +67,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # alone left 29 (the region adjustment also put Metal5's resources at 46
 # million, so it is not used). Metal3, the other horizontal signal layer,
 # keeps 0.4 of its tracks in reserve here instead of the platform's 0.5. The
-# clock stage keeps the platform's values, on which it balances.
+# clock stage routes with the same values, so that the routes on which it
+# balances the tree are the ones that the route stage makes again.
 proc adjust_channel_routing {} {
     set_global_routing_layer_adjustment Metal3 0.4
 }
@@ -114,10 +140,12 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# One clock buffer between a net and some of its loads, placed at their centroid
-proc insert_clock_buffer {net loads master} {
+# One clock buffer between a net and some of its loads, placed at their
+# centroid. Only buffers named clkbuf_gcr_ count as delay buffers that the
+# balancing may take out again.
+proc insert_clock_buffer {net loads master {prefix clkbuf_gcr_}} {
     set block [ord::get_db_block]
-    set name clkbuf_gcr_[incr ::clock_buffer_count]
+    set name $prefix[incr ::clock_buffer_count]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set output [odb::dbNet_create $block clknet_gcr_$::clock_buffer_count]
     $output setSigType CLOCK
@@ -319,7 +347,7 @@ proc relocate_clock_leaves {limit} {
 proc clock_buffer_start {} {
     set highest 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^clkbuf_gcr_(\d+)$} [$inst getName] -> number]} {
+        if {[regexp {^clk(buf|leaf)_gcr_(\d+)$} [$inst getName] -> kind number]} {
             set highest [expr {max($highest, $number)}]
         }
     }

@@ -18,24 +18,11 @@ set clock_buffer_count [clock_buffer_start]
 puts "clock leaves moved to their registers: [relocate_clock_leaves $clock_leaf_distance]"
 detailed_placement
 
-# Clock root beside the port
-# The port's loads, the register tree's root and the tile and SRAM trunks,
-# lie far apart, and on a first trial of this stage the port drove 0.95 pF with 0.84 ns
-# of slew on global routes. One root buffer beside the pin drives them all.
-set clock_port [$block findBTerm clk]
-set clock_port_net [$clock_port getNet]
-set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
-set root_loads [clock_net_loads $clock_port_net]
-set root [insert_clock_buffer $clock_port_net $root_loads $clock_root_buffer]
-$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
-    [expr {[$pin_box yMin] - [dbu 20]}]
-puts "clock root [$root getName] beside the clk pin for [llength $root_loads] loads"
-detailed_placement
-
 # Global route
 set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
+adjust_channel_routing
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
 global_route -allow_congestion
 estimate_parasitics -global_routing
@@ -92,8 +79,8 @@ proc delay_branch {head} {
 }
 
 # A branch is made earlier by removing the delay buffer at its head, or,
-# where there is none, by a delay buffer in front of every other load of the
-# net that it hangs on.
+# where there is none, by a delay buffer beside each other load of the net
+# that it hangs on.
 proc hasten_branch {head} {
     set input [[$head findITerm A] getNet]
     if {[[$head getMaster] getName] eq $::clock_delay_buffer} {
@@ -110,8 +97,11 @@ proc hasten_branch {head} {
         puts "delay buffer removed ahead of [llength $loads] loads"
         return [trunk_head_from [lindex $loads 0]]
     }
-    set others [lsearch -all -inline -not -exact [clock_net_loads $input] [$head findITerm A]]
-    insert_clock_buffer $input $others $::clock_delay_buffer
+    foreach iterm [clock_net_loads $input] {
+        if {$iterm ne [$head findITerm A]} {
+            insert_clock_buffer $input [list $iterm] $::clock_delay_buffer
+        }
+    }
     return $head
 }
 
@@ -215,7 +205,11 @@ proc fabric_mean {} {
 # the ECO could only mend by moving leaves after routing. Each round first
 # splits a leaf net whose registers spread over leaf_spread, then moves a leaf
 # buffer that lies over clock_leaf_distance from its registers' centroid.
-set leaf_spread 120
+# With the gates cloned, the tree's leaf nets drive gate copies up to 250 um
+# apart; at a limit of 120 um the splits pushed their parents over the fanout
+# limit, whose own splits then made a quarter of the registers late by a
+# buffer.
+set leaf_spread 300
 proc leaf_nets {} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {

@@ -169,6 +169,203 @@ proc place_io_pins {die_width} {
     place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
 
+# Interface pins by the logic that they serve
+# Each bus takes a window of adjacent slots, bits in order from west to east,
+# centred over the cells that its ports drive or load; a window that would
+# overlap the previous one moves east. Fixed pins (clk, the tiles' chains)
+# are placed first and their slots are kept free. All are Metal4 pins on the
+# north or south edge, one slot every pin_slot_tracks tracks.
+proc pin_slot_x {slot} {
+    global pin_track_x0 pin_track_pitch
+    return [expr {$pin_track_x0 + $slot * $pin_track_pitch}]
+}
+
+proc pin_slot {x} {
+    global pin_track_x0 pin_track_pitch
+    return [expr {int(round(($x - $pin_track_x0) / $pin_track_pitch))}]
+}
+
+proc place_edge_pin {name edge slot} {
+    global pin_layer_vertical pins_taken pin_places
+    set block [ord::get_db_block]
+    if {[dict exists $pin_places $name]} {
+        dict unset pins_taken {*}[dict get $pin_places $name]
+    }
+    set y [expr {$edge eq "north" ? [microns [[$block getDieArea] yMax]] : 0}]
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [microns [pin_slot_x $slot]] $y] \
+        -pin_size {0.2 0.72} -force_to_die_boundary
+    dict set pins_taken $edge $slot $name
+    dict set pin_places $name [list $edge $slot]
+}
+
+proc slot_free {edge slot} {
+    global pins_taken pin_slot_tracks
+    for {set k [expr {-$pin_slot_tracks + 1}]} {$k < $pin_slot_tracks} {incr k} {
+        if {[dict exists $pins_taken $edge [expr {$slot + $k}]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Mean x of the cells on the ports' nets, in database units
+proc port_cell_x {ports} {
+    set block [ord::get_db_block]
+    set xs {}
+    foreach port $ports {
+        set bterm [$block findBTerm $port]
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+        }
+    }
+    if {[llength $xs] == 0} {
+        error "no placed cell on the nets of [lindex $ports 0] and the rest of its group"
+    }
+    return [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+}
+
+# Places groups {name edge ports ?range?} in order of their centres, each
+# window held within its range in um where one is given
+proc place_pin_windows {groups} {
+    global pin_slot_tracks pins_taken
+    set block [ord::get_db_block]
+    set edge_slots [pin_slot [expr {[[$block getDieArea] xMax] - 2 * [dbu 1.0]}]]
+    set windows {}
+    foreach group $groups {
+        lassign $group name edge ports range
+        set centre [port_cell_x $ports]
+        if {$range ne ""} {
+            lassign $range low high
+            set half [expr {([llength $ports] - 1) * $pin_slot_tracks * $::pin_track_pitch / 2}]
+            set centre [expr {min(max($centre, [dbu $low] + $half), [dbu $high] - $half)}]
+        }
+        lappend windows [list $name $edge $ports $centre]
+    }
+    set last [dict create north -1000 south -1000]
+    foreach window [lsort -real -index 3 $windows] {
+        lassign $window name edge ports centre
+        set count [llength $ports]
+        set slot [expr {[pin_slot $centre] - ($count - 1) * $pin_slot_tracks / 2}]
+        set slot [expr {max($slot, [dict get $last $edge] + $pin_slot_tracks, $pin_slot_tracks)}]
+        set first {}
+        foreach port $ports {
+            while {![slot_free $edge $slot]} {
+                incr slot
+            }
+            if {$slot > $edge_slots} {
+                error "pin window $name runs past the east end of the $edge edge"
+            }
+            place_edge_pin $port $edge $slot
+            if {$first eq ""} {
+                set first $slot
+            }
+            dict set last $edge $slot
+            incr slot $pin_slot_tracks
+        }
+        puts [format "pin window %s: %d pins on the %s edge from x %.2f to %.2f um, cells at %.2f um" \
+            $name $count $edge [microns [pin_slot_x $first]] [microns [pin_slot_x [dict get $last $edge]]] [microns $centre]]
+    }
+}
+
+# Ports of a bus in bit order
+proc bus_ports {name width} {
+    set ports {}
+    for {set bit 0} {$bit < $width} {incr bit} {
+        lappend ports "$name\[$bit\]"
+    }
+    return $ports
+}
+
+proc place_interface_pins {} {
+    global pin_track_x0 pin_track_pitch pins_taken pin_places pin_layer_vertical
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]]
+    set tracks [$grid getGridX]
+    set pin_track_x0 [lindex $tracks 0]
+    set pin_track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    set pins_taken [dict create north {} south {}]
+    set pin_places {}
+
+    # Clock at the middle of the north edge, over the channel between the
+    # middle tiles, where the tree's root buffer sits below it
+    set die_x [microns [[$block getDieArea] xMax]]
+    place_edge_pin clk north [pin_slot [dbu [expr {$die_x / 2}]]]
+
+    # Tile chains, each port over its tile pin
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq $::tile_master} {
+                lassign [$iterm getAvgXY] found x y
+                set slot [pin_slot $x]
+                while {![slot_free north $slot]} {
+                    incr slot
+                }
+                place_edge_pin $name north $slot
+            }
+        }
+    }
+
+    # The top's own chains are stitched after placement, and their ports
+    # wait beside scan_en until place_chain_pins moves them.
+    set top_chains {}
+    foreach chain [concat $::core_chains $::fabric_chain] {
+        lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+
+    set axi {s_axil_aresetn s_axil_awvalid s_axil_awready}
+    lappend axi {*}[bus_ports s_axil_awaddr 8] s_axil_wvalid s_axil_wready
+    lappend axi {*}[bus_ports s_axil_wdata 32] {*}[bus_ports s_axil_wstrb 4] s_axil_bvalid s_axil_bready
+    lappend axi {*}[bus_ports s_axil_bresp 2] s_axil_arvalid s_axil_arready {*}[bus_ports s_axil_araddr 8]
+    lappend axi s_axil_rvalid s_axil_rready {*}[bus_ports s_axil_rdata 32] {*}[bus_ports s_axil_rresp 2]
+    place_pin_windows [list \
+        [list segment north [list seg_valid seg_ready {*}[bus_ports seg_data 112]]] \
+        [list register north $axi] \
+        [list phase north fabric_phase] \
+        [list reset north rst_n] \
+        [list scan north [concat scan_en $top_chains]] \
+        [list coverage south [list cov_valid cov_ready {*}[bus_ports cov_data 64]] \
+            [list [expr {$die_x / 2 - $::output_window / 2}] [expr {$die_x / 2 + $::output_window / 2}]]]]
+}
+
+# Top chains' ports over the chains' ends
+proc place_chain_pins {chains} {
+    set block [ord::get_db_block]
+    foreach chain $chains {
+        foreach direction {in out} {
+            set name "scan_$direction\[$chain\]"
+            set x [port_cell_x [list $name]]
+            set slot [pin_slot $x]
+            while {![slot_free north $slot]} {
+                incr slot
+            }
+            place_edge_pin $name north $slot
+        }
+    }
+}
+
+# A cell moved to the centroid of the pins that it serves
+proc move_to_loads {inst loads} {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / [llength $loads] - [$master getWidth] / 2}] \
+        [expr {$y / [llength $loads] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+}
+
 proc check_supply_grid {args} {
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net {*}$args} message]} {

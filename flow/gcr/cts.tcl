@@ -38,12 +38,130 @@ foreach iterm [concat $sram_clock_pins $tile_clock_pins] {
     $iterm disconnect
 }
 
+# Clock gate clones
+# A gate from the RTL serves up to 185 registers spread over 1.9 mm, and the
+# tree builder gave each such gate a subtree of five levels, so that gated
+# registers came up to 1.7 ns after free ones and the difference went into
+# delay cells. Every gate is cloned so that each copy serves at most
+# clock_gate_group registers within clock_gate_span um (half perimeter), and
+# each copy drives them through one leaf buffer beside them. Cloning keeps
+# the function, since every copy has the gate's clock, enable and test
+# enable. The fabric gate stays single, because the constraints define
+# fabric_clk on its output.
+proc bisect_loads {loads limit span} {
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] <= $limit && $width + $height <= [dbu $span]} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $index]}]] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [bisect_loads [lrange $sorted $half end] $limit $span]]
+}
+
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $gate_master} {
+        lappend gates $inst
+    }
+}
+set clones 0
+set gate_nets {}
+foreach gate $gates {
+    set name [$gate getName]
+    set output [[$gate findITerm GCLK] getNet]
+    set loads [clock_net_loads $output]
+    if {[string match u_clocks.* [string map {\\ {}} $name]]} {
+        set fabric_net $output
+        continue
+    }
+    if {[llength [lsearch -all -inline -not -exact [lmap iterm $loads {[$iterm getMTerm] getName}] CLK]] > 0} {
+        fail "clock gate $name drives other cells than register clock pins"
+        continue
+    }
+    set groups [bisect_loads $loads $clock_gate_group $clock_gate_span]
+    move_to_loads $gate [lindex $groups 0]
+    lappend gate_nets $output
+    set count 0
+    foreach group [lrange $groups 1 end] {
+        set clone [odb::dbInst_create $block $gate_master ${name}_clone[incr count]]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$output getName]_clone$count]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setSourceType TIMING
+        move_to_loads $clone $group
+        lappend gate_nets $net
+        incr clones
+    }
+}
+global_connect
+puts "clock gates: [llength $gates], clones added: $clones"
+
+# Trunk
+# A root buffer sits below the clk pin. The registers lie in two bands, the
+# north band and the channel with the spine, 750 um apart across the tile
+# row. The root feeds one buffer for each band at its loads' centroid, and
+# each band gets a tree of its own.
+set clock_port_net [[$block findBTerm clk] getNet]
+set tile_row_bottom [tcl::mathfunc::min {*}[lmap name $tile_names {[[$block findInst $name] getBBox] yMin}]]
+set north_loads {}
+set south_loads {}
+foreach iterm [clock_net_loads $clock_port_net] {
+    if {[lindex [$iterm getAvgXY] 2] > $tile_row_bottom} {
+        lappend north_loads $iterm
+    } else {
+        lappend south_loads $iterm
+    }
+}
+set root [insert_clock_buffer $clock_port_net [concat $north_loads $south_loads] $clock_root_buffer]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - [dbu 20]}]
+set root_net [[$root findITerm X] getNet]
+set north_root [insert_clock_buffer $root_net $north_loads $clock_root_buffer]
+set south_root [insert_clock_buffer $root_net $south_loads $clock_root_buffer]
+foreach root [list $north_root $south_root] {
+    $root setSourceType NETLIST
+}
+puts "band roots: [llength $north_loads] north loads, [llength $south_loads] south loads"
+detailed_placement
+
 # Register tree
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Built below the band roots and the fabric clock only. The clock gates'
+# copies are its sinks, and their leaf buffers follow.
+set tree_nets [list [[$north_root findITerm X] getNet] [[$south_root findITerm X] getNet] $fabric_net]
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
+    -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -distance_between_buffers $clock_buffer_distance \
     -library $clock_library -no_insertion_delay -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+
+set leaf_buffers 0
+foreach net $gate_nets {
+    insert_clock_buffer $net [clock_net_loads $net] $clock_leaf_buffer clkleaf_gcr_
+    incr leaf_buffers
+}
+puts "gate leaf buffers: $leaf_buffers"
+detailed_placement
+
+# Enable nets
+# Each copy of a gate loads its enable net, which after cloning reach up to
+# 30 times as many gate pins, so the nets are repaired again.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
 puts "clock nets split for fanout: [split_clock_nets]"
 read_tree_constraints
 estimate_parasitics -placement
@@ -81,10 +199,10 @@ for {set round 0} {$round < 12} {incr round} {
 # centroid that the clock port drives.
 set tile_trunk_loads {}
 foreach iterm $tile_clock_pins {
-    $iterm connect $clock_port_net
-    lappend tile_trunk_loads [[insert_clock_buffer $clock_port_net [list $iterm] $clock_branch_buffer] findITerm A]
+    $iterm connect $root_net
+    lappend tile_trunk_loads [[insert_clock_buffer $root_net [list $iterm] $clock_branch_buffer] findITerm A]
 }
-set tile_trunk [insert_clock_buffer $clock_port_net $tile_trunk_loads $clock_root_buffer]
+set tile_trunk [insert_clock_buffer $root_net $tile_trunk_loads $clock_root_buffer]
 
 foreach iterm $sram_clock_pins {
     regexp $sram_name_pattern [string map {\\ {}} [[$iterm getInst] getName]] -> first second
@@ -94,22 +212,54 @@ foreach iterm $sram_clock_pins {
 set sram_trunk_loads {}
 dict for {column pins} $sram_columns {
     foreach iterm $pins {
-        $iterm connect $clock_port_net
+        $iterm connect $root_net
     }
-    lappend sram_trunk_loads [[insert_clock_buffer $clock_port_net $pins $clock_branch_buffer] findITerm A]
+    lappend sram_trunk_loads [[insert_clock_buffer $root_net $pins $clock_branch_buffer] findITerm A]
 }
 if {[dict size $sram_columns] != 4} {
     fail "SRAM clock pins fall into [dict size $sram_columns] columns, expected 4"
 }
-set sram_trunk [insert_clock_buffer $clock_port_net $sram_trunk_loads $clock_root_buffer]
+set sram_trunk [insert_clock_buffer $root_net $sram_trunk_loads $clock_root_buffer]
 detailed_placement
 estimate_parasitics -placement
+
+# The buffer of a branch that hangs on the root net, and the removal of a
+# delay buffer at a branch's head
+proc branch_head {inst root_net} {
+    while {[[$inst findITerm A] getNet] ne $root_net} {
+        set driver NULL
+        foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return $inst
+        }
+        set inst $driver
+    }
+    return $inst
+}
+
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {$iterm ne [$inst findITerm X]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
 
 # Branch targets
 # The tiles' pins lead the register mean by the views' latency, and the SRAM
 # pins lead the slice registers by the planned advance. Where the tiles are
-# already too late, the register tree gets delay at its root, and the SRAM
-# branch, which hangs on the same net, moves with it.
+# already too late, a tile delay buffer comes out, or else every other
+# branch of the root gets a delay buffer beside its head. One buffer in front
+# of all of them drove 2 mm of wire and cost 0.6 ns in one step.
 proc branch_state {} {
     global tile_clock_pins sram_clock_pins tile_clock_latency sram_clock_advance
     set arrivals [register_arrivals slow]
@@ -131,13 +281,16 @@ for {set round 0} {$round < 40} {incr round} {
     lassign [branch_state] tile_short sram_short
     puts [format "branches, round %d: tiles %+.3f ns, SRAMs %+.3f ns from their targets" $round $tile_short $sram_short]
     if {$tile_short < -$branch_tolerance} {
-        set loads {}
-        foreach iterm [$clock_port_net getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getInst] ne $tile_trunk} {
-                lappend loads $iterm
+        set head [branch_head $tile_trunk $root_net]
+        if {[string match clkbuf_gcr_* [$head getName]] && [[$head getMaster] getName] eq $clock_delay_buffer} {
+            remove_clock_buffer $head
+        } else {
+            foreach iterm [clock_net_loads $root_net] {
+                if {[$iterm getInst] ne $head} {
+                    insert_clock_buffer $root_net [list $iterm] $clock_delay_buffer
+                }
             }
         }
-        insert_clock_buffer $clock_port_net $loads $clock_delay_buffer
     } elseif {$tile_short > $branch_tolerance} {
         insert_clock_buffer [[$tile_trunk findITerm A] getNet] [list [$tile_trunk findITerm A]] $clock_delay_buffer
     } elseif {$sram_short > $sram_advance_tolerance} {

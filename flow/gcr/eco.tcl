@@ -1,7 +1,7 @@
 # gcr repair on the routed top, on its extracted parasitics, one corner a session
 #
-# ECO_STEP slow: clock delay for early port registers and tiles, slew,
-# capacitance and setup repair with scan_en held low, then hold.
+# ECO_STEP slow: slew, capacitance and setup repair with scan_en held low,
+# then hold.
 # ECO_STEP fast: hold repair at the fast corner.
 # ECO_STEP guard: weak drivers, slew, capacitance and setup repair at the
 # slow corner again, after the fast step's hold buffers and routes.
@@ -23,6 +23,11 @@ source [file join $flow_dir parasitics.tcl]
 # and 22 pins broke the capacitance limit that the flow's repair met.
 set eco_electrical_margin 20
 set eco_setup_margin 0.6
+
+# Margin of the hold repairs
+# Release 1.3's repair at 0.05 ns came out at +0.027 ns at sign-off's fast
+# corner, and the release 1.4 target is +0.05 ns there.
+set hold_margin 0.1
 
 set step $::env(ECO_STEP)
 if {$step ni {slow fast guard hold}} {
@@ -84,212 +89,9 @@ set block [ord::get_db_block]
 set clock_buffer_count [clock_buffer_start]
 report_corner_slack "$label, routed, before repair, scan_en free" $corner
 
-# Clock pins of the clk registers on port paths: the first registers after
-# the inputs and the last before the outputs, as sign-off's port skew check
-# counts them. clk itself and scan_en, which reaches every scan register, are
-# left out. The scan inputs stay in: sign-off counts the first register of
-# each chain as a port register in the functional mode too, and on the eighth
-# pass's clean run u_regs.stall_count[24], fed only by a scan input, was
-# 0.50036 ns ahead of the mean there, against the limit of 0.5 ns, after this
-# step had left it out.
-proc port_register_pins {} {
-    set inputs {}
-    foreach port [all_inputs -no_clocks] {
-        set name [get_full_name $port]
-        if {$name eq "scan_en"} continue
-        lappend inputs $port
-    }
-    set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
-    set names {}
-    foreach cell $cells {
-        dict set names [get_full_name $cell] 1
-    }
-    set pins {}
-    dict for {pin time} [register_arrivals slow] {
-        if {[dict exists $names [get_full_name [$pin instance]]]} {
-            dict set pins $pin $time
-        }
-    }
-    return $pins
-}
-
-# Median delay of the clock delay buffers already in the routed tree, at the
-# slow corner, from their input to their output
-proc clock_delay_buffer_delay {} {
-    set delays {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::clock_delay_buffer || ![string match clkbuf_gcr_* [$inst getName]]} continue
-        # Buffers on the fabric_clk branch have no clk arrival.
-        if {[catch {
-            set in [clock_arrival [get_pins [$inst getName]/A] slow]
-            set out [clock_arrival [get_pins [$inst getName]/X] slow]
-        }]} continue
-        lappend delays [expr {$out - $in}]
-    }
-    if {[llength $delays] == 0} {
-        error "no clock delay buffer in the tree to measure"
-    }
-    set delays [lsort -real $delays]
-    return [lindex $delays [expr {[llength $delays] / 2}]]
-}
-
-# A chain of count clock delay buffers between a net and some of its loads
-# Each chain is recorded in clock_delay_chains as its input net, its buffers
-# from the input on, and its loads.
-set clock_delay_chains {}
-proc insert_clock_delay {net loads count} {
-    set input $net
-    set buffers {}
-    for {set step 0} {$step < $count} {incr step} {
-        set inst [insert_clock_buffer $net $loads $::clock_delay_buffer]
-        set net [[$inst findITerm X] getNet]
-        # Each new buffer goes between the last one and the loads.
-        lappend buffers $inst
-    }
-    if {$count > 0} {
-        lappend ::clock_delay_chains [list $input $buffers $loads]
-    }
-}
-
-# Order of the delay buffers along each chain, once they are legalized
-# Every buffer of a chain starts at its loads' centroid, and where the rows
-# there are full the legalizer puts them on both sides of it. In the
-# slow step of the tenth pass's trial, the six buffers of the chain from
-# clkbuf_leaf_41_clk stood alternately at x = 2,066 to 2,073 um and at
-# x = 1,884 um, so three of the chain's nets crossed 190 um, and one of them
-# routed at 0.525 pF (1.0 ns at the slow corner; hold -1.100 ns into
-# u_passthru.fb_out_data[40]). The buffers of a chain are alike, so they are
-# connected again in the order that makes the path from the chain's driver
-# through them to its loads' centroid shortest (every order for up to seven
-# buffers, nearest next beyond that).
-proc center {iterm_or_inst} {
-    set box [$iterm_or_inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-proc path_length {start points end} {
-    set length 0
-    set last $start
-    foreach point $points {
-        incr length [distance $last $point]
-        set last $point
-    }
-    return [expr {$length + [distance $last $end]}]
-}
-
-# Index orders of n items, each order a list
-proc permutations {items} {
-    if {[llength $items] <= 1} {
-        return [list $items]
-    }
-    set orders {}
-    foreach item $items {
-        set rest [lsearch -all -inline -not -exact $items $item]
-        foreach order [permutations $rest] {
-            lappend orders [concat [list $item] $order]
-        }
-    }
-    return $orders
-}
-
-proc order_clock_delay_chains {} {
-    set reordered 0
-    set before 0
-    set after 0
-    foreach chain $::clock_delay_chains {
-        lassign $chain input buffers loads
-        set count [llength $buffers]
-        set start ""
-        foreach iterm [$input getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set start [center [$iterm getInst]]
-            }
-        }
-        if {$start eq ""} {
-            error "no driver on the clock delay chain's input net [$input getName]"
-        }
-        set xs [lmap iterm $loads {lindex [center [$iterm getInst]] 0}]
-        set ys [lmap iterm $loads {lindex [center [$iterm getInst]] 1}]
-        set end [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set points [lmap inst $buffers {center $inst}]
-        set length [path_length $start $points $end]
-        incr before $length
-        set indexes {}
-        for {set i 0} {$i < $count} {incr i} {
-            lappend indexes $i
-        }
-        set best $indexes
-        set best_length $length
-        if {$count <= 7} {
-            foreach order [permutations $indexes] {
-                set order_length [path_length $start [lmap i $order {lindex $points $i}] $end]
-                if {$order_length < $best_length} {
-                    set best $order
-                    set best_length $order_length
-                }
-            }
-        } else {
-            set left $indexes
-            set order {}
-            set last $start
-            while {[llength $left] > 0} {
-                set next [lindex $left 0]
-                foreach i $left {
-                    if {[distance $last [lindex $points $i]] < [distance $last [lindex $points $next]]} {
-                        set next $i
-                    }
-                }
-                lappend order $next
-                set last [lindex $points $next]
-                set left [lsearch -all -inline -not -exact $left $next]
-            }
-            set order_length [path_length $start [lmap i $order {lindex $points $i}] $end]
-            if {$order_length < $best_length} {
-                set best $order
-                set best_length $order_length
-            }
-        }
-        incr after $best_length
-        if {$best eq $indexes} continue
-        # The nets stay where they are along the chain; the buffers between
-        # them change.
-        set nets [list $input]
-        foreach inst $buffers {
-            lappend nets [[$inst findITerm X] getNet]
-        }
-        foreach inst $buffers {
-            [$inst findITerm A] disconnect
-            [$inst findITerm X] disconnect
-        }
-        set position 0
-        foreach i $best {
-            set inst [lindex $buffers $i]
-            [$inst findITerm A] connect [lindex $nets $position]
-            [$inst findITerm X] connect [lindex $nets [expr {$position + 1}]]
-            incr position
-        }
-        foreach inst $buffers {
-            foreach iterm [list [$inst findITerm A] [$inst findITerm X]] {
-                foreach sta_net [get_nets -of_objects [iterm_pin $iterm]] {
-                    est::estimate_parasitic_net $sta_net
-                }
-            }
-        }
-        incr reordered
-    }
-    return [format "%d of %d chains reordered, path %.0f um before and %.0f um after" \
-        $reordered [llength $::clock_delay_chains] [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
-}
-
 # The tiles' registers against the top's, at the slow corner
 # Each tile's clock pin arrival plus its view's latency, less the mean of the
-# top's register arrivals, in ns, and the median delay of the tree's delay
-# buffers, as the loaded parasitics give them
+# top's register arrivals, in ns
 proc tile_clock_offsets {} {
     global tile_clock_latency
     set mean [mean [dict values [register_arrivals slow]]]
@@ -300,142 +102,7 @@ proc tile_clock_offsets {} {
         dict set offsets $name [expr {$time - $mean}]
         puts [format "%s registers at %.3f ns, %+.3f against the mean of %.3f ns" $name $time [expr {$time - $mean}] $mean]
     }
-    return [list $offsets [clock_delay_buffer_delay]]
-}
-
-# Clock delay for early port registers and early tiles, measured on the
-# routed parasitics
-# Port registers more than port_tolerance ahead of the register mean get
-# enough delay buffers in front of them, on their leaf net, to come within
-# port_aim of the mean; a tile that stands more than branch tolerance ahead
-# of the mean (tile_offsets, measured on the slow corner's extraction with
-# tile_step the delay buffers' delay there) gets the nearest whole number of
-# them on its clock pin, counted against the mean that the port registers'
-# delay buffers will give; and
-# where the SRAM clock pins lead the accumulation slice registers by more than
-# sram_eco_lead and its tolerance, the SRAM branch gets delay buffers after
-# the head of its trunk, to come back to that lead. They go after the head
-# and not in front of it, because the head's input net runs 2.5 mm from the
-# clock root beside the clk pin: on a trial of this pass, buffers in front of
-# the head made that net route again, 0.29 ns faster than the route stage
-# had routed it, and the lead grew from 1.225 to 1.444 ns. The clock stage aims the
-# lead at 0.85 ns on global routes, and on the routed and extracted top of the
-# eighth pass's clean run it was 1.314 ns at the slow corner, outside the
-# specification's window of 0.41 to 1.27 ns (check-targets). The counts come
-# from one measurement, because a net that loses loads here also loses its
-# extracted parasitics, and the timer would then read its loads early.
-proc delay_early_clock_sinks {port_tolerance port_aim tile_offsets tile_step} {
-    set arrivals [register_arrivals slow]
-    set mean [mean [dict values $arrivals]]
-    set step [clock_delay_buffer_delay]
-    puts [format "clock delay buffer at the slow corner: %.3f ns; register mean %.3f ns" $step $mean]
-    # The SRAM branch is measured before any other sink is delayed.
-    lassign [sram_lead slow] lead sram_pins
-    set sram_count [expr {int(round(($lead - $::sram_eco_lead) / $step))}]
-    puts [format "SRAM clock lead over the slice registers: %.3f ns, aim %.3f ns" $lead $::sram_eco_lead]
-    set early {}
-    set worst {}
-    dict for {pin time} [port_register_pins] {
-        if {$time >= $mean - $port_tolerance} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
-        dict lappend early $net $iterm
-        if {![dict exists $worst $net] || $time < [dict get $worst $net]} {
-            dict set worst $net $time
-        }
-    }
-    set buffers 0
-    set delayed 0
-    dict for {net loads} $early {
-        set count [expr {int(ceil(($mean - $port_aim - [dict get $worst $net]) / $step))}]
-        insert_clock_delay $net $loads $count
-        incr buffers $count
-        incr delayed [expr {$count * [llength $loads]}]
-        puts [format "early port registers on %s: %d, earliest %.3f ns, %d delay buffer(s)" \
-            [$net getName] [llength $loads] [dict get $worst $net] $count]
-    }
-    set shift [expr {$step * $delayed / double([dict size $arrivals])}]
-    puts [format "register mean moved by the port registers' delay buffers: %+.3f ns" $shift]
-    set tiles 0
-    foreach name $::tile_names {
-        set iterm [[[ord::get_db_block] findInst $name] findITerm clk]
-        set early_by [expr {$shift - [dict get $tile_offsets $name]}]
-        set count [expr {int(round($early_by / $tile_step))}]
-        puts [format "%s registers %.3f ns ahead of the moved mean, on the slow extraction" $name $early_by]
-        if {$early_by <= $::branch_tolerance || $count < 1} continue
-        insert_clock_delay [$iterm getNet] [list $iterm] $count
-        incr tiles $count
-        puts "$name: $count delay buffer(s) on its clock pin"
-    }
-    set srams 0
-    if {$lead > $::sram_eco_lead + $::sram_advance_tolerance && $sram_count >= 1} {
-        set head [sram_trunk_head [lindex $sram_pins 0]]
-        set output [[$head findITerm X] getNet]
-        insert_clock_delay $output [clock_net_loads $output] $sram_count
-        set srams $sram_count
-        puts "SRAM branch: $sram_count delay buffer(s) after [$head getName]"
-    }
-    return "[dict size $early] port register leaf nets, $buffers buffers; tiles $tiles buffers; SRAMs $srams buffers"
-}
-
-# Late port registers on the routed clock
-# A delay chain ahead of early port registers can come out late once routed:
-# on the clean run of the tenth pass the leaf net from clkbuf_leaf_7_clk to
-# its chain's first buffer routed at 0.370 pF (0.700 ns), and the eight
-# registers behind that chain stood 0.563 ns after the register mean, over
-# sign-off's port skew limit of 0.5 ns. Every port register more than
-# tolerance after the mean loses enough buffers from the end of its chain to
-# come within tolerance, at the median buffer delay, and at most the whole
-# chain. The buffers come off the end, so that the chain's longer nets keep
-# their routes. A chain is the run of single-load clock delay buffers that
-# drives the register's clock net.
-proc clock_delay_chain {net} {
-    set chain {}
-    while {1} {
-        set driver [clock_net_driver $net]
-        if {$driver eq "NULL" || [[$driver getMaster] getName] ne $::clock_delay_buffer ||
-                ![string match clkbuf_gcr_* [$driver getName]]} {
-            return $chain
-        }
-        if {[llength $chain] > 0 && [llength [clock_net_loads $net]] != 1} {
-            return $chain
-        }
-        lappend chain $driver
-        set net [[$driver findITerm A] getNet]
-    }
-}
-
-proc shorten_late_clock_chains {tolerance} {
-    set arrivals [register_arrivals slow]
-    set mean [mean [dict values $arrivals]]
-    set step [clock_delay_buffer_delay]
-    set latest {}
-    dict for {pin time} [port_register_pins] {
-        if {$time <= $mean + $tolerance} continue
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {![dict exists $latest $net] || $time > [dict get $latest $net]} {
-            dict set latest $net $time
-        }
-    }
-    set removed 0
-    dict for {net time} $latest {
-        set chain [clock_delay_chain $net]
-        set count [expr {min([llength $chain], int(ceil(($time - $mean - $tolerance) / $step)))}]
-        puts [format "late port registers on %s at %.3f ns, mean %.3f ns: %d of %d chain buffer(s) removed" \
-            [$net getName] $time $mean $count [llength $chain]]
-        foreach inst [lrange $chain 0 [expr {$count - 1}]] {
-            set output [[$inst findITerm X] getNet]
-            set input [[$inst findITerm A] getNet]
-            odb::dbInst_destroy $inst
-            foreach iterm [$output getITerms] {
-                $iterm disconnect
-                $iterm connect $input
-            }
-            odb::dbNet_destroy $output
-            incr removed
-        }
-    }
-    return "[dict size $latest] late port register clock nets, $removed buffers removed"
+    return $offsets
 }
 
 # Mean clock arrival at the accumulation slice registers less the mean at
@@ -456,34 +123,6 @@ proc sram_lead {corner} {
     }
     set sram_mean [mean [lmap iterm $sram_pins {clock_arrival [iterm_pin $iterm] $corner}]]
     return [list [expr {[mean $slice] - $sram_mean}] $sram_pins]
-}
-
-# The head of the SRAM branch: from a macro clock pin up through the column
-# buffer and any single-load clock buffers, to the buffer whose input net has
-# other loads, as the clock stage finds it
-proc sram_trunk_head {pin_iterm} {
-    set head [clock_net_driver [$pin_iterm getNet]]
-    set head [clock_net_driver [[$head findITerm A] getNet]]
-    while {1} {
-        set net [[$head findITerm A] getNet]
-        if {[llength [clock_net_loads $net]] > 1} {
-            return $head
-        }
-        set driver [clock_net_driver $net]
-        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [concat $::clock_buffers $::clock_delay_buffer]} {
-            return $head
-        }
-        set head $driver
-    }
-}
-
-proc clock_net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return NULL
 }
 
 # The first name of prefix and a number that no instance or net of the
@@ -578,45 +217,6 @@ proc legalize_new_cells {} {
     return $moved
 }
 global_route -start_incremental -allow_congestion
-
-# Clock leaf buffers beside their registers
-# The clock stage moves every leaf buffer that lies over 50 um from its
-# registers before routing. A leaf that the repair here left further than
-# clock_leaf_distance moves too, and the run record counts them.
-set clock_leaf_distance 100
-
-# Clock leaves driven by the tree stage's small buffers
-# On the third pass seven registers' clock pins broke the clock slew limit
-# (0.202 ns against 0.150 at the typical corner), all behind two of the tree
-# stage's sg13g2_buf_4 whose loads spread over 330 um. Every such buffer
-# whose registers see more than clock_leaf_slew at the slow corner becomes a
-# sg13g2_buf_8.
-set clock_leaf_slew 0.25
-proc size_up_clock_leaves {limit} {
-    set sized 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::clock_delay_buffer} continue
-        set output [$inst findITerm X]
-        set net [$output getNet]
-        if {$net eq "NULL"} continue
-        set worst 0
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::antenna_cell]} continue
-            if {[[$iterm getMTerm] getName] ni {CLK GATE_CLK}} {
-                set leaf 0
-                break
-            }
-            set worst [expr {max($worst, [get_property [iterm_pin $iterm] slew_max])}]
-        }
-        if {!$leaf || $worst <= $limit} continue
-        $inst swapMaster [[ord::get_db] findMaster $::clock_branch_buffer]
-        puts [format "clock leaf %s sized up, register clock slew %.3f ns" [$inst getName] $worst]
-        incr sized
-    }
-    return $sized
-}
 
 # Weak drivers of long routed nets
 # On the second pass one gate of the resolve drove a net that the detailed
@@ -887,52 +487,18 @@ proc delay_tile_loads {tiles margin cell} {
 # Repair
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 read_capacitance_limits
-# Port skew and tile balance on the routed clock
-# The clock stage balances the tree on global routes, and the routed tree
-# differs: on the release run the registers' mean arrival at the slow corner
-# went from 2.839 ns there to 3.210 ns routed, the pass-through registers came
-# to 0.393 ns ahead of it (the earliest 0.848 ns, against sign-off's port skew
-# limit of 0.5 ns), and the tiles' registers to 0.23 to 0.30 ns ahead. The
-# slow step measures the routed tree and puts delay buffers in front of the
-# early ones, before any repair, so that the setup and hold repairs see them.
-#
-# The route stage's parasitics, which the step repairs on, are nominal and
-# carry the estimate's via resistances. On them the release run's step read
-# the tiles 0.232 to 0.301 ns ahead, gave each two buffers, and check-targets
-# then found the tiles' registers 0.167 ns ahead of the top's at sign-off's
-# slow corner (tolerance 0.150 ns): the top's register tree is about twice
-# as long as a tile pin's path in the top, and grows more with capacitance,
-# while the view's latency inside the tile stays. On the slow corner's
-# extraction of the same database the tiles stood 0.294 to 0.369 ns ahead of
-# a mean of 3.388 ns (tenth pass). So the tiles are measured on that
-# extraction. The port registers and the SRAM branch stay measured on the
-# route stage's parasitics, since each compares the top's registers with
-# the top's own tree; a trial that read the extraction for the whole step
-# moved the port delay chains, and one chain's last net, legalized 190 um
-# from its driver, routed at 0.597 pF (hold -1.409 ns at the slow corner).
-set port_skew_tolerance 0.3
-set port_skew_aim 0.15
-
-# SRAM lead on the routed tree
-# The specification's windows are 0.41 to 1.27 ns at slow and 0.30 to 1.58 ns
-# at fast, and the fast lead is about 0.44 of the slow one (0.574 against
-# 1.314 ns on the eighth pass's clean run), so slow leads of 0.69 to 1.27 ns
-# keep both corners inside. The slow step brings a larger lead back to the
-# middle of that range.
-set sram_eco_lead 0.98
+# Clock on the routed top
+# The clock stage balances the tree on global routes, before the signals are
+# routed, and this stage adds and moves no clock cell. The slow step reports
+# the tiles against the top's registers on the slow corner's extraction, as
+# check-targets measures them, and the SRAM clock lead.
 
 if {$step eq "slow"} {
-    puts "$label: clock leaf buffers moved: [relocate_clock_leaves $clock_leaf_distance]"
-    puts "$label: clock leaf buffers sized up: [size_up_clock_leaves $clock_leaf_slew]"
-    # The tiles are measured on the slow corner's extraction, and the rest
-    # of the step reads the route stage's parasitics again (see below).
     read_spef $::env(ECO_CLOCK_SPEF)
-    lassign [tile_clock_offsets] tile_offsets tile_step
-    puts [format "clock delay buffer on the slow extraction: %.3f ns" $tile_step]
+    tile_clock_offsets
+    puts [format "%s: SRAM clock lead over the slice registers on the slow extraction: %.3f ns" \
+        $label [lindex [sram_lead slow] 0]]
     read_spef $::env(ECO_SPEF)
-    puts "$label: clock delay: [delay_early_clock_sinks $port_skew_tolerance $port_skew_aim $tile_offsets $tile_step]"
-    legalize_new_cells
-    puts "$label: clock delay buffers: [order_clock_delay_chains]"
     set_case_analysis 0 [get_ports scan_en]
     report_corner_slack "$label, routed, before repair, scan_en low" $corner
     puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer]"
@@ -993,7 +559,6 @@ if {$step eq "slow"} {
     # slow corner) and repairs slew, capacitance and setup at the slow corner
     # once more, and holds routed cells as the others do. A stronger driver
     # makes its paths faster, so the hold step follows.
-    puts "$label: clock delay: [shorten_late_clock_chains $port_skew_tolerance]"
     set_case_analysis 0 [get_ports scan_en]
     puts "$label: weak drivers buffered: [buffer_weak_drivers $eco_driver_slew $eco_driver_buffer \
         $eco_critical_slew $eco_setup_margin]"
@@ -1043,7 +608,7 @@ detailed_route {*}$route_args
 # router resolves the small overflow that the diodes make, so the update may
 # stay congested.
 for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
+    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect
     detailed_route {*}$route_args
 }

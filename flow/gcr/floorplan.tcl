@@ -210,6 +210,7 @@ for {set bit 0} {$bit < [llength $bus]} {incr bit} {
 }
 
 # Pass-through stages
+set stage_registers {}
 # The first stage is what the west pins load and the second what drives the
 # east pins. Each is placed as a fixed block in the spine, centred at a third
 # and two thirds of the width. A row of 3.78 um holds nine bus tracks, so bit
@@ -234,6 +235,7 @@ foreach stage {first second} fraction {0.333 0.667} port {fb_in_ fb_out_} {
         lappend registers $found
     }
     if {[llength $registers] != [llength $bus]} continue
+    dict set stage_registers $stage $registers
 
     set widest [tcl::mathfunc::max {*}[lmap inst $registers {microns [[$inst getMaster] getWidth]}]]
     set column_pitch [snap_up [expr {$widest + 2 * $site_width}] $site_width]
@@ -253,7 +255,93 @@ foreach stage {first second} fraction {0.333 0.667} port {fb_in_ fb_out_} {
     puts [format "pass-through %s stage: %d registers from %.2f %.2f" $stage [llength $registers] $block_x0 $first_row_y]
 }
 
+# Pass-through repeaters
+# Each of the three 1 mm runs of every bit (west pins to the first stage,
+# first to second, second to east pins) gets a repeater in its middle, and
+# the bus gets its own port buffers at both core edges, all fixed in the
+# bit's row like the stages. Left to the port buffering and repair, a bit was
+# a sg13g2_buf_1 driving 1 mm (1.05 pF, -5 ns at global route). The nets
+# between the pins and the outer repeaters are dont_touch, so that
+# buffer_ports and repair keep them. The stages' inputs stay free for hold
+# repair, and their outputs for the scan chains.
+set repeater_master [$db findMaster $passthrough_repeater]
+set repeater_width [microns [$repeater_master getWidth]]
+set repeater_pitch [snap_up [expr {$repeater_width + 2 * $site_width}] $site_width]
+set block_width [expr {9 * $repeater_pitch}]
+set core_x2 [expr {$core_x + $core_width}]
+proc repeater_block_x {centre} {
+    global core_x site_width block_width repeater_pitch
+    return [expr {$core_x + [snap_down [expr {$centre - $block_width / 2 + $repeater_pitch / 2 - $core_x}] $site_width]}]
+}
+set repeater_x0 [list $core_x \
+    [repeater_block_x [expr {$die_width / 6}]] \
+    [repeater_block_x [expr {$die_width / 2}]] \
+    [repeater_block_x [expr {$die_width * 5 / 6}]] \
+    [snap_down [expr {$core_x2 - $block_width + $repeater_pitch - $repeater_width}] $site_width]]
+set repeaters 0
+if {[dict size $stage_registers] == 2} {
+    proc add_repeater {name driver_net bit column x0} {
+        global block repeater_master repeater_pitch first_row_y row_height
+        set inst [odb::dbInst_create $block $repeater_master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        [$inst findITerm X] connect $output
+        foreach iterm [$driver_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $output
+            }
+        }
+        foreach bterm [$driver_net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                $bterm disconnect
+                $bterm connect $output
+            }
+        }
+        [$inst findITerm A] connect $driver_net
+        set y [expr {$first_row_y + ($bit / 9) * $row_height}]
+        foreach row [$block getRows] {
+            if {[[$row getBBox] yMin] == [dbu $y]} {
+                $inst setOrient [$row getOrient]
+            }
+        }
+        $inst setLocation [dbu [expr {$x0 + ($bit % 9) * $repeater_pitch}]] [dbu $y]
+        $inst setPlacementStatus FIRM
+        return $output
+    }
+    for {set bit 0} {$bit < [llength $bus]} {incr bit} {
+        set first [lindex [dict get $stage_registers first] $bit]
+        set second [lindex [dict get $stage_registers second] $bit]
+        set chain {}
+        set net [[$block findBTerm fb_in_[lindex $bus $bit]] getNet]
+        lappend chain $net
+        set net [add_repeater passthrough_repeater_0_$bit $net $bit 0 [lindex $repeater_x0 0]]
+        lappend chain $net
+        set net [add_repeater passthrough_repeater_1_$bit $net $bit 1 [lindex $repeater_x0 1]]
+        lappend chain $net
+        set net [[$first findITerm Q] getNet]
+        lappend chain $net
+        set net [add_repeater passthrough_repeater_2_$bit $net $bit 2 [lindex $repeater_x0 2]]
+        lappend chain $net
+        set net [[$second findITerm Q] getNet]
+        lappend chain $net
+        set net [add_repeater passthrough_repeater_3_$bit $net $bit 3 [lindex $repeater_x0 3]]
+        lappend chain $net
+        set net [add_repeater passthrough_repeater_4_$bit $net $bit 4 [lindex $repeater_x0 4]]
+        lappend chain $net
+        if {[[$block findBTerm fb_out_[lindex $bus $bit]] getNet] ne $net} {
+            fail "pass-through bit [lindex $bus $bit] does not end on its east pin after the repeaters"
+        }
+        foreach index {0 1 6 7} {
+            [lindex $chain $index] setDoNotTouch 1
+        }
+        incr repeaters 5
+    }
+}
+puts [format "pass-through repeaters: %d, blocks from x %s" $repeaters [join [lmap x $repeater_x0 {format %.2f $x}] {, }]]
+
 # Other pins
+# The interface pins are placed over their logic after a first global
+# placement; this only gives every pin a place until then.
 place_io_pins $die_width
 
 # Rows and taps
@@ -310,6 +398,14 @@ foreach net_name {VDD VSS} {
     }
 }
 puts "Metal4 obstructions over TopMetal1 straps: $strap_columns"
+
+# Repeater sizes
+# Set once the grid is connected, because global_connect skips dont_touch cells.
+foreach inst [$block getInsts] {
+    if {[string match passthrough_repeater_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # Checks
 check_macros

@@ -14,10 +14,12 @@ set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
 # Placement with the final pin positions
-# scan_en is held low while the placer weighs nets by slack. Left free, the
-# shift paths set the worst slack and the functional paths get little weight.
+# The pins are placed over the cells that a first placement without them
+# puts nearest their loads and drivers. scan_en is held low while the placer
+# weighs nets by slack. Left free, the shift paths set the worst slack and the
+# functional paths get little weight.
 global_placement -skip_io -density $place_density
-place_io_pins [microns [[$block getDieArea] xMax]]
+place_interface_pins
 set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 unset_case_analysis [get_ports scan_en]
@@ -95,6 +97,80 @@ foreach chain $core_chains order [scan_order $core [llength $core_chains]] {
 foreach order [scan_order $fabric 1] {
     stitch_chain $fabric_chain $order
 }
+place_chain_pins [concat $core_chains $fabric_chain]
+
+# Shared tie cells
+# The floorplan gives every tied pin a tie cell of its own, about 5,200 in
+# all, most of them on the reset pins of registers without a reset. Nearby
+# pins of one tie kind now share a cell, up to the kit's fanout of 8 and
+# within tie_share_span um, so that the die carries a tenth of them.
+proc tie_groups {loads} {
+    global tie_share_fanout tie_share_span
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {[llength $loads] <= $tie_share_fanout && $width + $height <= $tie_share_span} {
+        return [list $loads]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $index]}]] {lindex $entry 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]]] [tie_groups [lrange $sorted $half end]]]
+}
+
+proc count_ties {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set tie_before [count_ties]
+foreach {tie_master tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set master [[ord::get_db] findMaster $tie_master]
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} continue
+        foreach iterm [[[$inst findITerm $tie_pin] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+    }
+    foreach group [tie_groups $loads] {
+        set shared [[lindex $group 0] getNet]
+        foreach iterm [lrange $group 1 end] {
+            set net [$iterm getNet]
+            if {$net eq $shared} continue
+            $iterm disconnect
+            $iterm connect $shared
+            set left [llength [$net getBTerms]]
+            set driver NULL
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} {
+                    incr left
+                } elseif {[$term isOutputSignal]} {
+                    set driver [$term getInst]
+                }
+            }
+            if {$left == 0} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+        }
+        foreach term [$shared getITerms] {
+            if {[$term isOutputSignal]} {
+                move_to_loads [$term getInst] $group
+            }
+        }
+    }
+}
+set tie_after [count_ties]
+puts "tie cells: $tie_before before sharing, $tie_after after"
 
 # Checks
 set unstitched 0

@@ -1,4 +1,4 @@
-# gcr antenna cells at the tile boundary, global and detailed routing
+# gcr global and detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
@@ -15,44 +15,6 @@ read_tile_clock_latency
 read_tree_constraints
 set block [ord::get_db_block]
 set reports $::env(GCR_REPORTS)
-
-# Antenna cells at the tile boundary
-# The tile's abstract has no antenna figures, so a net that crosses its edge
-# can break the rule in the GDS while check_antennas passes. A diode goes
-# beside every tile input pin and beside every gate that a tile output drives.
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diode_count 0
-proc add_diode {net iterm} {
-    global block diode_master diode_count
-    lassign [$iterm getAvgXY] found x y
-    set inst [odb::dbInst_create $block $diode_master antenna_tile_[incr diode_count]]
-    [$inst findITerm A] connect $net
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $tile_master} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$iterm isInputSignal]} {
-            add_diode $net $iterm
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {$load ne $iterm && [$load isInputSignal]} {
-                    add_diode $net $load
-                }
-            }
-        }
-    }
-}
-puts "antenna cells at the tile boundary: $diode_count"
-global_connect
-detailed_placement
-if {[catch {check_placement -verbose -report_file_name $reports/route_legality.rpt} message]} {
-    fail "check_placement: $message"
-}
 
 # Global route
 # Signals use Metal2 to Metal5 in the global router, and the detailed router
@@ -82,7 +44,7 @@ if {$failures > 0} {
 }
 
 # Antenna repair on the global routes
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10
 global_connect
 if {[catch {check_placement -verbose -report_file_name $reports/route_legality.rpt} message]} {
     fail "check_placement: $message"
@@ -122,9 +84,29 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 3 > $reports/route_grt_hold_fast.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_grt_electrical.rpt
+
+# Gate to detailed routing
+# Detailed routing starts only when the global routes after repair meet
+# setup at the slow corner and hold at the fast corner within
+# route_slack_limit. Hold is judged on paths within clk: with both corners
+# loaded, fabric_clk takes the slow corner's latency up to its gate at the
+# fast corner too, so its paths read up to 1 ns short here, and the fast
+# repair step judges them with one corner loaded.
+set setup_slack [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_path [lindex [find_timing_paths -path_delay min -scenes fast \
+    -from [get_clocks clk] -to [get_clocks clk] -group_path_count 1] 0]
+set hold_slack [get_property $hold_path slack]
+puts [format "gate to detailed routing: setup %.3f ns at slow, hold within clk %.3f ns at fast, limit %.2f ns" \
+    $setup_slack $hold_slack $route_slack_limit]
+if {$setup_slack < $route_slack_limit || $hold_slack < $route_slack_limit} {
+    fail "global route after repair misses the gate to detailed routing"
+}
 unset_case_analysis [get_ports scan_en]
 report_corner_slack "global route, after repair, scan_en free" fast
 write_db $::env(GCR_RESULTS)/5_1_grt.odb
+if {$failures > 0} {
+    finish_stage route $::env(GCR_RESULTS)/5_route.odb
+}
 
 # Detailed route
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1]
@@ -133,7 +115,7 @@ detailed_route {*}$route_args
 # Antennas
 # Each round adds diodes beside the failing gates and routes again.
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10
     global_connect
     detailed_route {*}$route_args
 }

@@ -34,7 +34,15 @@ set pins_south {cov_*}
 set pins_west {fb_in_*}
 set pins_east {fb_out_*}
 set pin_layer_vertical Metal4
+set pin_slot_tracks 4
 set pin_layer_horizontal Metal3
+
+# Pass-through
+set passthrough_repeater sg13g2_buf_4
+
+# Tie cells
+set tie_share_fanout 8
+set tie_share_span 40
 
 # Layers
 # Signals route from Metal2 up, and Metal1 carries the cells' own pins.
