@@ -577,3 +577,101 @@ the guard step's correction (``top-signoff-10d``), all in
        Metal4 and Metal5. It is listed as open. Release 1.2's figures are in
        its record.
      - ``slack``; ``clocks``; ``check-targets``
+
+Review of the clock and pin plan of release 1.4
+-----------------------------------------------
+
+Release 1.4 places ``clk`` at the middle of the north edge and every north and
+south interface in a window over its logic, clones the clock gates, gives the
+tree a root buffer at the pin and one tree for each band, fixes repeaters on
+the pass-through bus, shares tie cells, writes antenna figures into the LEF
+views, gates detailed routing on the global routes' slack, and takes every
+clock change out of the ECO. One reviewer who had only the requirements, the
+specification and a description and diff of the change read it and ran
+nothing. Its findings, with the answers from the trial run of the change
+(``top-trial-14a``, routed before the ECO, measured on the slow and fast
+extraction as ``check-targets`` does) and the changes made before the
+release run, are below. The trial's figures are in the release 1.4 record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - E17
+     - The ECO no longer corrects the routed clock, but the route stage
+       routes the clock again on other layer settings, so the routed tree
+       can drift from the one balanced on global routes (port skew, tiles,
+       SRAM lead, mean arrival).
+     - serious
+     - Partly confirmed. On the trial the registers' mean went from
+       2.109 ns on global routes to 2.206 ns routed at slow, the tiles from
+       +0.015 to +0.048 ns to +0.059 to +0.137 ns against it (tolerance
+       0.150 ns), and the SRAM lead was 0.927 ns at slow and 0.409 ns at fast,
+       inside both windows. The clock stage now routes with the route stage's
+       Metal3 setting, so that both stages see the same routes.
+     - ``clocks`` (port skew); ``check-targets``; goal on the mean arrival
+   * - E18
+     - The gate copies' leaf buffers have the delay buffers' master and
+       name, so the clock stage's step for late registers removes them and a
+       ``sg13g2_slgcp_1`` then drives up to 8 clock pins, over the clock slew
+       limit.
+     - serious
+     - Confirmed: on the trial 20 of the 654 gates drove registers directly
+       after the clock stage. The leaf buffers are now named
+       ``clkleaf_gcr_*``, and the step takes out only the tree stage's delay
+       buffers (``clkbuf_gcr_*``).
+     - ``clocks`` (clock slew)
+   * - E19
+     - The abstract states a pin's diffusion on the pin's layer, so a tile
+       output whose driver joins the pin only through an upper layer looks
+       protected on the lower ones, and no diode is placed for it.
+     - serious
+     - Confirmed by reading. The diffusion area is now stated on the highest
+       layer that the net's own wires use, and the gate area on the pin's
+       layer. The kit's stricter antenna deck was not run.
+     - ``antenna``
+   * - E20
+     - The gate to detailed routing scales a path's hold slack, already in
+       ns, by 1e9.
+     - moderate
+     - Confirmed: the trial's first route stage stopped at the gate with a
+       hold of -85,310,000 ns. Fixed before the release run.
+     - route stage log
+   * - E21
+     - The comparison of clock cells passes while the ECO routes clock nets
+       again, which can move a register's clock as on release 1.2.
+     - moderate
+     - Confirmed. ``check-targets`` now also counts the clock nets whose
+       wires changed after routing; the count is reported, not judged, and
+       sign-off's port skew and the tiles' and SRAMs' targets judge the
+       clock itself.
+     - ``check-targets``; ``clocks``
+   * - E22
+     - The gate to detailed routing leaves out ``fabric_clk`` hold, which a
+       later check judges after hours of routing.
+     - minor
+     - Accepted. With both corners loaded the fabric paths read up to 1 ns
+       short on global routes, so the gate cannot judge them there.
+       ``check-targets`` judges the routed top before the ECO at the fast
+       corner with one corner loaded.
+     - ``check-targets``
+   * - E23
+     - Every net from ``fb_in_*`` to the first pass-through stage is
+       dont_touch, so a hold miss there cannot be repaired.
+     - minor
+     - Confirmed by reading. The nets into both stages are no longer
+       dont_touch; only the nets between the pins and the outer repeaters
+       are.
+     - ``timing`` (hold at fast)
+   * - E24
+     - The coverage window holds only its centre within 150 um of the middle,
+       so its outer pins can fall outside the output window.
+     - minor
+     - Confirmed by reading. The window's ends are now held within the
+       range.
+     - pin tables in the integration notes

@@ -726,3 +726,38 @@ slow lead on the fourth pass. The fast lower bound is therefore the one that
 binds a tree built at the slow corner, because a slow lead under about 0.69 ns
 leaves less than 0.30 ns at fast. ``check-targets`` holds the lead of each
 corner to its own window.
+
+Clock root and arrival
+~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the registers' mean clock arrival, which chip
+integration must take out of the chip's tree, so it is kept at 2.5 ns or less
+at the slow corner. ``clk`` enters at the middle of the north edge
+(x = 1,480 um) over the channel between tiles 1 and 2, and a root buffer
+stands below the pin. The mean follows from two paths out of that root.
+
+The tiles must see the clock earlier than the top's registers by their own
+latency, 1.310 ns at slow in the tile's view. Their clock pins sit at the
+middle of each tile's north edge, in the north band, up to 1,050 um east or
+west of the root. The tile branch is the root, a trunk buffer beside it and
+one buffer at each tile pin, with about 2.1 mm of wire from the trunk to the
+four pins. At about 0.15 ns a buffer stage at slow, plus the trunk's wire and
+the pin's own buffer, a tile pin gets the clock at about 0.85 ns, so the
+register mean M is about 0.85 + 1.31 = 2.16 ns. The tile branch sets M, and
+it meets 2.5 ns as long as the branch takes at most 1.19 ns.
+
+The register tree must reach every register by M at the latest. The farthest
+group lies at the ends of the channel, about 1,340 um across and 1,230 um down
+from the root, 2,570 um in all. Its path is the root, a band root buffer 1.2
+mm down at the channel's centre, the tree from there with a buffer at least
+every 300 um (about five stages to the channel's ends and the fanout levels
+among them), a leaf buffer, a clock gate copy and the gate's leaf buffer:
+about ten stages, 1.5 to 1.8 ns at slow. That is below M, so the tree stage
+delays the registers at the band roots until they meet the tiles, and no
+stage has to hurry a register. Without the gates' copies, a gate's subtree
+across the die took up to five more levels, and on release 1.3 M was
+3.43 ns.
+
+On the trial of this plan (``top-trial-14a``, routed, on the slow corner's
+extraction), M was 2.206 ns, the registers spread from 2.034 to 2.618 ns,
+and the tiles' pins got the clock at 0.955 to 1.033 ns.
