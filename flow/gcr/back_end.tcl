@@ -166,6 +166,28 @@ proc insert_clock_buffer {net loads master {prefix clkbuf_gcr_}} {
     return $inst
 }
 
+# The fabric gate's branch: its head on the root net, and that head's pin there
+proc fabric_branch {} {
+    global fabric_clock_gate root_net
+    set head $fabric_clock_gate
+    set iterm [$fabric_clock_gate findITerm CLK]
+    while {[$iterm getNet] ne $root_net} {
+        foreach term [[$iterm getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set head [$term getInst]
+            }
+        }
+        set iterm [$head findITerm A]
+    }
+    return [list $head $iterm]
+}
+
+proc fabric_offset {} {
+    lassign [::clock_arrival::measure fabric_clk] name pins means
+    set fabric [mean [lmap {pin corners} $pins {expr {[dict get $corners slow] * 1e9}}]]
+    return [expr {[mean [dict values [register_arrivals slow]]] - $fabric}]
+}
+
 # Clock figures at one corner: the register tree, the SRAM clock against the
 # accumulation slices, and the tiles' pins with their views' latency
 proc report_clock_tree {corner file} {

@@ -69,6 +69,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clock root below the pin, and the fabric gate that hangs on it
+set root_net [[[[lindex [clock_net_loads [[$block findBTerm clk] getNet]] 0] getInst] findITerm X] getNet]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_cell && [string match u_clocks.* [string map {\\ {}} [$inst getName]]]} {
+        set fabric_clock_gate $inst
+    }
+}
+
 set tile_head [trunk_head [lindex $tile_clock_pins 0]]
 set sram_head [trunk_head [lindex $sram_clock_pins 0]]
 puts "tile trunk [$tile_head getName], SRAM trunk [$sram_head getName]"
@@ -371,7 +379,8 @@ for {set round 0} {$round < 60} {incr round} {
     set branch ""
     if {$action eq ""} {
         lassign [branch_state] tile_short sram_short
-        set state [format "tiles %+.3f ns, SRAMs %+.3f ns from their targets" $tile_short $sram_short]
+        set state [format "tiles %+.3f ns, SRAMs %+.3f ns from their targets, fabric registers %+.3f ns from the clk registers' mean" \
+            $tile_short $sram_short [fabric_offset]]
         if {$tile_short < -$branch_tolerance} {
             set branch "hasten tiles"
         } elseif {$tile_short > $branch_tolerance} {
@@ -380,6 +389,10 @@ for {set round 0} {$round < 60} {incr round} {
             set branch "delay srams"
         } elseif {$sram_short < -$sram_advance_tolerance} {
             set branch "hasten srams"
+        } elseif {[set fabric_short [fabric_offset]] > $branch_tolerance} {
+            set branch "delay fabric"
+        } elseif {$fabric_short < -$branch_tolerance} {
+            set branch "hasten fabric"
         } else {
             puts "balancing, round $round: $state, done"
             set converged 1
@@ -420,6 +433,18 @@ for {set round 0} {$round < 60} {incr round} {
         }
         "hasten srams" {
             set sram_head [hasten_branch $sram_head]
+        }
+        "delay fabric" {
+            lassign [fabric_branch] head pin
+            insert_clock_buffer $root_net [list $pin] $clock_delay_buffer
+        }
+        "hasten fabric" {
+            lassign [fabric_branch] head pin
+            if {![string match clkbuf_gcr_* [$head getName]]} {
+                fail "the fabric registers are late, with no delay buffer to remove"
+                break
+            }
+            remove_delay_buffer $head
         }
     }
     detailed_placement

@@ -113,7 +113,11 @@ puts "clock gates: [llength $gates], clones added: $clones"
 # A root buffer sits below the clk pin. The registers lie in two bands, the
 # north band and the channel with the spine, 750 um apart across the tile
 # row. The root feeds one buffer for each band at its loads' centroid, and
-# each band gets a tree of its own.
+# each band gets a tree of its own. The fabric gate hangs on the root itself,
+# so that its own tree can be brought to the clk registers' mean below: as a
+# sink of the north band's tree, it put the fabric registers 0.39 ns after
+# that mean, and the AXI4-Lite inputs, timed against clk in shift mode,
+# missed hold by 0.044 ns at sign-off's fast corner.
 set clock_port_net [[$block findBTerm clk] getNet]
 set tile_row_bottom [tcl::mathfunc::min {*}[lmap name $tile_names {[[$block findInst $name] getBBox] yMin}]]
 set north_loads {}
@@ -125,7 +129,11 @@ foreach iterm [clock_net_loads $clock_port_net] {
         lappend south_loads $iterm
     }
 }
-set root [insert_clock_buffer $clock_port_net [concat $north_loads $south_loads] $clock_root_buffer]
+set fabric_clock_gate [[lindex [$fabric_net getITerms] [lsearch -exact [lmap iterm [$fabric_net getITerms] {$iterm isOutputSignal}] 1]] getInst]
+set fabric_pin [$fabric_clock_gate findITerm CLK]
+set north_loads [lsearch -all -inline -not -exact $north_loads $fabric_pin]
+set south_loads [lsearch -all -inline -not -exact $south_loads $fabric_pin]
+set root [insert_clock_buffer $clock_port_net [concat $north_loads $south_loads [list $fabric_pin]] $clock_root_buffer]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMin] - [dbu 20]}]
 set root_net [[$root findITerm X] getNet]
@@ -298,6 +306,18 @@ for {set round 0} {$round < 40} {incr round} {
     } elseif {$sram_short < -$sram_advance_tolerance} {
         fail [format "the SRAM branch is %.3f ns later than its target" [expr {-$sram_short}]]
         break
+    } elseif {[set fabric_short [fabric_offset]] > $branch_tolerance} {
+        puts [format "branches, round %d: fabric registers %+.3f ns from the clk registers' mean" $round $fabric_short]
+        lassign [fabric_branch] head pin
+        insert_clock_buffer $root_net [list $pin] $clock_delay_buffer
+    } elseif {$fabric_short < -$branch_tolerance} {
+        puts [format "branches, round %d: fabric registers %+.3f ns from the clk registers' mean" $round $fabric_short]
+        lassign [fabric_branch] head pin
+        if {![string match clkbuf_gcr_* [$head getName]]} {
+            fail [format "the fabric registers are %.3f ns after the clk registers' mean" [expr {-$fabric_short}]]
+            break
+        }
+        remove_clock_buffer $head
     } else {
         set converged 1
         break

@@ -291,10 +291,16 @@ if {[dict size $stage_registers] == 2} {
                 $iterm connect $output
             }
         }
+        # The port's name goes with the port, because write_verilog names
+        # the port's bit after its net, and a register left on a net of the
+        # port's name drove the port too in the netlist.
         foreach bterm [$driver_net getBTerms] {
             if {[$bterm getIoType] eq "OUTPUT"} {
                 $bterm disconnect
                 $bterm connect $output
+                set port_name [$driver_net getName]
+                $driver_net rename ${name}_in
+                $output rename $port_name
             }
         }
         [$inst findITerm A] connect $driver_net

@@ -20,7 +20,11 @@ report_corner_slack "before repair" fast
 # top the fast corner's hold came out up to 0.09 ns worse than this stage's
 # estimate, because the routed clock branches run longer than estimated, and a
 # hold repair on the routed database stopped the detailed router (DRT-1010).
-set hold_margin 0.15
+# With a margin of 0.15 ns this stage added 465 of the 562 delay cells of the
+# release 1.4 trial (top-trial-14b), where the target is 400, and the routed
+# top still came out at +0.016 ns; the ECO's fast step repairs the rest on
+# the extracted top.
+set hold_margin 0.1
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
