@@ -574,7 +574,7 @@ cell, 5,243 in all. Without this step one tie net spanned the die and the
 macros' mask pins saw slews of 166 ns. Once the cells are placed, nearby pins
 of one kind share a tie cell again, up to the kit's fanout of 8 and within
 40 um (width plus height of their box), and the shared cell moves to their
-centroid. This leaves about 1,640 tie cells.
+centroid. This left 1,619 tie cells on the trial ``top-trial-14b``.
 
 Pins
 ~~~~
@@ -635,9 +635,14 @@ east pins, are each about 990 um long between centres.
 Every bit gets five ``sg13g2_buf_4`` repeaters, placed and fixed in the same
 way: a port buffer at the west and at the east edge of the core, and one in the
 middle of each leg (blocks from x = 20.16, 474.24, 1,461.12, 2,448.00 and
-2,898.72 um). No wire of the bus is then longer than about 500 um. Their nets
-are dont_touch, so that ``buffer_ports`` and repair keep the chain; only the
-stages' outputs stay free, because the scan chains join them. Without the
+2,898.72 um). No wire of the bus is then longer than about 500 um. The nets
+between the pins and the outer repeaters are dont_touch, so that
+``buffer_ports`` and repair keep them. The stages' inputs stay free for hold
+repair, and their outputs for the scan chains. An east port takes its net's
+name along when it moves to the next repeater: ``write_verilog`` names a
+port's bit after its net, and on the trial ``top-trial-14b`` the second stage,
+left on a net still named after the port, drove the port in the netlist too
+(136 loops, and the workload failed on the final netlist). Without the
 repeaters ``buffer_ports`` gave each pin a ``sg13g2_buf_1``, and on release
 1.3 one of them drove 1 mm into the first stage (0.775 pF and 4.8 ns of slew at
 the tree stage, -2.286 ns of setup routed), which only the ECO mended.
@@ -767,15 +772,16 @@ longer side of their box. A copy shares the gate's clock, enable and test
 enable, sits at its registers' centroid, and drives them through one
 ``sg13g2_buf_4`` leaf buffer (``clkleaf_gcr_*``). The fabric gate stays single,
 because the constraints define ``fabric_clk`` on its output. The 63 gates became
-654, and the enable nets, which now reach far more gate pins, are repaired
+675 on the trial ``top-trial-14b``, and the enable nets, which now reach far more gate pins, are repaired
 again.
 
 ``clk`` enters at the middle of the north edge, and a root buffer
 (``sg13g2_buf_16``) stands 20 um below the pin. The registers lie in two bands,
 the north band and the channel with the spine, about 750 um apart across the
 tile row, so the root drives one band root buffer for each, at its sinks'
-centroid, besides the tile and SRAM branches. The tree builder then builds a
-tree below each band root and below the fabric gate only (``-clk_nets``),
+centroid, besides the tile and SRAM branches and the fabric gate. The tree
+builder then builds a tree below each band root and below the fabric gate
+only (``-clk_nets``),
 with leaf clusters of at most 8 sinks within 80 um and a buffer at least
 every 300 um (``sg13g2_buf_8`` and ``buf_16``), so that no wire of the tree
 takes much more than a buffer's delay. Its sinks are the gate copies and the
@@ -792,8 +798,13 @@ is late loses its delay buffer, or else every other branch of the root gets a
 delay buffer beside its head. One buffer in front of all of them drove 2 mm of
 wire and cost 0.6 ns in one step. The tolerance of 0.075 ns is half what
 ``check-targets`` allows the tiles, and the delay buffers step by about
-0.12 ns, so a tighter one made the loop alternate. Setup is repaired at the
-slow corner with ``scan_en`` low and hold with it free.
+0.12 ns, so a tighter one made the loop alternate. The fabric gate's
+registers are brought to the ``clk`` registers' mean in the same way, by delay
+buffers in front of the gate: as a sink of the north band's tree, the gate
+put them 0.39 ns after that mean on the trial ``top-trial-14b``, and the
+AXI4-Lite inputs, which shift mode times against ``clk``, missed hold by
+0.044 ns at the fast corner. Setup is repaired at the slow corner with
+``scan_en`` low and hold with it free.
 
 These figures rest on placement estimates. The clock stage
 (``flow/gcr/clock_route.tcl``) therefore balances the tree again on global
@@ -820,15 +831,17 @@ an incremental global route:
 #. leaf buffers whose registers see more than 0.15 ns of clock slew at the
    slow corner sized up a step, or their loads split between two
    ``sg13g2_buf_16``,
-#. the tile and SRAM branches brought to their targets, by a delay buffer in
-   front of the branch that is early, or by removing the delay buffer at the
-   head of a branch that is late, or by a delay buffer beside each other
-   branch.
+#. the tile, SRAM and fabric branches brought to their targets, by a delay
+   buffer in front of the branch that is early, or by removing the delay
+   buffer at the head of a branch that is late, or by a delay buffer beside
+   each other branch.
 
 The 0.15 ns slew target at the slow corner leaves the typical corner, where
 sign-off's 150 ps limit applies, with margin. The fast corner's hold is then
 repaired in a session of its own (``flow/gcr/hold.tcl``) on placement
-estimates with a margin of 0.15 ns.
+estimates with a margin of 0.1 ns. At 0.15 ns this stage added 465 of the
+trial's 562 delay cells, and its routed top still had +0.016 ns at the fast
+corner before the ECO.
 
 The slow corner's wire estimates are scaled to what extraction gives: by 1.09
 for placement-style estimates and 1.31 for the layers that global routes use,

@@ -106,3 +106,6 @@ tile-signoff-r13,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.3.rst,relea
 top-signoff-r13,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,release 1.3 (84a613e) make signoff from an empty folder: SIGNOFF PASS gcr (31 passed); clk port skew 0.372 ns; check-xprop/scan/flat/targets PASS (tiles -0.040 ns); gatesim span_rate 0.999
 tile-signoff-r13-record,gcr_tile,signoff,0.267,0,0.047,0,0,315160,release-1.3.rst,signoff run --record on release 1.3's build folder: SIGNOFF PASS; recorded figures unchanged
 top-signoff-r13-record,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,signoff run --record on release 1.3's build folder: SIGNOFF PASS gcr (30 passed; record written not compared); runs/signoff.csv from it
+top-trial-14a,gcr,route,0.033,,-0.044,0,0,,release-1.4.rst,route stage database of the release 1.4 change before the review fixes; slow and fast extraction one corner a session; clk mean 2.206 ns
+top-trial-14b,gcr,route,0.008,,0.016,0,0,,release-1.4.rst,route stage database of 79be372; gate to detailed routing +0.038 / +0.087 ns; clk mean 2.154 ns; tiles -0.041 to +0.038 ns
+top-trial-14b-signoff,gcr,signoff,0.5924,0,-0.0442,,,390990,release-1.4.rst,signoff --only without drc: FAIL slack (shift hold on s_axil_wdata) power structure equiv rtl (fb_out net naming) lvs levels (no tile run in that folder); clocks PASS; clk mean 2.149 ns; 20702 cells; 562 delay cells

@@ -1,0 +1,236 @@
+Release 1.4: the top closed before routing, with a designed clock root and pin plan
+===================================================================================
+
+Release 1.3 signed off both levels, but its top got there only through the
+ECO stage. The route stage's database missed setup by 2.286 ns at the slow
+corner (a ``sg13g2_buf_1`` port buffer driving 1 mm of the pass-through bus)
+and hold by 0.991 ns at the fast corner, and the ECO added 144 clock cells,
+reordered 29 clock delay chains and left 1,658 delay cells in the top. The
+registers' mean clock arrival was 3.432 ns at the slow corner, because
+``clk`` entered at the north-east corner (x = 2,876.64 um), the root wire took
+1.15 ns, the tree builder left stages of over 1 ns of wire, and each RTL
+clock gate's subtree spanned up to 1.9 mm in five levels. This release
+removes those causes. The function, the RTL, the tile's layout, the outline
+and the pass-through pins are unchanged.
+
+What changed
+------------
+
+The flow of commit ``79be372``:
+
+- ``clk`` is placed at the middle of the north edge (x = 1,480.32 um), and
+  every other north and south interface in a window over its logic, found by
+  query after a first placement, bits in order (*Implementation*, *Pins*).
+- Every clock gate but the fabric clock's is cloned into copies of at most 8
+  registers within 100 um, each with one leaf buffer. A root buffer stands
+  below the pin and drives a band root for the north band and one for the
+  channel, each with its own tree, buffers at least every 300 um
+  (*Implementation*, *Clock tree*).
+- Each pass-through bit has five fixed repeaters: a port buffer at each
+  core edge and one in the middle of each 1 mm leg.
+- Tie cells are shared by up to 8 nearby pins (5,243 to about 1,620).
+- Both levels' LEF views carry their pins' antenna figures and ``USE CLOCK``
+  on ``clk``. The 1,044 diodes placed by rule beside the tile pins are gone;
+  ``repair_antennas`` places diodes where the router finds a violation.
+- Detailed routing starts only when the global routes after repair meet
+  setup at slow and hold (within ``clk``) at fast within 0.3 ns.
+- The ECO adds, moves and resizes no clock cell. Its hold margin is 0.1 ns.
+- ``signoff/gcr.toml`` holds the release's goals that sign-off measures, and
+  ``check-targets`` the others (routed top before the ECO, clock cells
+  changed after routing, delay cells).
+
+Trials
+------
+
+Two trials ran the change through the route stage before the release run,
+and the second through the ECO and views. The figures at the slow and fast
+corners below are measured as ``check-targets`` measures them: the route
+stage's database, on the slow and fast extraction that the flow writes for
+its first ECO session, one corner a session, with ``scan_en`` held low.
+
+``top-trial-14a`` was the change before the review's fixes (E17 to E24 in
+*Design review*): its clock stage removed the leaf buffers of 20 gate copies
+as if they were delay buffers, and it routed the clock stage's global routes
+with the platform's Metal3 setting. Its first route stage stopped at the gate
+to detailed routing on a unit error (E20), which was mended before the run
+went on. ``top-trial-14b`` is the flow of the release, in a separate build
+folder that started from release 1.3's tile, and its route stage's database
+was equal to the release run's in every figure that the logs give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (route stage's database)
+     - Release 1.3
+     - ``top-trial-14a``
+     - ``top-trial-14b``
+   * - global route after repair, setup at slow / hold within ``clk`` at fast
+     - (no gate)
+     - -0.036 / -0.085 ns
+     - +0.038 / +0.087 ns
+   * - routed, setup at slow
+     - -2.286 ns
+     - +0.033 ns
+     - +0.008 ns
+   * - routed, hold at fast
+     - -0.991 ns
+     - -0.044 ns
+     - +0.016 ns
+   * - registers' mean ``clk`` arrival at slow
+     - 3.43 ns (sign-off)
+     - 2.206 ns
+     - 2.154 ns
+   * - registers' spread at slow
+     - 1.709 ns (sign-off)
+     - 0.584 ns
+     - 0.415 ns
+   * - tiles against the top's registers at slow
+     - -0.040 ns (final)
+     - +0.059 to +0.137 ns
+     - -0.041 to +0.038 ns
+   * - SRAM lead at slow / fast
+     - 0.980 / 0.407 ns (final)
+     - 0.927 / 0.409 ns
+     - 0.978 / 0.433 ns
+
+From ``top-trial-14b``'s logs:
+
+.. code-block:: text
+
+   clock gates: 63, clones added: 612
+   gate to detailed routing: setup 0.038 ns at slow, hold within clk 0.087 ns at fast, limit -0.30 ns
+   route: checks passed
+   eco_slow, routed, before repair, scan_en low, slow corner: setup WNS 0.548 ns, TNS 0.000 ns, hold WNS 0.141 ns
+   u_tile0 registers at 2.173 ns, +0.019 against the mean of 2.154 ns
+   eco_slow: SRAM clock lead over the slice registers on the slow extraction: 0.978 ns
+   eco_fast, routed again, scan_en low, fast corner: setup WNS 2.932 ns, TNS 0.000 ns, hold WNS 0.090 ns
+
+Sign-off of ``top-trial-14b``
+-----------------------------
+
+``top-trial-14b`` went on through the ECO, the finish and the views (the
+clean run of the same commit, ``top-release-14-r1``, gave the same slack
+lines in every route and ECO stage that it had reached when compared), and ``signoff run`` judged its top in two
+parts with ``--only``, DRC left out. The failures had three causes:
+
+.. code-block:: text
+
+   FAIL  slack        28 of 30 items passed
+         fail hold/shift/fast_1p32V_m40C: -0.04423 ns (at least 0), s_axil_wdata[10] to u_regs.w_data[10]$_DFF_P_/D; 11 of 8185 endpoints miss
+   ERROR power        the workload test=workload fails on the final netlist: BENCH FAIL, after: BENCH ERROR cycle 3: pass-through out 0x0000000000000000000000000000000000, expected 0xea8643e207ba6c9fc6c8f4b1851b1d2a8c
+   FAIL  structure    fail loop: 136 combinational loops ... (passthrough_repeater_3_0, passthrough_repeater_4_0) ...
+   FAIL  equiv        fail outputs: 136 of 243 outputs differ from the synthesised netlist: fb_out_data[0] ...
+   FAIL  rtl          fail outputs: 136 of 243 outputs differ from the RTL: fb_out_data[0] ...
+   ERROR lvs          error inside/gcr_tile: nothing shows that this macro is clean
+   FAIL  levels       fail gcr_tile: no run of its own has judged this GDS
+   PASS  clocks, electrical, antenna, routing, placement, crossings, grid, macros, sdc, constrained, parasitics, corners, size
+
+- **The pass-through's east ports.** The floorplan moved each ``fb_out_*``
+  port to its last repeater's net, and the second stage's register kept the
+  old net, still named after the port. ``write_verilog`` then wrote both as
+  the port's bit, so the register and the repeater chain formed a loop on the
+  port. The database was right (``check-targets`` traced all 136 bits), the
+  netlist was not. The port's name now moves with the port (``b2cc5e9``).
+- **The fabric clock.** As a sink of the north band's tree, the fabric gate
+  put the fabric registers 0.39 ns after the ``clk`` registers' mean. In
+  shift mode the AXI4-Lite inputs are timed against ``clk``, and 11 of them
+  missed hold at the fast corner. The gate now hangs on the clock root, and
+  the tree and clock stages bring its registers to the ``clk`` mean with delay
+  buffers in front of it (``b2cc5e9``; on the stages' own trial, 0.002 ns
+  apart on global routes).
+- **LVS and levels** had no run of the tile in that build folder, which began
+  from release 1.3's tile; they are no fault of the design.
+
+Sign-off's own figures on that database: ``clk`` mean arrival 2.149 ns at
+slow (release 1.3: 3.432 ns), 1.396 ns at typical and 0.974 ns at fast;
+``clk`` port skew 0.312 ns (0.372 ns); clock slew 65.8 ps (83.6 ps); 20,702
+placed cells without fill (25,683). ``check-targets`` on it:
+
+.. code-block:: text
+
+   TARGET clock cells: 1897 routed, 1897 final, 0 added, 0 moved or resized, 0 removed after routing
+   TARGET top delay cells: 562 (at most 400)
+   TARGET top antenna diodes: 447, all from repair_antennas on the router's violations
+   TARGET FAIL 562 delay cells in the top, more than 400
+   TARGET clock gcr slow clk top registers      pins  3114  latency 1.984 / 2.149 / 2.398 ns (min / mean / max)  skew 0.414 ns
+
+It also counted 1,898 of 1,898 clock nets as routed again after routing, by
+their wire length. Every clock net cannot have been routed again by the ECO,
+whose steps route only the nets whose pins changed or moved, so the count
+more likely compares lengths that the two databases store differently; it is
+reported and not judged, and this was not looked into further.
+
+The delay cells came mostly from the hold stage before routing: 465 at its
+margin of 0.15 ns on placement estimates, then 90 and 7 in the ECO's fast and
+hold steps. The routed top came out at +0.016 ns of hold at the fast corner
+before the ECO, so ``b2cc5e9`` lowers that margin to 0.1 ns and leaves more
+to the ECO, which repairs on the extraction.
+
+Cells of ``top-trial-14b``'s final top (``scripts/cell_breakdown.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.3
+     - ``top-trial-14b``
+   * - synthesized logic
+     - 9,473
+     - 9,473
+   * - flip-flops
+     - 3,195
+     - 3,195
+   * - clock gates
+     - 63
+     - 675
+   * - clock tree buffers
+     - 1,917
+     - 1,222
+   * - repair buffers
+     - 3,090
+     - 2,829
+   * - pass-through repeaters
+     - (none)
+     - 680
+   * - delay cells
+     - 1,658
+     - 562
+   * - antenna diodes
+     - 1,044
+     - 447
+   * - tie cells
+     - 5,243
+     - 1,619
+   * - placed cells without fill
+     - 25,683
+     - 20,702
+
+Its layout picture (Metal1 to Metal5, ``flow/common/picture.py``) and its
+floorplan picture (``scripts/floorplan_picture.py``):
+
+.. image:: pictures/gcr-trial-14b.png
+
+.. image:: pictures/gcr-trial-14b-floorplan.png
+
+Clean runs
+----------
+
+``top-release-14-r1`` is ``make signoff`` in a fresh clone of ``79be372``
+with an empty build folder, started at 17:07 UTC. It repeats
+``top-trial-14b`` and so carries the faults above; it also compares its
+figures with ``runs/signoff.csv``, which still holds release 1.3's, so its
+``record`` check cannot pass. A second clean run of ``b2cc5e9`` started at
+19:48 UTC. Neither had finished when this record was written.
+
+What is open
+------------
+
+- A clean ``make signoff`` of ``b2cc5e9`` or later, and the ``record``
+  check: ``runs/signoff.csv`` must be written by ``signoff run --record`` on a
+  run of the release's own flow before the release run compares with it.
+- Delay cells: 562 against 400 on the trial; ``b2cc5e9`` is the first change
+  aimed at it, and it is untried.
+- Power and clock power: the trial's workload failed on the pass-through, so
+  sign-off measured no power for it.
+- Hold at the fast corner of at least +0.05 ns: untried after ``b2cc5e9``.

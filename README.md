@@ -68,6 +68,30 @@ Open (weaknesses, none of them a sign-off miss):
 - The mutants check notes survivor 91 (`rtl/gcr_bin_buffer.sv:154`), listed
   with its reasoning in `doc/verification.rst`.
 
+**Release 1.4 is in progress and not signed off.** From commit `79be372` on,
+main carries its flow, so `make signoff` on main builds release 1.4, not
+release 1.3; release 1.3 is built from its tag. The changes and their trials
+are in `runs/release-1.4.rst`: `clk` at the middle of the north edge and each
+interface's pins in a window over its logic, clock gates cloned to groups of
+eight registers, a root buffer at the pin with a tree for each band, fixed
+repeaters on the pass-through bus, shared tie cells, antenna figures in both
+levels' LEF views, a gate to detailed routing, and an ECO that leaves the
+clock alone. On the trial `top-trial-14b` (flow of `79be372`) the routed top
+before the ECO met setup at slow (+0.008 ns) and hold at fast (+0.016 ns),
+the ECO changed no clock cell, and sign-off measured a `clk` mean arrival of
+2.149 ns at slow (3.432 ns on release 1.3), a `clk` port skew of 0.312 ns and
+20,702 placed cells in the top (25,683). That trial also showed three faults,
+mended in `b2cc5e9`: the pass-through's east ports shared a net name with the
+second stage in the written netlist (equivalence, structure and the workload
+failed), the fabric registers came 0.39 ns after the `clk` mean (hold
+-0.044 ns on `s_axil_wdata` in shift mode), and the top held 562 delay cells
+against the target of 400. Open for release 1.4: a clean `make signoff` of
+`b2cc5e9` or later, runs/signoff.csv written from a run of that flow (the
+`record` check compares with release 1.3's figures until then), the delay
+cell count, power and clock power (not measured yet, since the trial's
+workload failed), and hold of +0.05 ns at fast. Its targets stand as goals in
+`signoff/gcr.toml` and in `check-targets`.
+
 Release 1.2 (commit `72e1bce`, record `runs/gcr-route-10.rst`), release 1.1
 (commit `dfe5561`, record `runs/gcr-route-9.rst`) and release 1.0 (commit
 `4cdd3f1`, record `runs/release-1.0.rst`) are not signed off. The records of
@@ -119,7 +143,7 @@ and Python 3.11.
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode) in `build/*/views/` |
 | `make signoff` | both levels to GDS and their views, `signoff run` of each and the own checks |
 | `make check-own` | the own checks on the built databases |
-| `make pin-order` | pass-through pin order tables in `doc/` from the routed top |
+| `make pin-order` | pin order tables of every edge in `doc/` from the routed top |
 | `make floorplan-picture` | `doc/floorplan.png` from the routed top |
 | `make cell-breakdown` | instances of each level by kind, synthesized and final |
 
