@@ -217,20 +217,82 @@ Clean runs
 ----------
 
 ``top-release-14-r1`` is ``make signoff`` in a fresh clone of ``79be372``
-with an empty build folder, started at 17:07 UTC. It repeats
-``top-trial-14b`` and so carries the faults above; it also compares its
-figures with ``runs/signoff.csv``, which still holds release 1.3's, so its
-``record`` check cannot pass. A second clean run of ``b2cc5e9`` started at
-19:48 UTC. Neither had finished when this record was written.
+with an empty build folder, from 17:07 to 20:54 UTC, exit status 2. Its
+route and ECO stages gave the same slack lines as ``top-trial-14b``. The tile
+(``tile-signoff-r14``) signed off as before, and the top failed on the
+faults above and on ``record``, since ``runs/signoff.csv`` still holds
+release 1.3's figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2194 s
+   PASS  lvs          11 of 11 items passed
+   PASS  clocks, electrical, antenna, routing, placement, crossings, grid, macros, bench, coverage, mutants, levels
+   FAIL  record       cell_area_um2: 3.9099e+05, recorded as 4.5357e+05; timed_endpoints: 16888, recorded as 15664;
+                      wire_length_um: 2.2594e+06, recorded as 2.4139e+06; power_mw not measured
+   ERROR goals        5 of 7 items passed; clock_power_mw and power_mw were not measured
+   SIGNOFF FAIL gcr (not signed off): 22 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack, goals, record
+   check-xprop: PASS on the RTL in rtl
+   check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+   check-flat: PASS at both corners with extracted parasitics and propagated clocks
+   TARGET top delay cells: 562 (at most 400)
+   TARGET clock gcr slow SRAMs lead the slice registers by 0.992 ns (window 0.41 to 1.27)
+   TARGET clock gcr fast SRAMs lead the slice registers by 0.435 ns (window 0.30 to 1.58)
+   check-targets: FAIL
+
+``gatesim``, ``equiv``, ``rtl``, ``structure``, ``power`` and ``ir`` all
+fail on the pass-through's east ports, ``slack`` on the shift-mode hold of
+the AXI4-Lite inputs, and ``goals`` because no power was measured. The five
+goals that were measured passed, among them the ``clk`` mean arrival and hold
+at fast in the functional mode. The recorded setup and hold slacks were
+within the record's tolerance.
+
+``top-release-14-r2`` is ``make signoff`` in a fresh clone of ``b2cc5e9``,
+started at 19:48 UTC. It was stopped with this record's landing, after its
+route stage. Its route stage's database, measured as above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - ``top-trial-14b``
+     - ``top-release-14-r2``
+   * - hold stage's delay cells (margin 0.15 / 0.1 ns)
+     - 465
+     - 39
+   * - global route after repair, setup at slow / hold within ``clk`` at fast
+     - +0.038 / +0.087 ns
+     - -0.047 / +0.009 ns
+   * - routed, setup at slow / hold at fast
+     - +0.008 / +0.016 ns
+     - -0.158 / +0.008 ns
+   * - registers' mean ``clk`` arrival at slow, spread
+     - 2.154 ns, 0.415 ns
+     - 2.155 ns, 0.486 ns
+   * - tiles against the top's registers at slow
+     - -0.041 to +0.038 ns
+     - -0.051 to +0.110 ns
+   * - SRAM lead at slow / fast
+     - 0.978 / 0.433 ns
+     - 0.997 / 0.455 ns
+   * - fabric registers against the ``clk`` registers' mean, global routes
+     - +0.39 ns (sign-off, func)
+     - +0.006 ns
 
 What is open
 ------------
 
-- A clean ``make signoff`` of ``b2cc5e9`` or later, and the ``record``
-  check: ``runs/signoff.csv`` must be written by ``signoff run --record`` on a
-  run of the release's own flow before the release run compares with it.
-- Delay cells: 562 against 400 on the trial; ``b2cc5e9`` is the first change
-  aimed at it, and it is untried.
+- A clean ``make signoff`` of ``b2cc5e9`` or later through the ECO and
+  sign-off, and the ``record`` check: ``runs/signoff.csv`` must be written by
+  ``signoff run --record`` on a run of the release's own flow before the
+  release run compares with it.
+- Delay cells: 562 against 400 on the trial. With ``b2cc5e9`` the hold stage
+  added 39 instead of 465, and what the ECO adds is not measured yet.
+- Setup of the routed top before the ECO is -0.158 ns on ``b2cc5e9``
+  (within the 0.3 ns target), against +0.008 ns before; the ECO's slow step
+  repairs it, but the cause was not read.
 - Power and clock power: the trial's workload failed on the pass-through, so
   sign-off measured no power for it.
 - Hold at the fast corner of at least +0.05 ns: untried after ``b2cc5e9``.

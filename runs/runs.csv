@@ -109,3 +109,6 @@ top-signoff-r13-record,gcr,signoff,0.5403,0,0.0274,0,0,453573,release-1.3.rst,si
 top-trial-14a,gcr,route,0.033,,-0.044,0,0,,release-1.4.rst,route stage database of the release 1.4 change before the review fixes; slow and fast extraction one corner a session; clk mean 2.206 ns
 top-trial-14b,gcr,route,0.008,,0.016,0,0,,release-1.4.rst,route stage database of 79be372; gate to detailed routing +0.038 / +0.087 ns; clk mean 2.154 ns; tiles -0.041 to +0.038 ns
 top-trial-14b-signoff,gcr,signoff,0.5924,0,-0.0442,,,390990,release-1.4.rst,signoff --only without drc: FAIL slack (shift hold on s_axil_wdata) power structure equiv rtl (fb_out net naming) lvs levels (no tile run in that folder); clocks PASS; clk mean 2.149 ns; 20702 cells; 562 delay cells
+tile-signoff-r14,gcr_tile,signoff,0.267,0,0.047,0,0,315165,release-1.4.rst,tile in the clean run of 79be372: SIGNOFF PASS (29 passed); record PASS
+top-release-14-r1,gcr,signoff,0.5924,0,-0.0442,0,0,390990,release-1.4.rst,clean make signoff of 79be372: SIGNOFF FAIL gcr (gatesim equiv rtl structure power ir from the fb_out net names; slack shift hold; goals; record); drc lvs clocks PASS; check-targets FAIL 562 delay cells
+top-release-14-r2,gcr,route,-0.158,,0.008,0,0,,release-1.4.rst,clean make signoff of b2cc5e9 stopped after the route stage; hold stage 39 delay cells; clk mean 2.155 ns; fabric +0.006 ns from the clk mean on global routes

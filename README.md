@@ -85,7 +85,13 @@ mended in `b2cc5e9`: the pass-through's east ports shared a net name with the
 second stage in the written netlist (equivalence, structure and the workload
 failed), the fabric registers came 0.39 ns after the `clk` mean (hold
 -0.044 ns on `s_axil_wdata` in shift mode), and the top held 562 delay cells
-against the target of 400. Open for release 1.4: a clean `make signoff` of
+against the target of 400. A clean `make signoff` of `79be372`
+(`top-release-14-r1`) repeated the trial: the tile signed off, DRC, LVS and
+`clocks` passed at the top, hold at fast in the functional mode was
++0.103 ns, and the top failed on those faults and on `record`. A clean run of
+`b2cc5e9` was stopped after its route stage (routed top -0.158 ns setup,
++0.008 ns hold before the ECO, 39 delay cells from the hold stage against
+465). Open for release 1.4: a clean `make signoff` of
 `b2cc5e9` or later, runs/signoff.csv written from a run of that flow (the
 `record` check compares with release 1.3's figures until then), the delay
 cell count, power and clock power (not measured yet, since the trial's
