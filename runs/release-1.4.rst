@@ -156,10 +156,12 @@ placed cells without fill (25,683). ``check-targets`` on it:
    TARGET clock gcr slow clk top registers      pins  3114  latency 1.984 / 2.149 / 2.398 ns (min / mean / max)  skew 0.414 ns
 
 It also counted 1,898 of 1,898 clock nets as routed again after routing, by
-their wire length. Every clock net cannot have been routed again by the ECO,
-whose steps route only the nets whose pins changed or moved, so the count
-more likely compares lengths that the two databases store differently; it is
-reported and not judged, and this was not looked into further.
+their wire length. That count was wrong: Tcl receives ``dbWire getLength``'s
+64-bit result as a pointer string, which differs between any two databases.
+``scripts/targets_routed.tcl`` now compares each wire's encoding, opcode by
+opcode; on the two databases of ``top-release-14-r1`` (``5_route.odb`` and
+``6_final.odb``) it gives 18 of 1,898 clock nets routed again (a one-off
+script with the same comparison, run by hand on that build).
 
 The delay cells came mostly from the hold stage before routing: 465 at its
 margin of 0.15 ns on placement estimates, then 90 and 7 in the ECO's fast and

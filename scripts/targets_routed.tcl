@@ -92,20 +92,27 @@ if {$::env(TARGET_KIND) eq "slack"} {
     }
     puts "TARGET clock cells: [dict size $routed] routed, [dict size $final] final, $added added, $changed moved or resized, $removed removed after routing"
 
-    # Clock nets that the repair stage routed again, by their wire length.
-    # They are counted, not judged: a net whose pins change keeps its cells.
+    # Clock nets that the repair stage routed again, by their wire's
+    # encoding (every opcode and datum). They are counted, not judged: a net
+    # whose pins change keeps its cells. dbWire getLength can't serve: Tcl
+    # gets its 64-bit result as a pointer, which differs in every session.
     proc clock_wires {block} {
         set wires {}
         foreach net [$block getNets] {
             if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
-            dict set wires [plain [$net getName]] [[$net getWire] getLength]
+            set wire [$net getWire]
+            set code {}
+            for {set i 0} {$i < [$wire length]} {incr i} {
+                lappend code [$wire getOpcode $i] [$wire getData $i]
+            }
+            dict set wires [plain [$net getName]] $code
         }
         return $wires
     }
     set routed_wires [clock_wires [[$routed_db getChip] getBlock]]
     set rerouted 0
-    dict for {name length} [clock_wires $block] {
-        if {![dict exists $routed_wires $name] || [dict get $routed_wires $name] != $length} {
+    dict for {name code} [clock_wires $block] {
+        if {![dict exists $routed_wires $name] || [dict get $routed_wires $name] ne $code} {
             incr rerouted
         }
     }
