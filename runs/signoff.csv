@@ -1,17 +1,17 @@
 name,figure,value
 gcr,bench_span_rate,0.999
-gcr,cell_area_um2,453573
+gcr,cell_area_um2,386396
 gcr,core_area_um2,4.19544e+06
 gcr,die_area_um2,4.3795e+06
 gcr,excepted_endpoints,0
 gcr,exceptions,2
-gcr,hold_slack_ns,0.02739
+gcr,hold_slack_ns,0.025713
 gcr,period_ns,7.5
-gcr,power_mw,164
-gcr,setup_slack_ns,0.540254
+gcr,power_mw,156.145
+gcr,setup_slack_ns,0.654801
 gcr,synth_cells,13736
-gcr,timed_endpoints,15664
-gcr,wire_length_um,2.41393e+06
+gcr,timed_endpoints,16888
+gcr,wire_length_um,2.25437e+06
 gcr_tile,bench_span_rate,0.999
 gcr_tile,cell_area_um2,315165
 gcr_tile,core_area_um2,485348
