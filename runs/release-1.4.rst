@@ -283,6 +283,62 @@ route stage. Its route stage's database, measured as above:
      - +0.39 ns (sign-off, func)
      - +0.006 ns
 
+``top-release-14-r2b`` is the same clone and build folder as
+``top-release-14-r2`` (``b2cc5e9``), where ``make signoff`` went on from the
+ECO stage; the stamps kept every stage before it, and the first ECO step ran
+again from its start. It ended with exit status 0 at 23:42 UTC on
+2026-12-24. Its lines:
+
+.. code-block:: text
+
+   eco_slow, routed, before repair, scan_en low, slow corner: setup WNS 0.399 ns, TNS 0.000 ns, hold WNS 0.182 ns
+   eco_slow, routed again, scan_en low, slow corner: setup WNS 0.309 ns, TNS 0.000 ns, hold WNS 0.195 ns
+   eco_fast, routed, before repair, scan_en free, fast corner: setup WNS 0.456 ns, TNS 0.000 ns, hold WNS 0.008 ns
+   [INFO RSZ-0032] Inserted 151 hold buffers.
+   eco_fast, routed again, scan_en low, fast corner: setup WNS 3.009 ns, TNS 0.000 ns, hold WNS 0.092 ns
+   eco_guard, routed again, scan_en low, slow corner: setup WNS 0.589 ns, TNS 0.000 ns, hold WNS 0.225 ns
+   eco_hold, routed again, scan_en low, fast corner: setup WNS 3.009 ns, TNS 0.000 ns, hold WNS 0.097 ns
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1544 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+   check-xprop: PASS on the RTL in rtl
+   check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+   check-flat: PASS at both corners with extracted parasitics and propagated clocks
+   TARGET routed top before repair, setup at the slow corner: -0.158 ns (at least -0.3 ns)
+   TARGET routed top before repair, hold at the fast corner: 0.008 ns (at least -0.3 ns)
+   TARGET clock cells: 1971 routed, 1971 final, 0 added, 0 moved or resized, 0 removed after routing
+   TARGET top delay cells: 197 (at most 400)
+   TARGET top antenna diodes: 503, all from repair_antennas on the router's violations
+   TARGET clock gcr slow tile registers' mean is -0.010 ns from the top registers' mean (tolerance 0.150 at slow)
+   TARGET clock gcr slow SRAMs lead the slice registers by 1.004 ns (window 0.41 to 1.27)
+   TARGET clock gcr fast SRAMs lead the slice registers by 0.458 ns (window 0.30 to 1.58)
+   check-targets: PASS
+
+Its ``record`` check passed only because ``runs/signoff.csv`` in that clone
+had by then been written from the same build: before the top's full run
+ended, ``signoff run --record`` with ``--only
+bench,size,placement,routing,slack,power,exceptions`` and then ``--only
+constrained,corners`` (for ``timed_endpoints``), each with its own ``--out``,
+wrote the top's 13 figures from this build's final database. Those are the
+top's rows of ``runs/signoff.csv`` from commit ``77a558a`` on. The tile's rows
+are release 1.3's and still pass (``tile-signoff-r14``). The check-targets
+line "1972 of 1972 clock nets routed again" in this run came from the count
+that ``35ec4a5`` corrects (see *Sign-off of top-trial-14b*).
+
+The -0.158 ns of setup at slow before the ECO is one synchronous reset path:
+``u_clocks.core_rst_n`` (clock at 2.237 ns, 0.14 ns after the capturing
+register's) through two ``sg13g2_buf_8`` and an inverter into two
+``sg13g2_buf_1`` repair buffers from placement, which drive 0.26 and 0.17 pF
+with 1.6 and 1.1 ns of slew on the slow extraction, to
+``u_accum.fetch_last`` and ``u_accum.fetch_job`` (-0.16 and -0.09 ns; the
+next endpoint has +0.09 ns). The route stage's own timing, on the flow's
+nominal extraction, gave +0.399 ns for the same database, so the buffers
+were not repaired there; the ECO's slow step resized them (+0.309 ns after
+it). Read with ``report_checks`` on ``5_route.odb`` and
+``5_route_slow.spef`` of this build.
+
 What is open
 ------------
 
