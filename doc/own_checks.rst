@@ -150,6 +150,19 @@ Other targets
        and at each corner the SRAM pins lead the accumulation slice registers
        by a figure inside that corner's window from the specification's
        section on the SRAM clock lead
+   * - routed top before its ECO
+     - worst setup at slow and hold at fast of ``5_route.odb``, each corner in
+       a session of its own, on the extraction ``5_route_CORNER.spef`` that
+       the flow writes for the ECO, ``scan_en`` held low
+     - -0.3 ns or better each (release 1.4's target)
+   * - clock cells after routing
+     - every instance that drives a clock net, by name, master, place and
+       orientation, in ``5_route.odb`` and in the final database
+     - none added, moved, resized or removed. The clock nets whose wires
+       differ are counted and not judged
+   * - delay cells
+     - ``sg13g2_dlygate*`` instances of the final top
+     - at most 400; antenna diodes are counted and not judged
 
 Before the top is routed its clock wires are estimated as the top's flow
 estimates them, on Metal4 and Metal5. The tile's figures alone include the
@@ -367,6 +380,34 @@ final tile:
    TARGET FAIL fb_in_data[5] after 0 stages reaches 2 registers and no port
    TARGET FAIL clock gcr slow: the tiles' registers are -1.069 ns from the top's, beyond 0.150 ns
    check-targets: FAIL, see the logs in build/checks/targets_bad
+
+The routed top's targets, with release 1.3's route-stage database
+(``5_route.odb`` and its ``5_route_CORNER.spef`` from that release's build)
+given in place of release 1.4's, against release 1.4's final top (trial
+``top-release-14-r2b``'s build, with the script of commit ``35ec4a5``):
+
+.. code-block:: console
+
+   $ CHECK_TOP_ROUTED=<release 1.3 build>/gcr/results/5_route.odb sh scripts/check_targets.sh \
+         build/gcr_tile/results/2_floorplan.odb build/gcr/final/6_final.odb \
+         build/gcr_tile/final/6_final.odb build/gcr/final/6_final.odb build/checks/targets_bad \
+         build/gcr_tile/views/gcr_tile_CORNER.spef build/gcr/views/gcr_CORNER.spef
+   TARGET routed top before repair, setup at the slow corner: -2.839 ns (at least -0.3 ns)
+   TARGET FAIL the routed top misses setup at the slow corner by -2.839 ns before repair
+   TARGET routed top before repair, hold at the fast corner: -0.899 ns (at least -0.3 ns)
+   TARGET FAIL the routed top misses hold at the fast corner by -0.899 ns before repair
+   TARGET clock cells: 1837 routed, 1971 final, 1526 added, 445 moved or resized, 1392 removed after routing
+   TARGET FAIL the repair stage changed 1526, 445 and 1392 clock cells
+   TARGET top delay cells: 197 (at most 400)
+   check-targets: FAIL, see the logs in build/checks/targets_bad
+
+This measures release 1.3's database as the check does, one corner a
+session with ``scan_en`` held low. The -2.286 and -0.991 ns that the release
+1.4 record gives for the same database are lines of release 1.3's ECO log,
+timed in that session with its own settings; the difference between the two
+readings was not looked into. The delay-cell target failed on a real build: the clean run
+``top-release-14-r1`` (``79be372``) ended with ``TARGET FAIL 562 delay cells
+in the top, more than 400``.
 
 Missing inputs were tried too: a missing database, a final database without
 parasitics, a CTS database that is only placed, ``PDK_ROOT`` unset and a
