@@ -613,7 +613,10 @@ release run, are below. The trial's figures are in the release 1.4 record.
        +0.015 to +0.048 ns to +0.059 to +0.137 ns against it (tolerance
        0.150 ns), and the SRAM lead was 0.927 ns at slow and 0.409 ns at fast,
        inside both windows. The clock stage now routes with the route stage's
-       Metal3 setting, so that both stages see the same routes.
+       Metal3 setting, so that both stages see the same routes. At sign-off
+       of release 1.4 (``top-release-14-r3``) the tiles' registers are
+       0.010 ns before the top's mean at slow, the SRAM lead is 1.004 ns at
+       slow and 0.458 ns at fast, and the ``clk`` port skew 0.188 ns.
      - ``clocks`` (port skew); ``check-targets``; goal on the mean arrival
    * - E18
      - The gate copies' leaf buffers have the delay buffers' master and
@@ -649,7 +652,10 @@ release run, are below. The trial's figures are in the release 1.4 record.
      - Confirmed. ``check-targets`` now also counts the clock nets whose
        wires changed after routing; the count is reported, not judged, and
        sign-off's port skew and the tiles' and SRAMs' targets judge the
-       clock itself.
+       clock itself. Until ``35ec4a5`` the count compared a pointer string
+       that Tcl gets for each wire's length and counted every net; by the
+       wires' encoding, 18 of 1,898 clock nets changed in the ECO of
+       ``top-release-14-r1``.
      - ``check-targets``; ``clocks``
    * - E22
      - The gate to detailed routing leaves out ``fabric_clk`` hold, which a

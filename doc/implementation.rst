@@ -803,7 +803,13 @@ registers are brought to the ``clk`` registers' mean in the same way, by delay
 buffers in front of the gate: as a sink of the north band's tree, the gate
 put them 0.39 ns after that mean on the trial ``top-trial-14b``, and the
 AXI4-Lite inputs, which shift mode times against ``clk``, missed hold by
-0.044 ns at the fast corner. Setup is repaired at the slow corner with
+0.044 ns at the fast corner. Balanced so on global routes (+0.006 ns there),
+the fabric registers came 0.171 ns before the ``clk`` mean at slow and
+0.139 ns at fast after routing, in the release run ``top-release-14-r3``;
+the shift mode's hold at the ``s_axil_rdata`` outputs is then +0.026 ns at
+fast, against the release's hold target of +0.05 ns. The flow's hold repair
+loads the functional SDC with ``scan_en`` free, not the shift mode's port
+budgets, and does not see that path. Setup is repaired at the slow corner with
 ``scan_en`` low and hold with it free.
 
 These figures rest on placement estimates. The clock stage

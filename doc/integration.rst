@@ -10,11 +10,12 @@ output is on the south edge, and the GPU's frame-buffer read-return bus runs
 straight across the block from west to east. The function is given in the
 *Glyph coverage rasterizer specification* and every port and register in the
 *Glyph coverage rasterizer interface*. The pin figures below are read from the
-routed database of release 1.3 (commit ``84a613e``, run ``top-signoff-r13``,
-run record *Release 1.3: make signoff from an empty build folder, both levels
-signed off*), whose pins are those of every routed pass
-since the fourth, and the timing and power figures name the run that made
-them.
+routed database of release 1.4 (commit ``77a558a``, run
+``top-release-14-r3``, run record *Release 1.4: the top closed before
+routing, with a designed clock root and pin plan*). The pass-through pins are
+those of every routed pass since the fourth; ``clk`` and the other north and
+south pins moved in release 1.4. The timing and power figures name the run
+that made them.
 
 .. image:: floorplan.png
    :width: 900
@@ -43,33 +44,42 @@ chip routing over the block.
      - Layer
      - Pin centres along the edge (um)
    * - north
-     - ``seg_valid``, ``seg_ready``, ``seg_data[111:0]``
+     - ``seg_valid``, ``seg_ready``, ``seg_data[0]`` to ``[111]`` in order
      - Metal4
-     - x = 604.32 to 2,950.56
+     - x = 878.40 to 1,095.36
    * - north
-     - ``s_axil_*`` (99 pins, ``s_axil_aresetn`` among them)
+     - ``s_axil_*`` (99 pins: ``s_axil_aresetn``, then the ``aw``, ``w``,
+       ``b``, ``ar`` and ``r`` channels, each bus in bit order)
      - Metal4
-     - x = 330.72 to 2,958.24
+     - x = 1,499.52 to 1,699.20
    * - north
      - ``clk``
      - Metal4
-     - x = 2,876.64
+     - x = 1,480.32, the middle of the edge
    * - north
      - ``fabric_phase``
      - Metal4
-     - x = 1,484.64
+     - x = 1,476.96
    * - north
      - ``rst_n``
      - Metal4
-     - x = 766.56
+     - x = 767.52
    * - north
-     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``scan_en``
      - Metal4
-     - x = 170.40 to 2,954.40
+     - x = 1,482.24
+   * - north
+     - ``scan_in[15:0]``, ``scan_out[15:0]`` (the tiles' chains)
+     - Metal4
+     - over each tile's own scan pins, x = 169.92 to 2,790.72
+   * - north
+     - ``scan_in[19:16]``, ``scan_out[19:16]`` (the top's chains)
+     - Metal4
+     - over each chain's first and last register, x = 136.80 to 2,900.64
    * - south
-     - ``cov_valid``, ``cov_ready``, ``cov_data[63:0]``
+     - ``cov_valid``, ``cov_ready``, ``cov_data[0]`` to ``[63]`` in order
      - Metal4
-     - x = 1,181.28 to 1,780.32
+     - x = 1,505.28 to 1,630.08
    * - west
      - ``fb_in_side[7:0]``, ``fb_in_data[127:0]``
      - Metal3
@@ -83,10 +93,18 @@ chip routing over the block.
      - TopMetal2
      - straps across the whole width, see *Power*
 
-The north and south pins were placed by the flow along the whole edge, so the
-exact place of each one is taken from the LEF view. The 257 north pins, 66
-south pins and 136 pins on each side edge were counted in the routed database
-and each lies on the edge that the specification gives it.
+``clk`` enters at the middle of the north edge, where the clock tree's root
+buffer stands below it. Every other north and south interface has a window
+of its own over the logic that it serves, one pin every 1.92 um (four Metal4
+tracks) with its bits in order from west to east, and the pins of one window
+are adjacent. The tables below give every pin's place, generated from the
+routed database by ``scripts/pin_order.py`` like the pass-through tables. The
+257 north pins, 66 south pins and 136 pins on each side edge each lie on the
+edge that the specification gives them.
+
+.. include:: pin_order_north.rst
+
+.. include:: pin_order_south.rst
 
 Pass-through pin order
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -162,9 +180,13 @@ Integration must keep these rules:
 Port budgets count from the mean clock arrival at our registers. For the
 budgets to hold as written, the chip's clock tree must deliver ``clk`` to our
 pin earlier than to the neighbours' registers by the insertion delay below.
-The figures are from release 1.3 (run ``top-signoff-r13``), with the run's extracted parasitics.
-The port skew is the largest distance of a port register's clock arrival from
-that mean, against a limit of 0.5 ns.
+The figures are from release 1.4 (run ``top-release-14-r3``), with the run's
+extracted parasitics, in the functional mode. The port skew is the largest
+distance of a port register's clock arrival from that mean, against a limit
+of 0.5 ns. Release 1.3's ``clk`` mean arrival at slow was 3.432 ns: ``clk``
+entered at the north-east corner, and the tree had long unrepeated stages.
+The specification derives the 1.4 figure from the floorplan (*Glyph coverage
+rasterizer specification*, section *Clock root and arrival*).
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +197,25 @@ that mean, against a limit of 0.5 ns.
      - ``clk`` port skew (ns)
      - ``fabric_clk`` port skew (ns)
    * - ``slow_1p08V_125C``
-     - 3.432
-     - 3.456
-     - 0.372
-     - 0.130
+     - 2.156
+     - 1.985
+     - 0.188
+     - 0.044
    * - ``typ_1p20V_25C``
-     - 2.377
-     - 2.350
-     - 0.276
-     - 0.080
+     - 1.408
+     - 1.250
+     - 0.156
+     - 0.029
    * - ``fast_1p32V_m40C``
-     - 1.737
-     - 1.689
-     - 0.251
-     - 0.052
+     - 0.983
+     - 0.844
+     - 0.132
+     - 0.018
+
+In the shift mode the fabric registers are clocked through the open gate and
+their ports are timed against ``clk``, whose mean they precede by 0.14 to
+0.17 ns; the shift mode's ``clk`` port skew is 0.210 ns at slow against its
+limit of 1.2 ns.
 
 Resets
 ------
@@ -343,23 +370,24 @@ our pins. The measured drops are well inside both shares.
      - Run
    * - ``gcr`` (top)
      - 1.8%
-     - 0.27% (3.25 mV)
-     - 0.28% (3.32 mV)
-     - ``top-signoff-r13``
+     - 0.19% (2.26 mV)
+     - 0.19% (2.23 mV)
+     - ``top-release-14-r3``
    * - ``gcr_tile``
      - 1.2%
      - 0.06% (0.72 mV)
      - 0.06% (0.72 mV)
-     - ``tile-signoff-r13``
+     - ``tile-release-14-r3``
 
-Both figures are from release 1.3's run; the tile's equal those of its first
+Both figures are from release 1.4's run; the tile's equal those of its first
 full pass (``tile-signoff-1``). Added up at their worst points, which are not at the same place,
-the block takes about 0.33% of ``VDD`` and 0.34% of ``VSS``. Both analyses are
+the block takes about 0.25% of ``VDD`` and of ``VSS``. Both analyses are
 static, at the typical corner with the activity of the sustained workload, and
 hold the supply pins of their own level ideal. At the top those pins are the
 whole TopMetal2 straps, so the drop along the straps from where the chip feeds
-them is not part of the figure. The block draws 164.0 mW at the typical corner
-on that workload (``top-signoff-r13``), which is about 137 mA from 1.2 V.
+them is not part of the figure. The block draws 156.1 mW at the typical corner
+on that workload (``top-release-14-r3``), which is about 130 mA from 1.2 V;
+14.0 mW of it is the top's clock network.
 
 Estimates
 ---------
@@ -378,7 +406,7 @@ than on a layout of every level, and they are estimates:
 * The kit has no fast view of the SRAM at -40 C, so every fast-corner figure
   that involves the macros takes their ``fast_1p32V_m55C`` view beside the
   cells' ``fast_1p32V_m40C`` view.
-* The power of 164.0 mW and the top's IR drop take each tile, through its
+* The power of 156.1 mW and the top's IR drop take each tile, through its
   abstract, as one load of 26.95 mW, the figure of its own run. They take the
   SRAMs' 17.9 mW from the kit's Liberty model of the macro at the typical
   corner. The activity comes from a simulation without cell delays, so glitch
@@ -399,7 +427,12 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
    * - ``<level>.gds``
      - the final layout, with the layouts of every cell and block that it places
    * - ``<level>.lef``
-     - abstract: outline, pins and obstructions
+     - abstract: outline, pins and obstructions. Each signal pin carries its
+       antenna figures: ``ANTENNAGATEAREA`` on the pin's layer for the gates
+       that it reaches inside, and ``ANTENNADIFFAREA`` for its drivers, stated
+       on the highest layer that the pin's net uses inside the block, so that
+       integration's router can check the nets that it draws to our pins.
+       ``clk`` is ``USE CLOCK``
    * - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
      - timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
        ``fast_1p32V_m40C``, one corner each, with ``scan_en`` free so that
@@ -419,30 +452,34 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
 Open items
 ----------
 
-The block is signed off at both levels: release 1.3 (commit ``84a613e``)
+The block is signed off at both levels: release 1.4 (commit ``77a558a``)
 gives ``SIGNOFF PASS`` for ``gcr_tile`` and ``gcr`` from one ``make
-signoff`` (run record *Release 1.3: make signoff from an empty build folder,
-both levels signed off*), and its views are the ones ``make views`` writes
-from it. What is left for integration to know:
+signoff`` (run record *Release 1.4: the top closed before routing, with a
+designed clock root and pin plan*), and its views are the ones ``make views``
+writes from it. What is left for integration to know:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Release 1.3 figure
+     - Release 1.4 figure
      - What it means for integration
    * - Hold margin at the top
-     - +0.027 ns at the fast corner, inside the top
-       (``u_resolve.cov_data[39]`` to a scan data pin); +0.067 ns at the
-       ``cov_data`` outputs
-     - Nothing inside the block. The output hold budget holds as written
+     - +0.097 ns at the fast corner in the functional mode, inside the top
+       (``u_setup.b_row_lo[4]`` to ``u_setup.out_row_lo[4]``); +0.106 ns at
+       the outputs. In the shift mode, +0.026 ns at the ``s_axil_rdata[11]``
+       output, because the fabric registers are clocked 0.14 ns before the
+       ``clk`` mean at that corner
+     - Nothing inside the block. The output hold budgets hold as written
        when the chip's clock tree delivers ``clk`` with the insertion delay
-       given under the port budgets above.
+       given under the port budgets above; in scan shift the AXI4-Lite
+       outputs have the smallest margin.
    * - ``clk`` port skew
-     - 0.372 ns at the slow corner against 0.5 ns
+     - 0.188 ns at the slow corner against 0.5 ns
      - The port budgets hold as written.
 
 The rows change no port budget or the outline. The pass-through
 pins are fixed by the floorplan script and stay where the tables put them. The
-north and south pins are placed by the flow and can move if the top is placed
-again, so the LEF view of each hand-off is the one to use.
+north and south pins are placed by the flow's own script in their windows,
+by query of the logic that they serve, and can move if the top's logic is
+placed again, so the LEF view of each hand-off is the one to use.

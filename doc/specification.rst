@@ -760,4 +760,7 @@ across the die took up to five more levels, and on release 1.3 M was
 
 On the trial of this plan (``top-trial-14a``, routed, on the slow corner's
 extraction), M was 2.206 ns, the registers spread from 2.034 to 2.618 ns,
-and the tiles' pins got the clock at 0.955 to 1.033 ns.
+and the tiles' pins got the clock at 0.955 to 1.033 ns. At sign-off of
+release 1.4 (run ``top-release-14-r3``) M is 2.156 ns at slow, the derived
+2.16 ns, with the top's registers from 1.941 to 2.404 ns and the tiles'
+registers' mean 0.010 ns before M.

@@ -335,22 +335,191 @@ with 1.6 and 1.1 ns of slew on the slow extraction, to
 ``u_accum.fetch_last`` and ``u_accum.fetch_job`` (-0.16 and -0.09 ns; the
 next endpoint has +0.09 ns). The route stage's own timing, on the flow's
 nominal extraction, gave +0.399 ns for the same database, so the buffers
-were not repaired there; the ECO's slow step resized them (+0.309 ns after
-it). Read with ``report_checks`` on ``5_route.odb`` and
+were not repaired there; the ECO's slow step repairs setup on the
+extraction (+0.309 ns after its routing). Read with ``report_checks`` on ``5_route.odb`` and
 ``5_route_slow.spef`` of this build.
+
+Release run
+-----------
+
+``top-release-14-r3`` (with the tile's run ``tile-release-14-r3``) is ``make
+signoff`` in a fresh clone of ``77a558a`` with an empty build folder, from
+2026-12-24 23:14 UTC to 2026-12-25 02:54 UTC, exit status 0. The checkout did not move during it. The flow
+is that of ``b2cc5e9``; the commits after it change documents, run records,
+``runs/signoff.csv`` and the count of re-routed clock nets in
+``check-targets``. Its lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 2091 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: bench_span_rate=0.999 synth_cells=13736 die_area_um2=4.3795e+06 core_area_um2=4.1954e+06 cell_area_um2=3.864e+05
+            wire_length_um=2.2544e+06 power_mw=156.15 period_ns=7.5 setup_slack_ns=0.6548 hold_slack_ns=0.025713
+            timed_endpoints=16888 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+   check-xprop: PASS on the RTL in rtl
+   check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+   check-flat: PASS at both corners with extracted parasitics and propagated clocks
+   TARGET routed top before repair, setup at the slow corner: -0.158 ns (at least -0.3 ns)
+   TARGET routed top before repair, hold at the fast corner: 0.008 ns (at least -0.3 ns)
+   TARGET clock cells: 1971 routed, 1971 final, 0 added, 0 moved or resized, 0 removed after routing
+   TARGET clock nets routed again after routing: 29 of 1972
+   TARGET top delay cells: 197 (at most 400)
+   TARGET top antenna diodes: 503, all from repair_antennas on the router's violations
+   TARGET clock gcr slow tile registers' mean is -0.010 ns from the top registers' mean (tolerance 0.150 at slow)
+   TARGET clock gcr slow SRAMs lead the slice registers by 1.004 ns (window 0.41 to 1.27)
+   TARGET clock gcr fast SRAMs lead the slice registers by 0.458 ns (window 0.30 to 1.58)
+   check-targets: PASS
+
+The route stage's and the ECO's slack lines are those of
+``top-release-14-r2b`` above, line for line, and every sign-off figure of
+both levels in ``report.json`` equals that run's but the RTL simulation's
+run time. The route stage ended at 00:01 and the ECO at 02:09 UTC. The ECO
+routed 29 of 1,972 clock nets again (by the corrected count) and changed no
+clock cell.
+
+Before and after, against release 1.3 (``top-signoff-r13`` and its
+``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Target of 1.4
+   * - verdict, both levels and the four own checks
+     - PASS
+     - PASS, one clean ``make signoff``
+     - PASS
+   * - workload ``span_rate`` on the final netlist
+     - 0.999
+     - 0.999 (45,054 updates in 45,104 cycles)
+     - at least 0.9
+   * - registers' mean ``clk`` arrival at slow
+     - 3.432 ns
+     - 2.156 ns (2.151 ns in the shift mode)
+     - at most 2.5 ns
+   * - ``clk`` arrivals at the registers at slow, spread
+     - 1.709 ns
+     - 0.463 ns (1.941 to 2.404 ns)
+     -
+   * - hold at the fast corner, top
+     - +0.027 ns
+     - +0.097 ns functional; +0.026 ns shift (``s_axil_rdata[11]`` output)
+     - at least +0.05 ns: met in the functional mode only
+   * - routed top before the ECO, setup at slow / hold at fast
+     - -2.286 / -0.991 ns
+     - -0.158 / +0.008 ns
+     - -0.3 ns or better each
+   * - clock cells that the ECO adds or moves
+     - 144 added, 29 chains reordered
+     - none of 1,971
+     - none
+   * - top delay cells
+     - 1,658
+     - 197
+     - at most 400
+   * - top placed cells without fill
+     - 25,683
+     - 20,465
+     - fewer, with the breakdown by kind
+   * - top clock network power (``clock_power_mw``)
+     - 21.7 mW
+     - 14.0 mW
+     - at most 17.5 mW
+   * - power, workload, typical corner
+     - 164.0 mW
+     - 156.1 mW
+     - at most 160.0 mW
+   * - top antenna diodes
+     - 1,044, by rule
+     - 503, from ``repair_antennas`` on the router's violations
+     - only where the router reports one
+   * - ``clk`` / ``fabric_clk`` port skew at slow
+     - 0.372 / 0.130 ns
+     - 0.188 / 0.044 ns
+     - 0.5 ns
+   * - clock slew
+     - 83.6 ps
+     - 66.3 ps
+     - 150 ps
+   * - static IR drop, top, ``VDD`` / ``VSS``
+     - 0.27% / 0.28%
+     - 0.19% / 0.19%
+     - 1.8%
+   * - setup at slow, top
+     - +0.540 ns
+     - +0.655 ns
+     - 0 ns or more
+
+Cells of the final top (``scripts/cell_breakdown.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Kind
+     - Release 1.3
+     - Release 1.4
+   * - synthesized logic
+     - 9,473
+     - 9,473
+   * - flip-flops
+     - 3,195
+     - 3,195
+   * - clock gates
+     - 63
+     - 675
+   * - clock tree buffers
+     - 1,917
+     - 1,296
+   * - repair buffers
+     - 3,090
+     - 2,827
+   * - pass-through repeaters
+     - (counted as repair buffers)
+     - 680
+   * - delay cells
+     - 1,658
+     - 197
+   * - antenna diodes
+     - 1,044
+     - 503
+   * - tie cells
+     - 5,243
+     - 1,619
+   * - placed cells without fill
+     - 25,683
+     - 20,465
+
+Its layout picture (Metal1 to Metal5, ``flow/common/picture.py``):
+
+.. image:: pictures/gcr-release-1.4.png
+
+The floorplan picture is ``doc/floorplan.png``, drawn from the same database
+by ``make floorplan-picture``.
 
 What is open
 ------------
 
-- A clean ``make signoff`` of ``b2cc5e9`` or later through the ECO and
-  sign-off, and the ``record`` check: ``runs/signoff.csv`` must be written by
-  ``signoff run --record`` on a run of the release's own flow before the
-  release run compares with it.
-- Delay cells: 562 against 400 on the trial. With ``b2cc5e9`` the hold stage
-  added 39 instead of 465, and what the ECO adds is not measured yet.
-- Setup of the routed top before the ECO is -0.158 ns on ``b2cc5e9``
-  (within the 0.3 ns target), against +0.008 ns before; the ECO's slow step
-  repairs it, but the cause was not read.
-- Power and clock power: the trial's workload failed on the pass-through, so
-  sign-off measured no power for it.
-- Hold at the fast corner of at least +0.05 ns: untried after ``b2cc5e9``.
+- Hold at the fast corner in the shift mode: +0.026 ns at the
+  ``s_axil_rdata[11]`` output, against the release's target of +0.05 ns,
+  which the functional mode meets (+0.097 ns). The fabric clock gate is
+  balanced to the ``clk`` mean on global routes, and the routed fabric
+  registers come 0.139 ns before that mean at fast (0.171 ns at slow); in the
+  shift mode their ports are timed against ``clk``. The flow's hold repair
+  loads the functional SDC with ``scan_en`` free, not the shift mode's port
+  budgets. Two attempts (``79be372``, ``b2cc5e9``) were made on this
+  target; the goal in ``signoff/gcr.toml`` names the functional mode only.
+  A fix would balance the fabric branch on the routed clock, or repair hold
+  on the shift mode's port budgets in the ECO.
+- The routed top before the ECO is at -0.158 ns of setup at slow on the
+  slow extraction, within the target, because the route stage repairs on
+  its nominal extraction.
+- The ECO's four steps take 2 h 8 min of the 3 h 40 min run, each routing the
+  changed nets again with the router's first passes over the whole top.
+- Mutant survivor 91 is still listed (*Verification*).

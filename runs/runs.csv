@@ -113,3 +113,5 @@ tile-signoff-r14,gcr_tile,signoff,0.267,0,0.047,0,0,315165,release-1.4.rst,tile 
 top-release-14-r1,gcr,signoff,0.5924,0,-0.0442,0,0,390990,release-1.4.rst,clean make signoff of 79be372: SIGNOFF FAIL gcr (gatesim equiv rtl structure power ir from the fb_out net names; slack shift hold; goals; record); drc lvs clocks PASS; check-targets FAIL 562 delay cells
 top-release-14-r2,gcr,route,-0.158,,0.008,0,0,,release-1.4.rst,clean make signoff of b2cc5e9 stopped after the route stage; hold stage 39 delay cells; clk mean 2.155 ns; fabric +0.006 ns from the clk mean on global routes
 top-release-14-r2b,gcr,signoff,0.6548,0,0.0257,0,0,386396,release-1.4.rst,make signoff of b2cc5e9 continued from the ECO stage in the build of top-release-14-r2: SIGNOFF PASS at both levels and the four own checks; record passed against the top's figures written from this build by signoff run --record (runs/signoff.csv from 77a558a); 197 delay cells; power 156.1 mW; clock power 14.0 mW; clk mean 2.156 ns at slow; func hold at fast +0.097 ns
+tile-release-14-r3,gcr_tile,signoff,0.267,0,0.047,0,0,315165,release-1.4.rst,tile in the clean make signoff of 77a558a (release 1.4): SIGNOFF PASS gcr_tile (29 passed); record PASS
+top-release-14-r3,gcr,signoff,0.6548,0,0.0257,0,0,386396,release-1.4.rst,clean make signoff of 77a558a (release 1.4) 23:14 to 02:54 UTC exit 0: SIGNOFF PASS gcr (31 passed); check-xprop check-scan check-flat check-targets PASS; figures equal to top-release-14-r2b; 197 delay cells; 29 of 1972 clock nets routed again by the ECO

@@ -11,11 +11,11 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is release 1.3's routed top, drawn by
+The picture is release 1.4's routed top, drawn by
 `scripts/floorplan_picture.py`: the four tiles along the north, the spine with
 the two pass-through stages, and the two macro rows with the accumulation
 slices and the resolve in the channel between them. The routed metal is in
-`runs/pictures/gcr-release-1.3.png`.
+`runs/pictures/gcr-release-1.4.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
@@ -25,15 +25,16 @@ the notes for chip integration, with the pass-through pin order, in
 `doc/integration.rst`. Each run that decided something has a record in
 `runs/`, and `runs/runs.csv` is the table of runs. `runs/signoff.csv` is
 written by `signoff run --record` and holds the last recorded sign-off figures
-of each level, now release 1.3's.
+of each level: the tile's from release 1.3 (its build is unchanged since),
+the top's from the trial `top-release-14-r2b` of the release 1.4 flow.
 
 ## Status
 
-**Release 1.3 (commit `84a613e`, tag `release-1.3`, record
-`runs/release-1.3.rst`, runs `tile-signoff-r13` and `top-signoff-r13`) is
-signed off at both levels.** It is one `make signoff` from an empty build
-folder, start to end (2026-12-24, 08:00 to 10:14 UTC), with the views, and
-the checkout did not move during it. Its lines:
+**Release 1.4 (commit `77a558a`, tag `release-1.4`, record
+`runs/release-1.4.rst`, runs `tile-release-14-r3` and `top-release-14-r3`)
+is signed off at both levels.** It is one `make signoff` from an empty build
+folder, start to end (2026-12-24 23:14 to 2026-12-25 02:54 UTC), with the views, and the
+checkout did not move during it. Its lines:
 
     SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
@@ -42,92 +43,89 @@ the checkout did not move during it. Its lines:
     check-flat: PASS at both corners with extracted parasitics and propagated clocks
     check-targets: PASS
 
-`signoff/pending` is empty. Gate-level simulation of the final netlist in
-that run printed `FIGURE span_rate 0.999` (45,054 span updates in 45,104
-cycles, workload test). Release 1.2's one miss, the `clk` port skew of
-0.563 ns, is 0.372 ns: the ECO's guard step (commit `339fe0e`) took three
-buffers off the clock delay chain behind the late pass-through registers.
-The flow's stages through the fast ECO step gave the same databases as
-release 1.2, and the hold step's database equals that of the trial
-`top-signoff-10d`.
+`signoff/pending` is empty. Release 1.3 (commit `84a613e`, tag
+`release-1.3`, record `runs/release-1.3.rst`) was the signed-off release
+before it; the function, the RTL, the tile's layout, the outline and the
+pass-through pins are the same. Release 1.4 takes out the causes that made
+release 1.3's top close only through its ECO:
 
-Open (weaknesses, none of them a sign-off miss):
+| Figure | Release 1.3 | Release 1.4 | Target |
+|---|---|---|---|
+| verdict, both levels and the four own checks | PASS | PASS, one clean `make signoff` | PASS |
+| workload `span_rate` on the final netlist | 0.999 | 0.999 | at least 0.9 |
+| registers' mean `clk` arrival at slow | 3.432 ns | 2.156 ns | at most 2.5 ns |
+| hold at the fast corner, top | +0.027 ns | +0.097 ns in the functional mode; +0.026 ns in the shift mode (missed, see below) | at least +0.05 ns |
+| routed top before the ECO, setup at slow / hold at fast | -2.286 / -0.991 ns | -0.158 / +0.008 ns | -0.3 ns or better each |
+| clock cells that the ECO adds or moves | 144 added, 29 chains reordered | none (1,971 before and after; 29 of 1,972 clock nets routed again) | none |
+| top delay cells | 1,658 | 197 | at most 400 |
+| top placed cells without fill | 25,683 | 20,465 | fewer |
+| top clock network power (`clock_power_mw`) | 21.7 mW | 14.0 mW | at most 17.5 mW |
+| power, workload, typical corner | 164.0 mW | 156.1 mW | at most 160.0 mW |
+| top antenna diodes | 1,044 by rule | 503, where the router found a violation | only where the router reports one |
 
-- The ECO's detailed routing in the band between the upper macro row and the
-  tiles, where the clock has only Metal4 and Metal5, can route a short clock
-  net long (0.37 to 0.60 pF on 110 to 190 um nets in the tenth pass's runs).
-  The guard step corrects late port registers, but the cause is not fixed.
-- The clock stage balances on global routes, and the routed tree differs
-  (register mean 2.83 ns there, 3.43 ns routed at sign-off's slow corner).
-  The ECO corrects this with delay buffers (1,658 delay cells in the top)
-  rather than at its cause.
-- New cells of the ECO may land far from where the repair put them in the
-  channel between the macro rows; the ECO estimates their nets where they
-  land and repairs again, but does not make room for them.
-- Hold at the fast corner has +0.027 ns of margin at the top.
+The sign-off figures are from `top-release-14-r3`, the routed-before-ECO
+figures, clock cells and delay cells from `check-targets` in the same run,
+and release 1.3's from its record. The top's 20,465 cells are 9,473
+synthesized logic cells, 3,195 flip-flops, 675 clock gates, 1,296 clock tree
+buffers, 2,827 repair buffers, 680 pass-through repeaters, 197 delay cells,
+503 antenna diodes and 1,619 tie cells (`make cell-breakdown` on the release
+build, macros left out).
+
+Open (weaknesses and one missed target, none of them a sign-off miss):
+
+- Hold at the fast corner is +0.097 ns in the functional mode, but +0.026 ns
+  in the shift mode, at the `s_axil_rdata[11]` output (release 1.3: +0.027 ns
+  over both modes). The target of +0.05 ns is met only in the functional
+  mode, and the project's goal in `signoff/gcr.toml` names only that mode. The
+  cause: the fabric clock gate is balanced to the `clk` mean on global routes,
+  and routed it comes 0.14 ns early at fast (0.17 ns at slow); in the shift
+  mode the fabric registers' ports are timed against `clk`. The flow's hold
+  repair does not load the shift mode's port constraints, so it does not see
+  this path. Two attempts were made on this target (`79be372`, `b2cc5e9`).
+- The routed top before the ECO is at -0.158 ns of setup at slow on the slow
+  extraction: the route stage repairs on its nominal extraction, where the
+  same synchronous reset path has +0.399 ns, and leaves two `sg13g2_buf_1`
+  repair buffers on 0.26 and 0.17 pF. The ECO's slow step resizes them.
+- The ECO still takes most of the run (2 h 8 min of the release run's
+  3 h 40 min), since each of its four steps routes the changed nets again with
+  the router's first passes over the whole top.
+- The registers' `clk` arrivals at slow spread over 0.463 ns (1.941 to
+  2.404 ns; release 1.3: 1.709 ns).
 - The mutants check notes survivor 91 (`rtl/gcr_bin_buffer.sv:154`), listed
   with its reasoning in `doc/verification.rst`.
 
-**Release 1.4 is in progress and not signed off.** From commit `79be372` on,
-main carries its flow, so `make signoff` on main builds release 1.4, not
-release 1.3; release 1.3 is built from its tag. The changes and their trials
-are in `runs/release-1.4.rst`: `clk` at the middle of the north edge and each
-interface's pins in a window over its logic, clock gates cloned to groups of
-eight registers, a root buffer at the pin with a tree for each band, fixed
-repeaters on the pass-through bus, shared tie cells, antenna figures in both
-levels' LEF views, a gate to detailed routing, and an ECO that leaves the
-clock alone. On the trial `top-trial-14b` (flow of `79be372`) the routed top
-before the ECO met setup at slow (+0.008 ns) and hold at fast (+0.016 ns),
-the ECO changed no clock cell, and sign-off measured a `clk` mean arrival of
-2.149 ns at slow (3.432 ns on release 1.3), a `clk` port skew of 0.312 ns and
-20,702 placed cells in the top (25,683). That trial also showed three faults,
-mended in `b2cc5e9`: the pass-through's east ports shared a net name with the
-second stage in the written netlist (equivalence, structure and the workload
-failed), the fabric registers came 0.39 ns after the `clk` mean (hold
--0.044 ns on `s_axil_wdata` in shift mode), and the top held 562 delay cells
-against the target of 400. A clean `make signoff` of `79be372`
-(`top-release-14-r1`) repeated the trial: the tile signed off, DRC, LVS and
-`clocks` passed at the top, hold at fast in the functional mode was
-+0.103 ns, and the top failed on those faults and on `record`. A clean run of
-`b2cc5e9` was stopped after its route stage (routed top -0.158 ns setup,
-+0.008 ns hold before the ECO, 39 delay cells from the hold stage against
-465). Open for release 1.4: a clean `make signoff` of
-`b2cc5e9` or later, runs/signoff.csv written from a run of that flow (the
-`record` check compares with release 1.3's figures until then), the delay
-cell count, power and clock power (not measured yet, since the trial's
-workload failed), and hold of +0.05 ns at fast. Its targets stand as goals in
-`signoff/gcr.toml` and in `check-targets`.
-
-Release 1.2 (commit `72e1bce`, record `runs/gcr-route-10.rst`), release 1.1
+Release 1.3 (commit `84a613e`, record `runs/release-1.3.rst`), release 1.2
+(commit `72e1bce`, record `runs/gcr-route-10.rst`), release 1.1
 (commit `dfe5561`, record `runs/gcr-route-9.rst`) and release 1.0 (commit
-`4cdd3f1`, record `runs/release-1.0.rst`) are not signed off. The records of
-the passes in between are `runs/gcr-route-5.rst` to `runs/gcr-route-8.rst`.
+`4cdd3f1`, record `runs/release-1.0.rst`) are earlier releases; 1.3 was
+signed off, the others were not. The records of the passes in between are
+`runs/gcr-route-5.rst` to `runs/gcr-route-8.rst`.
 
 ## Targets and results
 
-Each row gives release 1.3 (commit `84a613e`, runs `tile-signoff-r13` and
-`top-signoff-r13` and the own checks of the same `make signoff`, record
-`runs/release-1.3.rst`).
+Each row gives release 1.4 (commit `77a558a`, runs `tile-release-14-r3` and
+`top-release-14-r3` and the own checks of the same `make signoff`, record
+`runs/release-1.4.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.540 ns | `tile-signoff-r13`, `top-signoff-r13` |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.027 ns (+0.200 ns at slow, +0.114 ns at typical) | `tile-signoff-r13`, `top-signoff-r13` |
-| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.3 run |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist (45,054 updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-signoff-r13` |
+| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.655 ns | `tile-release-14-r3`, `top-release-14-r3` |
+| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.026 ns (shift mode, `s_axil_rdata[11]` output; +0.097 ns in the functional mode), +0.233 ns at slow, +0.123 ns at typical | `tile-release-14-r3`, `top-release-14-r3` |
+| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` in the release 1.4 run |
+| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist (45,054 updates in 45,104 cycles) | bench `+test=workload`; `gatesim` in `top-release-14-r3` |
 | Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
 | Top's own cells, synthesized | about 15,000 | 13,736 | top synthesis |
-| Placed cells, four tiles and the top | about 83,000 | 102,799 (4 x 19,279 + 25,683, of which 1,044 antenna diodes and 5,243 tie cells in the top), fill left out | `scripts/cell_breakdown.tcl` on release 1.3 |
+| Placed cells, four tiles and the top | about 83,000 | 97,581 (4 x 19,279 + 20,465, of which 503 antenna diodes and 1,619 tie cells in the top), fill left out | `scripts/cell_breakdown.tcl` on release 1.4, sign-off's `placed_cells` |
 | Tile utilization at its outline | 58% | 57.7% at the floorplan | tile floorplan, `check-targets` |
 | Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
 | Line and branch coverage | 90% | 100% and 100% at both levels | `make function`, `make function-tile`, `coverage` in both sign-off runs |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.27% (`VDD`), 0.28% (`VSS`); tile 0.06% | `top-signoff-r13`, `tile-signoff-r13` |
-| `clk` port skew | 0.5 ns | 0.372 ns at slow, 0.276 ns at typical, 0.251 ns at fast (release 1.2 0.563 ns) | `top-signoff-r13` |
-| `fabric_clk` port skew | 0.5 ns | 0.130 ns at slow | `top-signoff-r13` |
-| Clock slew | 150 ps | 83.6 ps (typical corner) | `top-signoff-r13` |
-| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 0.980 ns at slow, 0.407 ns at fast | `check-targets` in the release 1.3 run |
-| Tiles' registers against the top's (clock stage) | within 0.150 ns at slow | -0.040 ns | `check-targets` in the release 1.3 run |
-| Power, sustained workload, typical corner | reported | 164.0 mW (tile alone 26.9 mW) | `top-signoff-r13`, `tile-signoff-r13` |
+| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.19% (`VDD`), 0.19% (`VSS`); tile 0.06% | `top-release-14-r3`, `tile-release-14-r3` |
+| `clk` port skew | 0.5 ns | 0.188 ns at slow, 0.156 ns at typical, 0.132 ns at fast (release 1.3 0.372 ns) | `top-release-14-r3` |
+| `fabric_clk` port skew | 0.5 ns | 0.044 ns at slow | `top-release-14-r3` |
+| Clock slew | 150 ps | 66.3 ps (typical corner) | `top-release-14-r3` |
+| SRAM clock lead over the slice registers (R8) | 0.41 to 1.27 ns at slow, 0.30 to 1.58 ns at fast | 1.004 ns at slow, 0.458 ns at fast | `check-targets` in the release 1.4 run |
+| Tiles' registers against the top's (final, extracted) | within 0.150 ns at slow | -0.010 ns | `check-targets` in the release 1.4 run |
+| Power, sustained workload, typical corner | reported | 156.1 mW (tile alone 26.9 mW; the top's clock network 14.0 mW) | `top-release-14-r3`, `tile-release-14-r3` |
 
 
 ## Tools
