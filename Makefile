@@ -35,6 +35,7 @@ function-tile:
 -include flow/gcr.mk
 -include flow/views.mk
 -include flow/checks.mk
+-include flow/eco1.mk
 
 # Constraints and taps of each level on the database that CI placed
 early-tile: build/gcr_tile/results/3_place.odb

@@ -681,3 +681,118 @@ release run, are below. The trial's figures are in the release 1.4 record.
      - Confirmed by reading. The window's ends are now held within the
        range.
      - pin tables in the integration notes
+
+Review of ECO 1 (release 1.5)
+-----------------------------
+
+Release 1.5 answers unmapped AXI4-Lite addresses with SLVERR and reads ``ID`` as
+0x47435202, as an ECO on release 1.4's routed top. Before the patch was
+written, one reviewer who had only the updated rows of the interface document
+and the ECO plan (the first form of the document ECO 1: SLVERR and ID revision 0x02) read them and ran nothing. Its
+findings and our answers are below. The plan was changed for F1 and F3 before
+the RTL patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - F1
+     - The response registers have no reset, so ``s_axil_bresp[1]`` and
+       ``s_axil_rresp[1]`` are unknown after reset until the first access,
+       where release 1.4 drove them low.
+     - fault
+     - Fixed. Each response bit is ANDed with its valid output, so both
+       responses read OKAY while no response is pending.
+     - ``check-xprop``; ``unmapped`` (responses low while valid is low)
+   * - F2
+     - If the write address register loads only when the address waits for
+       its data, a write whose address and data are taken at one edge gets
+       the previous write's response.
+     - risk
+     - Confirmed as no fault by reading: ``aw_gclk`` is enabled by every
+       accepted address (``aw_take``), the same-edge case included.
+     - ``unmapped`` (address before, after and with the data, back to back)
+   * - F3
+     - The write side needs no register, because the held write address
+       already describes the write in flight.
+     - risk
+     - Taken. ``s_axil_bresp[1]`` is the decode of ``aw_word`` ANDed with
+       ``s_axil_bvalid``, so the ECO adds one register (the read response)
+       and one scan chain change.
+     - ``unmapped``; ``equiv``; ``rtl``
+   * - F4
+     - The plan does not name the new register's scan enable, and its chain
+       grows by one.
+     - risk
+     - The register takes its neighbour's scan enable, tie and clock net, and
+       follows it in its chain.
+     - ``check-scan``
+   * - F5
+     - Equivalence needs the new register behind the same clock gate as its
+       neighbours and with the name that synthesis gives it.
+     - risk
+     - The patch loads ``r_unmapped`` in the ``s_axil_rdata`` process on
+       ``r_gclk``, and the ECO names the cell as synthesis names it
+       (``u_regs.r_unmapped$_DFF_P_``).
+     - ``equiv``; ``rtl``
+   * - F6
+     - A new sink on a gated clock net changes that net's load and the
+       latency of the registers on it, which a repair of new nets alone does
+       not see.
+     - risk
+     - The ECO's timing repair and sign-off time every path in both modes at
+       every corner on the final extraction.
+     - ``timing``; ``frozen`` (clock tree)
+   * - F7
+     - The new decodes make short paths from the address inputs, a hold risk.
+       They should tap the address after the input buffers.
+     - risk
+     - The read decodes tap the input buffers' outputs and the write decode
+       the ``aw_word`` registers. Hold is repaired at the fast corner in
+       both modes.
+     - ``timing`` (hold at fast, both modes)
+   * - F8
+     - Nets lose their synthesis names in the back end, so queries by net
+       name can miss, and a shared tie cell would leave bit 0 floating.
+     - risk
+     - Every object is found from a register or port, and each query must
+       return exactly one object or the stage stops. Each response bit has a
+       tie cell of its own, which the script checks before removing it.
+     - ``eco1-edit`` log; ``lvs``; ``structure``
+   * - F9
+     - The frozen comparison flags fillers, a replaced tie cell and the nets
+       that are routed again.
+     - risk
+     - The ``except`` list of the ECO's ``[frozen]`` table names each added
+       and removed cell with its reason, and ``nets_rerouted`` is reported.
+     - ``frozen``
+   * - F10
+     - Mutants of the decode (``>= 6``, a missing high bit) survive unless
+       the test covers the boundary and each high bit alone.
+     - risk
+     - The ``unmapped`` run reads and writes word addresses 6, 7, 8, 15, 16,
+       31, 32 and 63 and byte addresses 0x1B and 0x1F.
+     - ``unmapped``; ``mutants``
+   * - F11
+     - The interface said that the fabric reset clears the AXI state, but
+       the address, data and response registers are not reset.
+     - wording
+     - Fixed: the valid outputs and the handshake state.
+     - interface document
+   * - F12
+     - Several interface rows were ambiguous (registers "ignored", the
+       unmapped range, "in either order").
+     - wording
+     - Fixed in the register map and in When requests meet.
+     - interface document
+   * - F13
+     - The plan named one clock net for two registers and counted the
+       ``ID`` gates wrongly.
+     - wording
+     - Fixed in the ECO description.
+     - ECO 1: SLVERR and ID revision 0x02, Netlist change

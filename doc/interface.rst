@@ -113,7 +113,7 @@ for ready, and data and valid hold until the transfer.
      - north
      - ``fabric_clk``
      - 7.5
-     - write response, always OKAY (0)
+     - write response, OKAY (0) or SLVERR (2)
    * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[7:0]``
      - in, out, in
      - 1, 1, 8
@@ -127,7 +127,7 @@ for ready, and data and valid hold until the transfer.
      - north
      - ``fabric_clk``
      - 7.5
-     - read data, response always OKAY (0)
+     - read data, response OKAY (0) or SLVERR (2)
    * - ``fb_in_data``, ``fb_in_side``
      - in
      - 128, 8
@@ -292,8 +292,17 @@ Register map
 
 The register file is a 32-bit AXI4-Lite slave on ``fabric_clk``. Addresses are
 byte addresses, and bits 1:0 are ignored. ``s_axil_wstrb`` enables each byte of
-a write. An address not in the table reads as zero and ignores writes. Every
-response is OKAY.
+a write. Every access to an address in the table completes with OKAY
+(``2'b00``). Writes to ``STATUS`` and ``ID`` complete with OKAY and change
+nothing. Word addresses 7 to 63 (byte addresses 0x1C to 0xFF) are unmapped. A
+read of an unmapped address returns zero data with SLVERR (``2'b10``) on
+``s_axil_rresp``, and a write to one changes no register and completes with
+SLVERR on ``s_axil_bresp``. The handshakes and the fabric edge at which each
+response appears are the same for mapped and unmapped addresses.
+
+Release 1.5 brought in the SLVERR response and ``ID`` 0x47435202. Release 1.4
+and earlier answer every access with OKAY, unmapped ones included, and read
+``ID`` as 0x47435201.
 
 .. list-table::
    :header-rows: 1
@@ -339,12 +348,12 @@ response is OKAY.
    * - 0x18
      - ``ID``
      - RO
-     - 0x47435201
-     - block identifier and version
+     - 0x47435202
+     - block identifier and version (0x47435201 up to release 1.4)
 
 The counters are 32 bits wide, count core-clock events, wrap at 2^32, and are
-cleared by a core reset. The fabric reset does not clear them. ``CTRL`` and the
-AXI state are cleared by the fabric reset alone.
+cleared by a core reset. The fabric reset does not clear them. ``CTRL``, the
+valid outputs and the handshake state are cleared by the fabric reset alone.
 
 Write and read channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,6 +370,9 @@ register's value at the fabric edge that accepts its address, and
 ``s_axil_rvalid`` rises at that edge. The next read is accepted from the edge
 after ``s_axil_rready`` takes the data.
 
+``s_axil_bresp`` and ``s_axil_rresp`` hold their value while their valid output
+is high, until the response is taken, and read OKAY while it is low.
+
 When requests meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -373,6 +385,12 @@ When requests meet
      - the read returns the value from before the write
    * - a write and a read of different addresses at one edge
      - both complete, in either order
+   * - an unmapped write and a read of any address at one edge, or a write of
+       any address and an unmapped read at one edge
+     - each completes on its own channel at its usual edge, the unmapped
+       access with SLVERR and the other with the response of its own address.
+       The unmapped write changes no register, so a read of a mapped register
+       returns the value it would have without the write
    * - a write to a counter and an increment of that counter in one core cycle
      - the counter is loaded with the written value at the core edge after the
        fabric edge at which the write takes effect; an increment in that core
@@ -403,4 +421,9 @@ When requests meet
    * - an AXI request in the first cycle after a fabric reset
      - the ready outputs rise at the first fabric edge at which
        ``s_axil_aresetn`` is sampled high, so the request is taken at the
-       second
+       second; an unmapped request taken there completes with SLVERR like any
+       other
+   * - a fabric reset while an unmapped access is in progress (address or
+       data held, or its response pending)
+     - as for any access: it is dropped without a response, and the first
+       access after the reset gets the response of its own address

@@ -432,6 +432,26 @@ its counters keep counting.
 The pass-through stages have no reset and carry the bus through either reset,
 because the display path must not see ours.
 
+Register responses
+~~~~~~~~~~~~~~~~~~
+
+The register map and the AXI4-Lite rules are in the interface document
+(Register map, Write and read channels, When requests meet). From release 1.5
+an access to an unmapped word address (7 to 63, byte addresses 0x1C to 0xFF)
+completes with SLVERR (``2'b10``). A read of one returns zero data, and a
+write to one changes no register. Every access to a mapped register completes
+with OKAY, writes to ``STATUS`` and ``ID`` included, which change nothing.
+``ID`` reads 0x47435202. Releases up to 1.4 answer every access with OKAY and
+read ``ID`` as 0x47435201. In both, the handshakes and the fabric edge of each
+response are the same.
+
+Both response outputs read OKAY while their valid output is low. A fabric
+reset drops an access in progress without a response, an unmapped one
+included, and the first access after the reset gets the response of its own
+address. An unmapped write at the same fabric edge as a read leaves the read's
+value as it would be without the write. Release 1.5 is made as an ECO of
+release 1.4's routed top (ECO 1: SLVERR and ID revision 0x02).
+
 Modes and scan
 ~~~~~~~~~~~~~~
 

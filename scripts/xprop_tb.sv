@@ -248,6 +248,12 @@ module xprop_tb;
           report_unknown(cycle, "s_axil_rdata", $sformatf("%h", {s_axil_rresp, s_axil_rdata}));
         end
         if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp)) report_unknown(cycle, "s_axil_bresp", $sformatf("%h", s_axil_bresp));
+
+        // Both responses read OKAY while their valid is low, so they are
+        // known at every cycle, before the first access included.
+        if ($isunknown({s_axil_bresp, s_axil_rresp})) begin
+          report_unknown(cycle, "s_axil_bresp or s_axil_rresp", $sformatf("%b %b", s_axil_bresp, s_axil_rresp));
+        end
       end
       if (cycle >= BusKnownFrom + 2) begin
         if ($isunknown(fb_out_data)) report_unknown(cycle, "fb_out_data", $sformatf("%h", fb_out_data));
