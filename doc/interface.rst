@@ -384,7 +384,7 @@ When requests meet
    * - a write and a read of the same address take effect at one fabric edge
      - the read returns the value from before the write
    * - a write and a read of different addresses at one edge
-     - both complete, in either order
+     - each completes on its own channel at its usual edge
    * - an unmapped write and a read of any address at one edge, or a write of
        any address and an unmapped read at one edge
      - each completes on its own channel at its usual edge, the unmapped

@@ -739,3 +739,99 @@ on every netlist and start as on the RTL, with ``STATUS`` = 0x1E and the reset
 from edge 4,776 to 4,800.
 
 Not run here: the four-state simulation.
+
+Release 1.5 (ECO 1)
+-------------------
+
+Release 1.5's testbench is release 1.4's with the patch
+``eco/gcr_eco1_tb.patch``, which ``make eco1-src`` applies to a copy of
+``tb/gcr_tb.sv``. It was written from the updated interface document (Register
+map, Write and read channels, When requests meet) and the review of the ECO
+plan (*Design review*, *Review of ECO 1*). Every run now expects OKAY for word
+addresses 0 to 6 and SLVERR for 7 to 63, zero data from an unmapped read, and
+``ID`` = 0x47435202. In every sampled cycle outside a fabric reset,
+``s_axil_bresp`` must be OKAY while ``s_axil_bvalid`` is low, and
+``s_axil_rresp`` while ``s_axil_rvalid`` is low. Once an address has been
+taken, the bench drives its inverse on ``s_axil_awaddr`` or ``s_axil_araddr``,
+so that a response decoded from the port instead of the held address shows.
+
+The new run ``unmapped`` (``+test=unmapped +seed=7``, about 3,500 cycles)
+covers:
+
+- reads and writes of 0x1C, 0x1F, 0x20, 0x3C, 0x40, 0x5D, 0x7C, 0x80, 0xB6,
+  0xFC and 0xFF (word addresses 7, 8, 15, 16, 31, 32 and 63 among them), each
+  write with the address before, after and with the data, and with
+  ``s_axil_bready`` or ``s_axil_rready`` held off for up to four cycles. Each
+  unmapped access is followed by a mapped one, so that a stale response shows;
+- every mapped word, also with address bits 1:0 set (0x1B reads ``ID``), and
+  writes to ``STATUS``, 0x1B and ``ID``, which answer OKAY and change nothing;
+- unmapped writes of all ones and of zeros to words whose low bits match a
+  register, followed by reads of ``CTRL``, ``STATUS``, the four counters and
+  ``ID``;
+- a ``CTRL`` or ``SEG_COUNT`` write with an unmapped read at one fabric edge,
+  an unmapped write with a ``CTRL``, ``SEG_COUNT`` or ``ID`` read, and the
+  reverse;
+- a fabric reset with an unmapped write address held and an unmapped read
+  response pending, and one with an unmapped write response and an ``ID`` read
+  pending, each followed by requests in the first cycle after the reset.
+
+``make eco1-bench`` passed all ten runs on the patched RTL (4.0 s of
+simulation together). Each fault below was built in a copy of the patched
+RTL outside the project and run through all ten runs; the bench failed on
+every one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the RTL
+     - Runs that failed
+     - First error in ``unmapped``
+   * - ``rresp`` never SLVERR
+     - axi, unmapped
+     - read of 0x1c answered OKAY, expected SLVERR
+   * - decode ``>= 6`` on both sides
+     - all ten
+     - read of 0x18 answered SLVERR, expected OKAY
+   * - ``ID`` left at 0x47435201
+     - all ten
+     - ID reads 0x47435201, expected 0x47435202
+   * - ``bresp`` not gated with ``bvalid``
+     - axi, unmapped
+     - bresp SLVERR while bvalid is low, expected OKAY
+   * - ``rresp`` not gated with ``rvalid``
+     - axi, unmapped
+     - rresp SLVERR while rvalid is low, expected OKAY
+   * - ``bresp`` decoded from the ``s_axil_awaddr`` port
+     - heavy_light, core_reset, fabric_reset, axi, unmapped
+     - write to 0x04 answered SLVERR, expected OKAY
+   * - ``rresp`` decoded from the ``s_axil_araddr`` port
+     - all ten
+     - read of 0x18 answered SLVERR, expected OKAY
+   * - write decode without word address bit 5
+     - axi, unmapped
+     - write to 0x80 answered OKAY, expected SLVERR
+   * - read decode ``> 7``
+     - axi, unmapped
+     - read of 0x1c answered OKAY, expected SLVERR
+   * - ``aw_word`` not loaded when address and data come together (F2)
+     - heavy_light, axi, unmapped
+     - write to 0x1c answered OKAY, expected SLVERR
+   * - fabric reset leaves ``aw_held`` set
+     - fabric_reset, unmapped
+     - ready outputs not high after the reset
+   * - fabric reset leaves ``bvalid_q`` set
+     - unmapped
+     - ready outputs not high after the reset
+   * - release 1.4's RTL
+     - all ten
+     - ID reads 0x47435201
+
+The mutants check of ``signoff/gcr_eco1.toml`` draws its mutants at random
+over the whole RTL. In the ECO's trial (``top-eco1-t2``) it passed, but its
+default draw put no mutant on the new lines, and survivor 91 is the same as
+in release 1.4. A run with ``--seed 2`` drew ``s_axil_araddr[7:2] > ID``
+stuck at 0, which ``unmapped`` caught, and a run with ``--seed 3`` drew none
+of the new lines and left survivor 109 (``gcr_bin_buffer.sv:52``,
+``stall_q`` stuck at 0 in the logic of ``bin_start``), a line of release 1.4
+that is not looked into yet. Coverage, gate-level runs and power of the ECO
+are in its record.

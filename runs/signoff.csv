@@ -12,6 +12,18 @@ gcr,setup_slack_ns,0.654801
 gcr,synth_cells,13736
 gcr,timed_endpoints,16888
 gcr,wire_length_um,2.25437e+06
+gcr_eco1,bench_span_rate,0.999
+gcr_eco1,cell_area_um2,386881
+gcr_eco1,core_area_um2,4.19544e+06
+gcr_eco1,die_area_um2,4.3795e+06
+gcr_eco1,excepted_endpoints,0
+gcr_eco1,exceptions,2
+gcr_eco1,hold_slack_ns,0.089501
+gcr_eco1,period_ns,7.5
+gcr_eco1,power_mw,156.147
+gcr_eco1,setup_slack_ns,0.654802
+gcr_eco1,synth_cells,13720
+gcr_eco1,wire_length_um,2.25557e+06
 gcr_tile,bench_span_rate,0.999
 gcr_tile,cell_area_um2,315165
 gcr_tile,core_area_um2,485348
