@@ -23,6 +23,7 @@ gcr_eco1,period_ns,7.5
 gcr_eco1,power_mw,156.147
 gcr_eco1,setup_slack_ns,0.654802
 gcr_eco1,synth_cells,13720
+gcr_eco1,timed_endpoints,16896
 gcr_eco1,wire_length_um,2.25557e+06
 gcr_tile,bench_span_rate,0.999
 gcr_tile,cell_area_um2,315165
