@@ -449,6 +449,52 @@ for ``gcr`` and for ``gcr_tile``. Integration needs the ``gcr`` set, and the
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of each mode, as used by the flow and sign-off
 
+Release 1.5 (ECO 1)
+-------------------
+
+Release 1.5 is release 1.4 with one change to the register file, made as an
+ECO on the routed top (*ECO 1: SLVERR and ID revision 0x02*). An access to an
+unmapped word address (7 to 63) completes with SLVERR instead of OKAY, and
+``ID`` reads 0x47435202 instead of 0x47435201. Both response outputs read
+OKAY while their valid output is low. The interface document gives the rules
+(Register map, Write and read channels, When requests meet). Software that
+reads ``ID`` can tell the two releases apart.
+
+For integration the block stays as it was. The outline, the pins, their
+layers and shapes and the pin order are those of release 1.4, and the ECO's
+LEF view differs from release 1.4's only in the antenna figures of four pins,
+each now reaching other cells inside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - What changed inside
+     - LEF figure that changed
+   * - ``s_axil_bresp[1]``, ``s_axil_rresp[1]``
+     - an output buffer drives the pin in place of a tie cell
+     - ``ANTENNADIFFAREA`` 0.2992 to 0.7086 on Metal4
+   * - ``seg_data[70]``, ``seg_data[78]``
+     - a hold delay cell after the input buffer
+     - ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAGATEAREA``
+
+``s_axil_bresp[1]`` and ``s_axil_rresp[1]`` were constant and are now timed
+outputs of the fabric domain, with the budgets of the other ``s_axil_*``
+outputs (7.5 ns, against ``clk`` in ``shift``). ``s_axil_bresp[1]`` comes from
+the held write address and ``s_axil_bvalid``, ``s_axil_rresp[1]`` from a
+register beside ``s_axil_rdata`` and ``s_axil_rvalid``, each through an output
+buffer. Like every AXI4-Lite port, they carry no arc in the Liberty views of
+either release, because their clock is made inside the block; the views'
+753 timing arcs are the same in both. Bit 0 of both responses stays tied low.
+
+On the ECO's trial ``top-eco1-t2`` (run record *ECO 1: SLVERR and ID
+0x47435202 on release 1.4's routed top*), setup at slow is +0.655 ns as
+before, hold at fast is +0.100 ns in the functional mode and +0.090 ns in the
+shift mode (release 1.4: +0.097 and +0.026 ns), and the workload's power is
+156.147 mW. ``make views-eco1`` writes the same set of views as release 1.4's
+into ``build/gcr_eco1/views/``. Release 1.5 is signed off only once a clean
+``make signoff`` has passed; the README says whether it has.
+
 Open items
 ----------
 

@@ -115,3 +115,5 @@ top-release-14-r2,gcr,route,-0.158,,0.008,0,0,,release-1.4.rst,clean make signof
 top-release-14-r2b,gcr,signoff,0.6548,0,0.0257,0,0,386396,release-1.4.rst,make signoff of b2cc5e9 continued from the ECO stage in the build of top-release-14-r2: SIGNOFF PASS at both levels and the four own checks; record passed against the top's figures written from this build by signoff run --record (runs/signoff.csv from 77a558a); 197 delay cells; power 156.1 mW; clock power 14.0 mW; clk mean 2.156 ns at slow; func hold at fast +0.097 ns
 tile-release-14-r3,gcr_tile,signoff,0.267,0,0.047,0,0,315165,release-1.4.rst,tile in the clean make signoff of 77a558a (release 1.4): SIGNOFF PASS gcr_tile (29 passed); record PASS
 top-release-14-r3,gcr,signoff,0.6548,0,0.0257,0,0,386396,release-1.4.rst,clean make signoff of 77a558a (release 1.4) 23:14 to 02:54 UTC exit 0: SIGNOFF PASS gcr (31 passed); check-xprop check-scan check-flat check-targets PASS; figures equal to top-release-14-r2b; 197 delay cells; 29 of 1972 clock nets routed again by the ECO
+top-eco1-t1,gcr,signoff,0.6548,0,,,,,eco1.rst,first ECO 1 stage on a copy of the release 1.4 run's build: routing and lvs failed on 11 open nets of the edit step (no global routes); electrical failed on port_buffers of s_axil_bresp[1] and s_axil_rresp[1]; frozen failed on the two removed tie cells and the new clock sink; bench failed (testbench patch not yet written); stopped during drc
+top-eco1-t2,gcr,signoff,0.6548,0,0.0895,0,0,386881,eco1.rst,ECO 1 stage of f73bc10 on a copy of the release 1.4 run's build: 31 of 32 checks passed and record failed for want of rows (then written by --record); cells added 32 removed 2 moved 0; nets routed again 79; hold at fast +0.100 func and +0.090 shift; power 156.147 mW; stage 5 min 49 s at 8 threads; own checks PASS

@@ -30,6 +30,37 @@ the top's from the trial `top-release-14-r2b` of the release 1.4 flow.
 
 ## Status
 
+**Release 1.5 (ECO 1 of release 1.4) is built and passed its trial, but it
+is not signed off yet.** It answers unmapped AXI4-Lite addresses with SLVERR
+and reads `ID` as 0x47435202, made as a scripted ECO on release 1.4's routed
+top (`eco/`, `flow/eco1.mk`, `signoff/gcr_eco1.toml`, description
+`doc/eco.rst`, record `runs/eco1.rst`). Its trial `top-eco1-t2` (the ECO of
+commit `f73bc10` on a copy of the release 1.4 run's build) passed 31 of 32
+sign-off checks; `record` failed only because `runs/signoff.csv` had no rows
+for the ECO yet, which `signoff run --record` then wrote from that build. The
+own checks on the ECO's top all passed. Release 1.5 is signed off only by one
+clean `make signoff`, which rebuilds release 1.4 and then the ECO; that run
+has not passed yet, and no `release-1.5` tag exists.
+
+| ECO target | Release 1.4 | ECO trial `top-eco1-t2` | Target |
+|---|---|---|---|
+| verdict of the ECO's configuration | | 31 passed, `record` failed (no rows yet) | SIGNOFF PASS from one clean `make signoff` |
+| `frozen`, `cells_moved` | | PASS, 0 | PASS, 0 |
+| `cells_added` / `cells_removed` / `cells_resized` | | 32 / 2 / 0 | at most 100 added |
+| `nets_rerouted` | | 79 | at most 500 |
+| `equiv` and `rtl` against the patched RTL | | PASS, no undecided point | proved |
+| setup at slow, func / shift | +0.655 / +27.125 ns | +0.655 / +26.989 ns | 0 ns or more |
+| hold at fast, func / shift | +0.097 / +0.026 ns | +0.100 / +0.090 ns | no worse than release 1.4 |
+| workload `span_rate`, ECO's netlist | 0.999 | 0.999 | at least 0.9 |
+| power, workload, typical | 156.1 mW | 156.147 mW | at most 156.6 mW |
+| ECO stage, release 1.4's final database to GDS, 8 threads | | 5 min 49 s, one detailed routing run | one round, at most 45 min |
+
+The ECO's route step repairs hold with the shift constraints, so the shift
+mode's hold at fast, +0.026 ns in release 1.4 against a target of +0.05 ns,
+is +0.090 ns on the ECO's trial. The mutants check draws at random and put
+no mutant on the new lines in the trial's draw; with `--seed 2` it drew one,
+which the new `unmapped` run caught (`doc/verification.rst`).
+
 **Release 1.4 (commit `77a558a`, tag `release-1.4`, record
 `runs/release-1.4.rst`, runs `tile-release-14-r3` and `top-release-14-r3`)
 is signed off at both levels.** It is one `make signoff` from an empty build
@@ -43,7 +74,9 @@ checkout did not move during it. Its lines:
     check-flat: PASS at both corners with extracted parasitics and propagated clocks
     check-targets: PASS
 
-`signoff/pending` is empty. Release 1.3 (commit `84a613e`, tag
+`signoff/pending` is empty. Release 1.4 stays buildable as it was: the ECO
+changes none of its files under `rtl/`, `tb/`, `tests/cases/`, `constraints/`
+and `flow/`, and `make gcr` rebuilds its final top. Release 1.3 (commit `84a613e`, tag
 `release-1.3`, record `runs/release-1.3.rst`) was the signed-off release
 before it; the function, the RTL, the tile's layout, the outline and the
 pass-through pins are the same. Release 1.4 takes out the causes that made
@@ -134,19 +167,22 @@ The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. The flow also needs
 OpenROAD-flow-scripts (`$FLOW_HOME`) with its `ihp-sg13g2` platform, the IHP
 SG13G2 PDK (`$PDK_ROOT`), OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, ImageMagick (`magick`, for the floorplan picture)
-and Python 3.11.
+Icarus Verilog, KLayout, ImageMagick (`magick`, for the floorplan picture),
+GNU `patch` (for the ECO's sources) and Python 3.11.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: model, cases, bench with coverage and mutants at both levels, tile through placement, top through placement against the placed tile's views, early sign-off of both levels, floorplan check |
+| `make test` | CI: model, cases, bench with coverage and mutants at both levels, ECO 1's patched bench (`make eco1-bench`), tile through placement, top through placement against the placed tile's views, early sign-off of both levels, floorplan check |
 | `make gcr_tile` | tile to GDS, with LEF and Liberty views at three corners |
 | `make gcr` | top to GDS, after the tile |
 | `make views` | hand-off views of both levels (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode) in `build/*/views/` |
-| `make signoff` | both levels to GDS and their views, `signoff run` of each and the own checks |
+| `make signoff` | both levels to GDS and their views, release 1.4's ECO 1 (release 1.5) and its views, `signoff run` of the tile, the top and the ECO, and the own checks on both tops |
 | `make check-own` | the own checks on the built databases |
+| `make eco1-bench` | the patched RTL and testbench of ECO 1 in `build/gcr_eco1/src`, and `signoff run --only lock,design,bench` on `signoff/gcr_eco1.toml` (also in CI) |
+| `make eco1 views-eco1 eco1-synth` | ECO 1 on release 1.4's final top to GDS, its views in `build/gcr_eco1/views/`, and the patched RTL resynthesized for `equiv` |
+| `make check-own-eco1` | the own checks on the ECO's top, with the ECO stage's run time |
 | `make pin-order` | pin order tables of every edge in `doc/` from the routed top |
 | `make floorplan-picture` | `doc/floorplan.png` from the routed top |
 | `make cell-breakdown` | instances of each level by kind, synthesized and final |
