@@ -111,11 +111,50 @@ constrained and corners). The own checks on the ECO's top
     TARGET top delay cells: 216 (at most 400)
     check-targets: PASS
 
+Release run
+-----------
+
+``top-release-15-r1`` is ``make signoff`` of commit ``d2d1dab`` (tag
+``release-1.5``) in a fresh clone with an empty build folder, from
+2026-12-25 04:28 to 07:30 UTC, exit status 0. It rebuilt the tile and release
+1.4's top (their figures equal those of release 1.4's run), then the ECO and
+the views of both tops, ran the sign-off of the tile, of release 1.4's top
+and of the ECO's, and the own checks on both tops. Its lines:
+
+::
+
+    SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS gcr_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS  goals        9 of 9 items passed
+    PASS  record       15 of 15 items passed
+    PASS  drc          3 of 3 items passed, 1506 s
+    check-xprop: PASS on the RTL in build/gcr_eco1/src/rtl
+    check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+    check-flat: PASS at both corners with extracted parasitics and propagated clocks
+    TARGET ECO step eco1_edit: 22 s, 0 detailed routing runs
+    TARGET ECO step eco1_route: 193 s, 1 detailed routing runs
+    TARGET ECO step eco1_finish: 38 s, 0 detailed routing runs
+    TARGET ECO step eco1_gds: 5 s, 0 detailed routing runs
+    TARGET ECO stage: 258 s (4 min), at most 45 min; 1 detailed routing runs, one allowed
+    TARGET clock cells: 1971 routed, 1971 final, 0 added, 0 moved or resized, 0 removed after routing
+    TARGET clock nets routed again after routing: 33 of 1972
+    TARGET top delay cells: 216 (at most 400)
+    check-targets: PASS
+
+(The lines of ``gcr_eco1`` and the own checks on the ECO's top; the own
+checks on release 1.4's top passed too.) Every sign-off figure of the ECO is
+equal to the trial's, the RTL simulation time aside. The scan trace shows
+the read response register in the fabric chain: ``scan_trace: chain 19
+length 82`` against 81 in release 1.4. The ECO stage took 4 min 18 s here
+and 5 min 49 s in the trial, which ran beside other jobs.
+
 Before and after
 ----------------
 
-Release 1.4 is ``top-release-14-r3``, the ECO ``top-eco1-t2``. Slack is
-sign-off's, on its extraction with 5% OCV.
+Release 1.4 is ``top-release-14-r3``, the ECO ``top-release-15-r1`` (equal to
+``top-eco1-t2`` but for the run time). Slack is sign-off's, on its extraction
+with 5% OCV.
 
 .. list-table::
    :header-rows: 1
@@ -190,13 +229,13 @@ sign-off's, on its extraction with 5% OCV.
      - at most 1.8%
    * - ECO stage run time, 8 threads
      - 
-     - 5 min 49 s (edit 32 s, route 252 s, finish 57 s, GDS 8 s)
+     - 4 min 18 s (edit 22 s, route 193 s, finish 38 s, GDS 5 s)
      - at most 45 min, one round
 
 The shift mode's hold at the fast corner went from +0.026 ns to +0.090 ns,
 because the route step repaired hold with the shift constraints, which the
 release flow never loads. The +0.05 ns target that release 1.4 missed in that
-mode is met in this run. The 16 shift-mode delay cells sit on the
+mode is met in release 1.5. The 16 shift-mode delay cells sit on the
 ``s_axil_rdata`` outputs and ``s_axil_bvalid``; three functional delay cells
 sit on release 1.4 paths at +0.097 ns (``u_setup.out_row_lo[4]``,
 ``u_seg_in.skid_data[78]`` and ``[70]``).
@@ -217,16 +256,16 @@ north edge, before and after (``eco/eco1_picture.py``):
 What failed or went unchecked
 -----------------------------
 
-- The release itself is not signed off yet. Release 1.5 is signed off only by
-  one clean ``make signoff`` that rebuilds release 1.4 and then the ECO, and
-  that run has not been made. ``top-eco1-t2`` started from a copy of the
-  release 1.4 run's build, not from an empty folder.
+- ``top-eco1-t2`` started from a copy of the release 1.4 run's build, not
+  from an empty folder; ``top-release-15-r1`` is the clean run.
 - The mutants check draws its mutants at random. Its default draw in
   ``top-eco1-t2`` put none on the new decode or responses; a run with
   ``--seed 2`` drew one (``s_axil_araddr[7:2] > ID`` stuck at 0, caught by
   ``unmapped``), and one with ``--seed 3`` none, with survivor 109
-  (``gcr_bin_buffer.sv:52``, ``stall_q`` stuck at 0), a release 1.4 line. The
-  testbench's own fault list covers the new logic in full (*Verification*).
+  (``gcr_bin_buffer.sv:52``, ``stall_q`` stuck at 0), a release 1.4 line
+  not looked into yet. The release run's draw is the trial's. The
+  testbench's own fault list (*Verification*, *Release 1.5 (ECO 1)*) covers
+  the new decode, the responses, their gating and the ``ID`` value.
 - Three of the functional delay cells landed up to 47 um from their logic,
   because the filler runs next to the ``seg_data`` input buffers are short.
   Their paths meet hold and setup.

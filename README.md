@@ -26,25 +26,41 @@ the notes for chip integration, with the pass-through pin order, in
 `runs/`, and `runs/runs.csv` is the table of runs. `runs/signoff.csv` is
 written by `signoff run --record` and holds the last recorded sign-off figures
 of each level: the tile's from release 1.3 (its build is unchanged since),
-the top's from the trial `top-release-14-r2b` of the release 1.4 flow.
+the top's from the trial `top-release-14-r2b` of the release 1.4 flow, and
+the ECO's (`gcr_eco1`) from its trial `top-eco1-t2`.
 
 ## Status
 
-**Release 1.5 (ECO 1 of release 1.4) is built and passed its trial, but it
-is not signed off yet.** It answers unmapped AXI4-Lite addresses with SLVERR
-and reads `ID` as 0x47435202, made as a scripted ECO on release 1.4's routed
-top (`eco/`, `flow/eco1.mk`, `signoff/gcr_eco1.toml`, description
-`doc/eco.rst`, record `runs/eco1.rst`). Its trial `top-eco1-t2` (the ECO of
-commit `f73bc10` on a copy of the release 1.4 run's build) passed 31 of 32
-sign-off checks; `record` failed only because `runs/signoff.csv` had no rows
-for the ECO yet, which `signoff run --record` then wrote from that build. The
-own checks on the ECO's top all passed. Release 1.5 is signed off only by one
-clean `make signoff`, which rebuilds release 1.4 and then the ECO; that run
-has not passed yet, and no `release-1.5` tag exists.
+**Release 1.5 (commit `d2d1dab`, tag `release-1.5`, record `runs/eco1.rst`,
+run `top-release-15-r1`) is signed off at both levels, its ECO included.** It
+is release 1.4 with one late change, made as a scripted ECO on release 1.4's
+routed top (`eco/`, `flow/eco1.mk`, `signoff/gcr_eco1.toml`, description
+`doc/eco.rst`): an AXI4-Lite access to an unmapped address completes with
+SLVERR, and `ID` reads 0x47435202. It is one `make signoff` from an empty
+build folder in a fresh clone, start to end (2026-12-25 04:28 to 07:30 UTC,
+exit status 0), which rebuilt release 1.4, then the ECO and the views of both
+tops, and the checkout did not move during it. Its lines:
 
-| ECO target | Release 1.4 | ECO trial `top-eco1-t2` | Target |
+    SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS gcr_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
+    check-xprop: PASS on the RTL in rtl
+    check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+    check-flat: PASS at both corners with extracted parasitics and propagated clocks
+    check-targets: PASS
+    check-xprop: PASS on the RTL in build/gcr_eco1/src/rtl
+    check-scan: PASS, 4 tile chains and 20 top chains shift their full length
+    check-flat: PASS at both corners with extracted parasitics and propagated clocks
+    TARGET ECO stage: 258 s (4 min), at most 45 min; 1 detailed routing runs, one allowed
+    check-targets: PASS
+
+The first four own checks are on release 1.4's top, the last on the ECO's.
+`SIGNOFF PASS gcr` is release 1.4's top, rebuilt with the same figures as in
+its own release run.
+
+| ECO target | Release 1.4 | Release 1.5 | Target |
 |---|---|---|---|
-| verdict of the ECO's configuration | | 31 passed, `record` failed (no rows yet) | SIGNOFF PASS from one clean `make signoff` |
+| verdict | PASS | `gcr_tile`, `gcr` and `gcr_eco1` PASS, the own checks PASS on both tops, one clean `make signoff` | PASS |
 | `frozen`, `cells_moved` | | PASS, 0 | PASS, 0 |
 | `cells_added` / `cells_removed` / `cells_resized` | | 32 / 2 / 0 | at most 100 added |
 | `nets_rerouted` | | 79 | at most 500 |
@@ -53,17 +69,30 @@ has not passed yet, and no `release-1.5` tag exists.
 | hold at fast, func / shift | +0.097 / +0.026 ns | +0.100 / +0.090 ns | no worse than release 1.4 |
 | workload `span_rate`, ECO's netlist | 0.999 | 0.999 | at least 0.9 |
 | power, workload, typical | 156.1 mW | 156.147 mW | at most 156.6 mW |
-| ECO stage, release 1.4's final database to GDS, 8 threads | | 5 min 49 s, one detailed routing run | one round, at most 45 min |
+| ECO stage, release 1.4's final database to GDS, 8 threads | | 4 min 18 s, one detailed routing run | one round, at most 45 min |
 
-The ECO's route step repairs hold with the shift constraints, so the shift
-mode's hold at fast, +0.026 ns in release 1.4 against a target of +0.05 ns,
-is +0.090 ns on the ECO's trial. The mutants check draws at random and put
-no mutant on the new lines in the trial's draw; with `--seed 2` it drew one,
-which the new `unmapped` run caught (`doc/verification.rst`).
+The figures are from `top-release-15-r1` and equal those of the trial
+`top-eco1-t2`. The ECO's route step repairs hold with the shift constraints,
+so the shift mode's hold at fast, +0.026 ns in release 1.4 against the target
+of +0.05 ns, is +0.090 ns in release 1.5; release 1.4 itself keeps its miss.
+The ECO's 32 cells are one scan flip-flop (the fabric scan chain 19 grows from
+81 to 82), ten gates, two output buffers and 19 hold delay cells; the other
+figures of the top (port skew, clock slew, IR drop, clock arrival) are
+release 1.4's within 0.002 ns or 0.01%.
+
+Open in release 1.5:
+
+- The mutants check draws its mutants at random and put none on the new
+  lines in the release run's draw. With `--seed 2` it drew one, which the new
+  `unmapped` run caught; with `--seed 3` it left survivor 109
+  (`rtl/gcr_bin_buffer.sv:52`, `stall_q` stuck at 0), a release 1.4 line
+  not looked into yet (`doc/verification.rst`).
+- The ECO stage reads release 1.4's final top, so it needs release 1.4's whole
+  build (about 2 h 25 min of the 3 h 2 min release run) before its 4 minutes.
 
 **Release 1.4 (commit `77a558a`, tag `release-1.4`, record
 `runs/release-1.4.rst`, runs `tile-release-14-r3` and `top-release-14-r3`)
-is signed off at both levels.** It is one `make signoff` from an empty build
+is signed off at both levels and stays so.** It is one `make signoff` from an empty build
 folder, start to end (2026-12-24 23:14 to 2026-12-25 02:54 UTC), with the views, and the
 checkout did not move during it. Its lines:
 
@@ -115,6 +144,8 @@ Open (weaknesses and one missed target, none of them a sign-off miss):
   mode the fabric registers' ports are timed against `clk`. The flow's hold
   repair does not load the shift mode's port constraints, so it does not see
   this path. Two attempts were made on this target (`79be372`, `b2cc5e9`).
+  Release 1.5's ECO repairs hold with the shift constraints and reaches
+  +0.090 ns there (`top-release-15-r1`).
 - The routed top before the ECO is at -0.158 ns of setup at slow on the slow
   extraction: the route stage repairs on its nominal extraction, where the
   same synchronous reset path has +0.399 ns, and leaves two `sg13g2_buf_1`
@@ -138,7 +169,8 @@ signed off, the others were not. The records of the passes in between are
 
 Each row gives release 1.4 (commit `77a558a`, runs `tile-release-14-r3` and
 `top-release-14-r3` and the own checks of the same `make signoff`, record
-`runs/release-1.4.rst`).
+`runs/release-1.4.rst`). Release 1.5 has the same figures but for the rows of
+its ECO table above and the top's placed cells (20,495).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
