@@ -4,7 +4,8 @@ ECO 1: SLVERR and ID revision 0x02
 
 Release 1.5 is release 1.4 with one late change to the register file, made as
 an engineering change order on the routed top. An AXI4-Lite access to an
-unmapped address (0x1C to 0xFC) completes with SLVERR, and ``ID`` reads
+unmapped address (word addresses 7 to 63, byte addresses 0x1C to 0xFF)
+completes with SLVERR, and ``ID`` reads
 0x47435202. The interface document gives the rules (Register map, Write and
 read channels, When requests meet). The tile, the ports, the pins and the core
 domain do not change.
@@ -101,13 +102,19 @@ steps) and ``eco/gcr_eco1_finish.tcl``, run by ``make eco1``.
 Checks
 ------
 
-* The patched testbench (``eco/``) on the patched RTL, with a run of its own
-  for unmapped accesses, and mutants of the patched register file.
-* Equivalence of the ECO's netlist with the patched RTL, resynthesized, and
-  with the patched RTL itself.
-* The frozen comparison with release 1.4's final top: ports, pins, pin order,
-  outline, placement and clock tree kept, except for the cells and sinks that
-  the change adds or removes.
-* Scan shift through the changed chain, whose length grows by one per new
-  register, and the four-state start.
-* Sign-off of the ECO's top with release 1.4's limits, and the ECO targets.
+* The patched testbench on the patched RTL, with a run of its own for
+  unmapped accesses (``unmapped``), and the mutants check over the patched
+  RTL. Its draw is random, so a fault list of the testbench's own covers the
+  new lines (*Verification*, *Release 1.5 (ECO 1)*).
+* Equivalence of the ECO's netlist with the patched RTL, resynthesized
+  (``equiv``), and with the patched RTL itself (``rtl``).
+* The frozen comparison with release 1.4's final top. Ports, pins, pin order,
+  outline, placement and clock tree are kept, except for the two tie cells
+  that the change removes and the new register on the read data's clock.
+* Scan shift through every chain (the fabric chain grows from 81 to 82
+  registers), the four-state start, flat timing and the ECO stage's run time.
+* Sign-off of the ECO's top (``signoff/gcr_eco1.toml``) with release 1.4's
+  limits and the ECO's own goals.
+
+The figures are in the run record *ECO 1: SLVERR and ID 0x47435202 on
+release 1.4's routed top*.

@@ -22,7 +22,7 @@ The specification is in `doc/specification.rst`, the ports and registers in
 and model in `doc/verification.rst`, the constraints and flow in
 `doc/implementation.rst`, the project's own checks in `doc/own_checks.rst` and
 the notes for chip integration, with the pass-through pin order, in
-`doc/integration.rst`. Each run that decided something has a record in
+`doc/integration.rst`, and release 1.5's ECO in `doc/eco.rst`. Each run that decided something has a record in
 `runs/`, and `runs/runs.csv` is the table of runs. `runs/signoff.csv` is
 written by `signoff run --record` and holds the last recorded sign-off figures
 of each level: the tile's from release 1.3 (its build is unchanged since),
