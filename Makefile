@@ -35,7 +35,6 @@ function-tile:
 -include flow/gcr.mk
 -include flow/views.mk
 -include flow/checks.mk
--include flow/eco1.mk
 
 # Constraints and taps of each level on the database that CI placed
 early-tile: build/gcr_tile/results/3_place.odb
@@ -50,17 +49,15 @@ early: early-tile early-gcr
 # Everything that CI runs on each landing
 # The top is placed in a folder of its own against the placed tile's views,
 # so that CI needs no routed tile.
-ci: model cases function function-tile eco1-bench gcr_tile-place early-tile
+ci: model cases function function-tile gcr_tile-place early-tile
 	$(MAKE) GCR_BUILD=build/gcr-early GCR_TILE_ABSTRACT=build/gcr_tile/abstract_place \
 	    gcr-global-place early-gcr gcr-check-floorplan
 
-# Both levels to GDS and their views, release 1.4's ECO 1 and its views,
-# sign-off of each and the own checks
+# Both levels to GDS and their views, sign-off of each and the own checks
 # Every step runs, so that one miss does not hide another, and the target
 # fails when any of them failed. The top's run reads the tile's report.
 # The tile's sign-off runs beside the top's build, its output in
-# $(BUILD)/signoff-gcr_tile.log, and the sign-off of release 1.4's top beside
-# that of the ECO's, its output in $(BUILD)/signoff-gcr.log.
+# $(BUILD)/signoff-gcr_tile.log.
 signoff:
 	@$(MAKE) --no-print-directory gcr_tile views-gcr_tile
 	@status=0; \
@@ -70,14 +67,8 @@ signoff:
 	wait; cat $(BUILD)/signoff-gcr_tile.log; \
 	[ "$$(cat $(BUILD)/signoff-gcr_tile.status)" = 0 ] || status=1; \
 	[ $$built = 0 ] || { echo "signoff: the top's build failed"; exit 1; }; \
-	$(MAKE) --no-print-directory eco1 views-eco1 eco1-synth || { echo "signoff: the ECO's build failed"; exit 1; }; \
-	{ $(SIGNOFF) run signoff/gcr.toml -j 6 > $(BUILD)/signoff-gcr.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff-gcr.status; } & \
-	$(SIGNOFF) run signoff/gcr_eco1.toml -j 6 || status=1; \
-	wait; cat $(BUILD)/signoff-gcr.log; \
-	[ "$$(cat $(BUILD)/signoff-gcr.status)" = 0 ] || status=1; \
+	$(SIGNOFF) run signoff/gcr.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	$(MAKE) --no-print-directory check-own-eco1 || status=1; \
 	exit $$status
 
 clean:

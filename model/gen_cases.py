@@ -159,6 +159,14 @@ def format_bins():
         curve((16, 22), (22, 22), (22, 16)),
         curve((22, 16), (22, 10), (16, 10)),
     ]))
+
+    # d just below den on sample row 1, raw Q8.8. At row 29, d = 8, den = 10 and
+    # disc = 120 sits two below a square. At row 10, d = 1745, den = 1747, and the
+    # last two quotient bits decide a contribution of 6 or 7 at x = 2201.
+    bins.append((0x0D, [
+        (2623, 7527, 6515, 7512, 5098, 7512, 0),
+        (3069, 911, 2236, 2001, 2201, 2658, 0),
+    ]))
     return bins
 
 

@@ -132,32 +132,5 @@ for corner in slow fast; do
     done
 done
 
-# Run time of an ECO stage and its routing runs
-# CHECK_ECO_TIMES names a file for each step, holding its start and end in
-# seconds, beside the step's log of the same name. The steps together may
-# take CHECK_ECO_MINUTES, and their logs may hold one detailed routing run.
-if [ -n "${CHECK_ECO_TIMES:-}" ]; then
-    limit=${CHECK_ECO_MINUTES:-45}
-    total=0
-    routing_runs=0
-    for file in $CHECK_ECO_TIMES; do
-        [ -f "$file" ] || fail "ECO step time $file does not exist"
-        log=${file%.time}.log
-        [ -f "$log" ] || fail "ECO step log $log does not exist"
-        times=$(cat "$file")
-        set -- $times
-        [ $# -eq 2 ] && [ "$2" -ge "$1" ] 2>/dev/null || fail "ECO step time $file holds '$times', not a start and an end"
-        total=$((total + $2 - $1))
-        runs=$(grep -c 'DRT-0194' "$log" || true)
-        routing_runs=$((routing_runs + runs))
-        echo "TARGET ECO step $(basename "$file" .time): $(($2 - $1)) s, $runs detailed routing runs"
-    done
-    echo "TARGET ECO stage: $total s ($((total / 60)) min), at most $limit min; $routing_runs detailed routing runs, one allowed"
-    if [ $total -gt $((limit * 60)) ] || [ $routing_runs -ne 1 ]; then
-        echo "check-targets: the ECO stage misses its run time or routing target"
-        failed=1
-    fi
-fi
-
 [ $failed -eq 0 ] || fail "see the logs in $out"
 echo "check-targets: PASS"

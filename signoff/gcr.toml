@@ -85,8 +85,8 @@ reason = "scan flops are swapped in and the chains stitched by location after sy
 # Interface rules that leave ports constant or unread
 [[allow]]
 what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every AXI4-Lite response is OKAY, as the register map specifies"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 is always low"
 
 [[allow]]
 what = "unread_input"

@@ -7,7 +7,7 @@ module gcr_tb;
   localparam int MaxSegments = 65536;
   localparam int MaxBeats = 262144;
   localparam int MaxBins = MaxBeats / 256;
-  localparam int MaxCases = 4;
+  localparam int MaxCases = 8;
   localparam int BinAllowance = 128;
   localparam int IdleLimit = 6000;
   localparam int TailCycles = 640;
@@ -15,6 +15,7 @@ module gcr_tb;
   localparam int AxiWaitLimit = 64;
   localparam int ReadyWaitLimit = 64;
   localparam int StatusWaitLimit = 4000;
+  localparam int ReleaseOffsets = 6;
   localparam int ErrorLimit = 20;
   localparam int Never = 32'h7fff_ffff;
 
@@ -26,7 +27,12 @@ module gcr_tb;
   localparam logic [7:0] AddrBinCount = 8'h10;
   localparam logic [7:0] AddrStallCount = 8'h14;
   localparam logic [7:0] AddrId = 8'h18;
-  localparam logic [31:0] IdValue = 32'h4743_5201;
+  localparam logic [31:0] IdValue = 32'h4743_5202;
+  localparam int MappedWords = 7;
+
+  // Responses
+  localparam logic [1:0] OkayResponse = 2'b00;
+  localparam logic [1:0] SlaveErrorResponse = 2'b10;
 
   // Write channel orders
   localparam int Together = 0;
@@ -141,6 +147,21 @@ module gcr_tb;
 
   function automatic bit is_fabric_edge(input int index);
     return (index % 2) == 0;
+  endfunction
+
+  // Word addresses above ID are unmapped
+  function automatic bit is_unmapped(input logic [7:0] address);
+    return address[7:2] > AddrId[7:2];
+  endfunction
+
+  function automatic logic [1:0] address_response(input logic [7:0] address);
+    return is_unmapped(address) ? SlaveErrorResponse : OkayResponse;
+  endfunction
+
+  function automatic string response_name(input logic [1:0] response);
+    if (response === OkayResponse) return "OKAY";
+    if (response === SlaveErrorResponse) return "SLVERR";
+    return $sformatf("%b", response);
   endfunction
 
   // Run state and error reporting
@@ -433,11 +454,15 @@ module gcr_tb;
 
   // Marker segment and the 256 expected beats of the image
   function automatic void add_synthetic_bin(input logic [7:0] tag);
+    add_segment(make_segment(512, 4096, 700, 4096, 900, 4096, 1'b1, tag));
+    add_synthetic_beats(tag);
+  endfunction
+
+  function automatic void add_synthetic_beats(input logic [7:0] tag);
     int level;
     int sum;
     logic [3:0] mask;
     logic [47:0] pixels;
-    add_segment(make_segment(512, 4096, 700, 4096, 900, 4096, 1'b1, tag));
     for (int address = 0; address < 256; address++) begin
       for (int pixel = 0; pixel < 4; pixel++) begin
         sum = 0;
@@ -720,6 +745,14 @@ module gcr_tb;
       if (s_axil_rvalid && !(cycle >= r_open_edge && cycle < r_close_edge)) begin
         report_error("rvalid high with no read response due");
       end
+      if (!s_axil_bvalid && s_axil_bresp !== OkayResponse) begin
+        report_error($sformatf("bresp %s while bvalid is low, expected OKAY",
+                               response_name(s_axil_bresp)));
+      end
+      if (!s_axil_rvalid && s_axil_rresp !== OkayResponse) begin
+        report_error($sformatf("rresp %s while rvalid is low, expected OKAY",
+                               response_name(s_axil_rresp)));
+      end
       if (previous_bvalid && !previous_b_taken) begin
         if (!s_axil_bvalid) report_error("bvalid fell without a transfer");
         else if (s_axil_bresp !== previous_bresp) report_error("bresp changed while waiting");
@@ -859,7 +892,13 @@ module gcr_tb;
         finish_run();
       end
       wait_fabric_drive();
-      if (address_edge >= 0) s_axil_awvalid = 1'b0;
+
+      // The address lines change once the address is taken, so that a
+      // response decoded from the port instead of the held address shows.
+      if (address_edge >= 0) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = ~address;
+      end
       if (data_edge >= 0) s_axil_wvalid = 1'b0;
       if (order == AddressFirst && address_edge >= 0 && data_edge < 0 && !s_axil_wvalid
           && edge_index >= address_edge + 4) begin
@@ -885,7 +924,11 @@ module gcr_tb;
       if (s_axil_awready || s_axil_wready) report_error("write channel ready while a response is pending");
       if (s_axil_bvalid && s_axil_bready) begin
         b_close_edge = edge_index + 1;
-        if (s_axil_bresp != 2'b00) report_error($sformatf("bresp %0d", s_axil_bresp));
+        if (s_axil_bresp !== address_response(address)) begin
+          report_error($sformatf("write to 0x%02h answered %s, expected %s", address,
+                                 response_name(s_axil_bresp),
+                                 response_name(address_response(address))));
+        end
         last_activity = edge_index;
         break;
       end
@@ -934,6 +977,7 @@ module gcr_tb;
       wait_fabric_drive();
     end
     s_axil_arvalid = 1'b0;
+    s_axil_araddr = ~address;
 
     delay = response_delay;
     first_sample = 1'b1;
@@ -946,7 +990,15 @@ module gcr_tb;
       if (s_axil_rvalid && s_axil_rready) begin
         r_close_edge = edge_index + 1;
         data = s_axil_rdata;
-        if (s_axil_rresp != 2'b00) report_error($sformatf("rresp %0d", s_axil_rresp));
+        if (s_axil_rresp !== address_response(address)) begin
+          report_error($sformatf("read of 0x%02h answered %s, expected %s", address,
+                                 response_name(s_axil_rresp),
+                                 response_name(address_response(address))));
+        end
+        if (is_unmapped(address) && data !== 32'h0) begin
+          report_error($sformatf("read of unmapped 0x%02h returned 0x%08h, expected zero", address,
+                                 data));
+        end
         last_activity = edge_index;
         break;
       end
@@ -1582,6 +1634,439 @@ module gcr_tb;
     $display("axi: %0d stall cycles in heavy_light", value);
   endtask
 
+  // Unmapped addresses
+  //
+  // The bench keeps the value that each register should read. Each unmapped
+  // access is followed by a mapped one, so that a response code left over from
+  // the access before would show.
+  logic [31:0] register_value [MappedWords];
+  string       register_name [MappedWords] = '{"CTRL", "STATUS", "SEG_COUNT", "JOB_COUNT",
+                                               "BIN_COUNT", "STALL_COUNT", "ID"};
+
+  function automatic void note_register_write(input logic [7:0] address, input logic [31:0] data);
+    if (address[7:2] == AddrCtrl[7:2]) register_value[0] = {31'd0, data[0]};
+    if (address[7:2] >= AddrSegCount[7:2] && address[7:2] <= AddrStallCount[7:2]) begin
+      register_value[address[7:2]] = data;
+    end
+  endfunction
+
+  function automatic logic [31:0] expected_read(input logic [7:0] address);
+    return is_unmapped(address) ? 32'h0 : register_value[address[7:2]];
+  endfunction
+
+  task automatic expect_one_edge(input string what, input int write_edge, input int read_edge);
+    if (write_edge != read_edge) begin
+      report_error($sformatf("%s taken at edges %0d and %0d, expected one edge", what, write_edge,
+                             read_edge));
+    end
+  endtask
+
+  task automatic expect_every_register(input string what);
+    for (int word = 0; word < MappedWords; word++) begin
+      expect_register(8'(4 * word), register_value[word], {register_name[word], " ", what});
+    end
+  endtask
+
+  // A write and a read left waiting for a fabric reset. The write offers its
+  // address alone, or its data too, so that its response waits.
+  task automatic leave_requests_open(input logic [7:0] write_address, input bit with_data,
+                                     input logic [7:0] read_address);
+    bit read_taken;
+    bit write_taken;
+    int waited;
+    wait_fabric_drive();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = write_address;
+    s_axil_wvalid = with_data;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_wstrb = 4'hF;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = read_address;
+    read_taken = 1'b0;
+    write_taken = 1'b0;
+    waited = 0;
+    while (!read_taken || !write_taken) begin
+      wait_fabric_sample();
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_taken = 1'b1;
+        r_open_edge = edge_index + 1;
+        r_close_edge = Never;
+      end
+      if (s_axil_awvalid && s_axil_awready && (s_axil_wready || !with_data)) begin
+        write_taken = 1'b1;
+        if (with_data) begin
+          b_open_edge = edge_index + 1;
+          b_close_edge = Never;
+        end
+      end
+      waited += 1;
+      if (waited > AxiWaitLimit) begin
+        report_error("AXI requests not accepted before the fabric reset");
+        finish_run();
+      end
+      wait_fabric_drive();
+      if (read_taken) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = ~read_address;
+      end
+      if (write_taken) begin
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = ~write_address;
+        s_axil_wvalid = 1'b0;
+      end
+    end
+    last_activity = edge_index;
+
+    // Responses held while ready is low
+    repeat (3) begin
+      wait_fabric_sample();
+      if (!s_axil_rvalid) begin
+        report_error($sformatf("rvalid low while the read of 0x%02h waits, expected high",
+                               read_address));
+      end else if (s_axil_rresp !== address_response(read_address)) begin
+        report_error($sformatf("read of 0x%02h waits with %s, expected %s", read_address,
+                               response_name(s_axil_rresp),
+                               response_name(address_response(read_address))));
+      end else if (s_axil_rdata !== expected_read(read_address)) begin
+        report_error($sformatf("read of 0x%02h waits with 0x%08h, expected 0x%08h", read_address,
+                               s_axil_rdata, expected_read(read_address)));
+      end
+      if (with_data && !s_axil_bvalid) begin
+        report_error($sformatf("bvalid low while the write to 0x%02h waits, expected high",
+                               write_address));
+      end else if (with_data && s_axil_bresp !== address_response(write_address)) begin
+        report_error($sformatf("write to 0x%02h waits with %s, expected %s", write_address,
+                               response_name(s_axil_bresp),
+                               response_name(address_response(write_address))));
+      end
+    end
+    @(control_point);
+  endtask
+
+  // Fabric reset of four fabric cycles, which drops the requests left open
+  task automatic pulse_fabric_reset(output int release_edge);
+    int reset_start;
+    wait_fabric_control();
+    reset_start = edge_index;
+    fabric_reset_request = 1'b1;
+    fabric_low_edge = reset_start + 2;
+    fabric_high_edge = Never;
+    if (b_close_edge == Never) b_close_edge = fabric_low_edge;
+    if (r_close_edge == Never) r_close_edge = fabric_low_edge;
+    if (!ctrl_enable) enable_low_until = fabric_low_edge;
+    ctrl_enable = 1'b1;
+    register_value[0] = 32'h1;
+    while (edge_index < reset_start + 8) @(control_point);
+    release_edge = edge_index;
+    fabric_reset_request = 1'b0;
+    fabric_high_edge = release_edge + 2;
+  endtask
+
+  task automatic run_unmapped();
+    logic [7:0]  unmapped_address [11];
+    logic [7:0]  address;
+    logic [7:0]  mapped_address;
+    logic [31:0] data;
+    logic [31:0] read_value;
+    int          word;
+    int          effect_edge;
+    int          read_edge;
+    int          release_edge;
+    int          first_release;
+    unmapped_address = '{8'h1C, 8'h1F, 8'h20, 8'h3C, 8'h40, 8'h5D, 8'h7C, 8'h80, 8'hB6, 8'hFC,
+                         8'hFF};
+
+    // Reset values, ID and address bits 1:0
+    foreach (register_value[i]) register_value[i] = 32'h0;
+    register_value[0] = 32'h1;
+    register_value[6] = IdValue;
+    expect_every_register("reset value");
+    for (int i = 0; i < MappedWords; i++) begin
+      expect_register(8'(4 * i + 3), register_value[i],
+                      {register_name[i], " with address bits 1:0 set"});
+    end
+
+    // Writes to STATUS and ID in every order
+    for (int order = Together; order <= DataFirst; order++) begin
+      axi_write(AddrStatus, 32'hFFFF_FFFF, 4'hF, order, order + 1, effect_edge);
+      axi_write(8'h1B, 32'h0, 4'hF, order, 3 - order, effect_edge);
+      axi_write(AddrId, 32'hFFFF_FFFF, 4'hF, order, 0, effect_edge);
+    end
+    expect_register(AddrStatus, 32'h0, "STATUS after writes");
+    expect_register(AddrId, IdValue, "ID after writes");
+
+    // Every write order and response delay, mapped and unmapped in turn
+    foreach (unmapped_address[i]) begin
+      address = unmapped_address[i];
+      for (int order = Together; order <= DataFirst; order++) begin
+        axi_write(address, {address, 8'h5A, address, 8'hA4}, 4'hF, order, (i + order) % 5,
+                  effect_edge);
+        word = (3 * i + order) % MappedWords;
+        mapped_address = 8'(4 * word + order);
+        data = (word == 0) ? 32'h1 : {8'(i), 8'(order), 8'(word), 8'h3C};
+        axi_write(mapped_address, data, 4'hF, order, (i + order + 2) % 5, effect_edge);
+        note_register_write(mapped_address, data);
+      end
+      axi_read(address, i % 5, read_value, read_edge);
+      word = i % MappedWords;
+      axi_read(8'(4 * word), (i + 3) % 5, read_value, read_edge);
+      if (read_value !== register_value[word]) begin
+        report_error($sformatf("%s read after an unmapped read returns 0x%08h, expected 0x%08h",
+                               register_name[word], read_value, register_value[word]));
+      end
+    end
+    expect_every_register("after the unmapped sweep");
+
+    // Unmapped writes whose low address bits match a register, of all ones
+    // with CTRL.enable clear and of zeros with it set
+    write_register(AddrCtrl, 32'h0);
+    note_register_write(AddrCtrl, 32'h0);
+    for (int i = 0; i < MappedWords; i++) begin
+      axi_write(8'(4 * (i + 8)), 32'hFFFF_FFFF, 4'hF, i % 3, 0, effect_edge);
+      axi_write(8'(4 * (i + 16)), 32'hFFFF_FFFF, 4'hF, (i + 1) % 3, 0, effect_edge);
+      axi_write(8'(4 * (i + 32)), 32'hFFFF_FFFF, 4'hF, (i + 2) % 3, 0, effect_edge);
+    end
+    expect_every_register("after unmapped writes of all ones");
+    write_register(AddrCtrl, 32'h1);
+    note_register_write(AddrCtrl, 32'h1);
+    for (int i = 0; i < MappedWords; i++) begin
+      axi_write(8'(4 * (i + 8)), 32'h0, 4'hF, (i + 2) % 3, 0, effect_edge);
+      axi_write(8'(4 * (i + 16)), 32'h0, 4'hF, i % 3, 0, effect_edge);
+      axi_write(8'(4 * (i + 32)), 32'h0, 4'hF, (i + 1) % 3, 0, effect_edge);
+    end
+    expect_every_register("after unmapped writes of zeros");
+
+    // CTRL write beside an unmapped read
+    fork
+      axi_write(AddrCtrl, 32'h0, 4'hF, Together, 2, effect_edge);
+      axi_read(8'h1C, 1, read_value, read_edge);
+    join
+    note_register_write(AddrCtrl, 32'h0);
+    expect_one_edge("CTRL write and unmapped read", effect_edge, read_edge);
+
+    // Unmapped write beside a CTRL read
+    fork
+      axi_write(8'h20, 32'hFFFF_FFFF, 4'hF, Together, 1, effect_edge);
+      axi_read(AddrCtrl, 2, read_value, read_edge);
+    join
+    expect_one_edge("unmapped write and CTRL read", effect_edge, read_edge);
+    if (read_value !== 32'h0) begin
+      report_error($sformatf("CTRL read beside an unmapped write returns 0x%08h, expected 0x0",
+                             read_value));
+    end
+    expect_register(AddrCtrl, 32'h0, "CTRL after an unmapped write beside its read");
+
+    // Unmapped write beside an ID read
+    fork
+      axi_write(8'hFC, 32'hFFFF_FFFF, 4'hF, Together, 0, effect_edge);
+      axi_read(AddrId, 0, read_value, read_edge);
+    join
+    expect_one_edge("unmapped write and ID read", effect_edge, read_edge);
+    if (read_value !== IdValue) begin
+      report_error($sformatf("ID read beside an unmapped write returns 0x%08h, expected 0x%08h",
+                             read_value, IdValue));
+    end
+
+    // SEG_COUNT write beside a read of word 10, then a write of word 18
+    // beside a SEG_COUNT read
+    fork
+      axi_write(AddrSegCount, 32'h5555_AAAA, 4'hF, Together, 3, effect_edge);
+      axi_read(8'h28, 0, read_value, read_edge);
+    join
+    note_register_write(AddrSegCount, 32'h5555_AAAA);
+    expect_one_edge("SEG_COUNT write and unmapped read", effect_edge, read_edge);
+    fork
+      axi_write(8'h48, 32'h0, 4'hF, Together, 0, effect_edge);
+      axi_read(AddrSegCount, 3, read_value, read_edge);
+    join
+    expect_one_edge("unmapped write and SEG_COUNT read", effect_edge, read_edge);
+    if (read_value !== 32'h5555_AAAA) begin
+      report_error($sformatf("SEG_COUNT read beside an unmapped write returns 0x%08h, expected 0x%08h",
+                             read_value, 32'h5555_AAAA));
+    end
+    expect_every_register("after requests at one edge");
+    write_register(AddrCtrl, 32'h1);
+    note_register_write(AddrCtrl, 32'h1);
+
+    // Fabric reset with an unmapped write address held and an unmapped read
+    // waiting, then mapped requests in the first cycle after it
+    leave_requests_open(8'h80, 1'b0, 8'hFC);
+    pulse_fabric_reset(release_edge);
+    first_release = release_edge;
+    fork
+      axi_write(AddrJobCount, 32'h0000_7001, 4'hF, DataFirst, 1, effect_edge);
+      axi_read(AddrCtrl, 2, read_value, read_edge);
+    join
+    note_register_write(AddrJobCount, 32'h0000_7001);
+    if (read_edge != release_edge + 4) begin
+      report_error($sformatf("CTRL read after the fabric reset taken at edge %0d, expected %0d",
+                             read_edge, release_edge + 4));
+    end
+    if (read_value !== 32'h1) begin
+      report_error($sformatf("CTRL reads 0x%08h after the fabric reset, expected 0x1", read_value));
+    end
+
+    // Fabric reset with an unmapped write response and an ID read waiting,
+    // then unmapped requests in the first cycle after it
+    leave_requests_open(8'h3C, 1'b1, AddrId);
+    pulse_fabric_reset(release_edge);
+    fork
+      axi_write(8'h1C, 32'hFFFF_FFFF, 4'hF, Together, 2, effect_edge);
+      axi_read(8'h40, 3, read_value, read_edge);
+    join
+    expect_one_edge("unmapped write and read after the fabric reset", effect_edge, read_edge);
+    if (read_edge != release_edge + 4) begin
+      report_error($sformatf("unmapped read after the fabric reset taken at edge %0d, expected %0d",
+                             read_edge, release_edge + 4));
+    end
+    expect_every_register("after the fabric resets");
+
+    // Counters for the idle tail
+    final_segments = register_value[AddrSegCount[7:2]];
+    final_spans = register_value[AddrJobCount[7:2]];
+    final_bins = register_value[AddrBinCount[7:2]];
+    $display("unmapped: %0d unmapped addresses swept, fabric resets released at edges %0d and %0d",
+             $size(unmapped_address), first_release, release_edge);
+  endtask
+
+  // STATUS against the segment and the stall that it reports
+  //
+  // One left-edge line over all 32 rows is a whole bin of 256 jobs, so the
+  // sequencer holds it for at least 256 cycles after seg_in takes it, with
+  // nothing behind it in seg_in or setup. Then the three small bins of
+  // heavy_light, six times, with the output let go one cycle later each time,
+  // so that one STATUS read falls on the first cycle without the stall.
+  // STALL_COUNT, read during the stall and after the drain, places that cycle.
+  task automatic run_status();
+    int index;
+    int first_seg;
+    int taken_edge;
+    int accept_edge;
+    int samples;
+    int poll_start;
+    int count_cycle;
+    int free_cycle;
+    int hits;
+    int hits_before;
+    int after;
+    int sample_cycle [$];
+    logic [31:0] sample_status [$];
+    logic [31:0] status;
+    logic [31:0] stalls_before;
+    logic [31:0] stalls_after;
+
+    // Sequencer alone busy
+    index = new_case("long_segment");
+    first_seg = seg_fill;
+    clear_synthetic();
+    add_edge_line(0, 31, 1);
+    seg_mem[seg_fill - 1][104:96] = {8'hC1, 1'b1};
+    add_synthetic_beats(8'hC1);
+    extend_case(index, first_seg, case_beat_base[index]);
+    start_case(index);
+    while (seg_edge[case_seg_base[index]] < 0) @(control_point);
+    taken_edge = seg_edge[case_seg_base[index]];
+    samples = 0;
+    do begin
+      axi_read(AddrStatus, 0, status, accept_edge);
+      if (accept_edge - 1 <= taken_edge + 255) begin
+        samples += 1;
+        if (!status[0]) begin
+          report_error($sformatf("STATUS.seg_busy clear %0d cycles after a segment of 256 jobs was taken",
+                                 accept_edge - 1 - taken_edge));
+        end
+      end
+    end while (accept_edge - 1 <= taken_edge + 255);
+    finish_case(index);
+    $display("status: %0d STATUS reads while the segment of 256 jobs was inside", samples);
+
+    // Stall released at each offset
+    hits = 0;
+    for (int offset = 0; offset < ReleaseOffsets; offset++) begin
+      base_segments = final_segments;
+      base_spans = final_spans;
+      base_bins = final_bins;
+      index = new_case($sformatf("stall_release_%0d", offset));
+      first_seg = seg_fill;
+      clear_synthetic();
+      add_edge_line(2, 3, 1);
+      add_synthetic_bin(8'hD0 + 8'(3 * offset));
+      clear_synthetic();
+      add_edge_line(10, 10, -1);
+      add_synthetic_bin(8'hD1 + 8'(3 * offset));
+      clear_synthetic();
+      add_synthetic_bin(8'hD2 + 8'(3 * offset));
+      extend_case(index, first_seg, case_beat_base[index]);
+      sink_hold = 1'b1;
+      start_case(index);
+      wait_segments_taken(case_segments[index]);
+      wait_status(32'h0E, 32'h0E, "with the output held", status);
+      axi_read(AddrStallCount, 0, stalls_before, accept_edge);
+      count_cycle = accept_edge - 1;
+
+      // STATUS read back to back from the fabric edge poll_start, with the
+      // output let go at poll_start + offset
+      sample_cycle.delete();
+      sample_status.delete();
+      poll_start = edge_index;
+      after = -1;
+      fork
+        begin
+          while (edge_index < poll_start + offset) @(control_point);
+          sink_hold = 1'b0;
+        end
+        begin
+          while (after != 0) begin
+            axi_read(AddrStatus, 0, status, accept_edge);
+            sample_cycle.push_back(accept_edge - 1);
+            sample_status.push_back(status);
+            if (after < 0 && !status[1]) after = 2;
+            if (after > 0) after -= 1;
+            if (edge_index - poll_start > StatusWaitLimit) begin
+              report_error("the stall did not end after the output was let go");
+              finish_run();
+            end
+          end
+        end
+      join
+      finish_case(index);
+      axi_read(AddrStallCount, 0, stalls_after, accept_edge);
+
+      // The stall lasted from before count_cycle to free_cycle - 1
+      free_cycle = count_cycle + int'(stalls_after - stalls_before);
+      hits_before = hits;
+      foreach (sample_cycle[i]) begin
+        if (sample_cycle[i] < free_cycle && !sample_status[i][1]) begin
+          report_error($sformatf("STATUS.stall clear at cycle %0d, the stall ended at cycle %0d",
+                                 sample_cycle[i], free_cycle));
+        end
+        if (sample_cycle[i] >= free_cycle && sample_status[i][1]) begin
+          report_error($sformatf("STATUS.stall set at cycle %0d, the stall ended at cycle %0d",
+                                 sample_cycle[i], free_cycle));
+        end
+        if (sample_cycle[i] == free_cycle) begin
+          hits += 1;
+          if (sample_status[i][3:2] != 2'b01 && sample_status[i][3:2] != 2'b10) begin
+            report_error($sformatf("STATUS.held 2'b%b in the first cycle without the stall, expected one buffer",
+                                   sample_status[i][3:2]));
+          end
+        end
+        if (sample_cycle[i] == free_cycle + 1 && sample_status[i][3:2] != 2'b11) begin
+          report_error($sformatf("STATUS.held 2'b%b in the second cycle without the stall, expected both",
+                                 sample_status[i][3:2]));
+        end
+      end
+      $display("status: output let go at cycle %0d, stall ended at cycle %0d, STATUS read at %0d cycles, %0d of them the first without the stall",
+               poll_start + offset, free_cycle, sample_cycle.size(), hits - hits_before);
+    end
+    if (hits == 0) begin
+      report_error($sformatf("no STATUS read fell on the first cycle without the stall in %0d tries",
+                             ReleaseOffsets));
+    end
+  endtask
+
   // Idle tail
   //
   // A bin that the block makes up, for example from the segment left in
@@ -1686,6 +2171,8 @@ module gcr_tb;
       "fabric_reset": run_fabric_reset();
       "axi":          run_axi();
       "workload":     run_workload();
+      "unmapped":     run_unmapped();
+      "status":       run_status();
       default:        report_error({"unknown test ", test_name});
     endcase
 
