@@ -10,6 +10,12 @@ completes with SLVERR, and ``ID`` reads
 read channels, When requests meet). The tile, the ports, the pins and the core
 domain do not change.
 
+This document describes release 1.5 as built from commit ``d2d1dab``. The
+files it names under ``eco/``, ``flow/eco1.mk``, ``signoff/gcr_eco1.toml`` and
+``designs/gcr_eco1.json`` are in that commit. Later commits apply both patches
+to ``rtl/`` and ``tb/`` for the next base layers, and the ECO's build has left
+them, because its patches no longer apply there.
+
 Logic change
 ------------
 

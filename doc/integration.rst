@@ -487,14 +487,20 @@ buffer. Like every AXI4-Lite port, they carry no arc in the Liberty views of
 either release, because their clock is made inside the block; the views'
 753 timing arcs are the same in both. Bit 0 of both responses stays tied low.
 
-Release 1.5 is signed off (commit ``d2d1dab``, tag ``release-1.5``, run
+Release 1.5 is signed off (commit ``d2d1dab``, run
 ``top-release-15-r1``, run record *ECO 1: SLVERR and ID 0x47435202 on release
 1.4's routed top*). Setup at slow is +0.655 ns as before, hold at fast is
 +0.100 ns in the functional mode and +0.090 ns in the shift mode (release
 1.4: +0.097 and +0.026 ns), and the workload's power is 156.147 mW.
-``make views-eco1`` writes the same set of views as release 1.4's into
-``build/gcr_eco1/views/``, and these are the views to hand off for release
-1.5.
+At commit ``d2d1dab``, ``make views-eco1`` writes the same set of views as
+release 1.4's into ``build/gcr_eco1/views/``, and these are the views to hand
+off for release 1.5. The repository holds no tags; ``git tag release-1.5
+d2d1dab`` and ``git tag release-1.4 77a558a`` make them in a checkout.
+
+From the commit after release 1.5, main carries release 1.5's function in
+its RTL for the next base layers. That RTL is not built or signed off yet,
+and ECO 1's build (``make eco1``, ``make views-eco1``) is only in
+``d2d1dab``, because its patches no longer apply to main's RTL.
 
 Open items
 ----------
@@ -503,8 +509,9 @@ The block is signed off at both levels: release 1.4 (commit ``77a558a``)
 gives ``SIGNOFF PASS`` for ``gcr_tile`` and ``gcr`` from one ``make
 signoff`` (run record *Release 1.4: the top closed before routing, with a
 designed clock root and pin plan*), and its views are the ones ``make views``
-writes from it. Release 1.5 (commit ``d2d1dab``) is signed off the same way,
-with its ECO, and its views are those of ``make views-eco1``. The items below
+writes from it at that commit. Release 1.5 (commit ``d2d1dab``) is signed
+off the same way, with its ECO, and its views are those of ``make
+views-eco1`` at that commit. The items below
 are release 1.4's; in release 1.5 only the shift mode's hold margin changed,
 to +0.090 ns. What is left for integration to know:
 

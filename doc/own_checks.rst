@@ -60,7 +60,7 @@ following must be known: ``seg_ready``, ``cov_valid``, the five AXI ready and
 valid outputs, ``scan_out`` and the tiles' ``upd_valid``, plus ``cov_data``,
 ``s_axil_rdata`` and the responses whenever their valid is high. Both
 responses must also be known in every cycle from cycle 4 on, whatever their
-valid, because release 1.5 gates them with it (release 1.4 ties them low). The
+valid, because they are gated with it (release 1.4 tied them low). The
 pass-through outputs must be known two cycles after their inputs are. The run
 also requires that a handshake output is unknown before the first edge (all
 seven are), which shows that the simulation is four-state, and that every
@@ -165,12 +165,6 @@ Other targets
    * - delay cells
      - ``sg13g2_dlygate*`` instances of the final top
      - at most 400; antenna diodes are counted and not judged
-   * - ECO stage
-     - with ``CHECK_ECO_TIMES`` set (``make check-own-eco1``): the start and
-       end of each ECO step, which make writes beside its log, and the
-       detailed routing runs (``DRT-0194``) in those logs
-     - the steps from release 1.4's final database to the ECO's GDS together
-       within 45 minutes, and one detailed routing run
 
 Before the top is routed its clock wires are estimated as the top's flow
 estimates them, on Metal4 and Metal5. The tile's figures alone include the
@@ -418,8 +412,8 @@ readings was not looked into. The delay-cell target failed on a real build: the 
 in the top, more than 400``.
 
 The check of both responses in every cycle, on a copy of release 1.5's
-patched RTL in which ``s_axil_rresp`` was not gated with ``s_axil_rvalid``
-(the same check passed on the patched RTL and on release 1.4's):
+RTL in which ``s_axil_rresp`` was not gated with ``s_axil_rvalid``
+(the same check passed on release 1.5's RTL and on release 1.4's):
 
 .. code-block:: console
 
@@ -430,20 +424,11 @@ patched RTL in which ``s_axil_rresp`` was not gated with ``s_axil_rvalid``
    XPROP FAIL 98 unknown output values
    check-xprop: FAIL, see xprop_bad/sim.log
 
-The ECO stage target, on ``top-eco1-t2``'s databases with step times in which
-the route step took 50 minutes and a second detailed routing run in the
-finish step's log:
-
-.. code-block:: console
-
-   TARGET ECO step eco1_route: 3000 s, 1 detailed routing runs
-   TARGET ECO step eco1_finish: 57 s, 1 detailed routing runs
-   TARGET ECO stage: 3097 s (51 min), at most 45 min; 2 detailed routing runs, one allowed
-   check-targets: the ECO stage misses its run time or routing target
-   check-targets: FAIL, see the logs in /tmp/eco/targets_bad
-
-A missing step time ended in ``check-targets: FAIL, ECO step time
-build/gcr_eco1/logs/eco1_edit.time does not exist`` on the ECO's first trial.
+Release 1.5 (commit ``d2d1dab``) also timed its ECO stage in
+``check-targets``, with ``CHECK_ECO_TIMES`` naming each step's start and end:
+the steps from release 1.4's final database to the ECO's GDS within 45
+minutes and one detailed routing run. That part left the script with the
+ECO's build, and its failing run is in that commit's copy of this document.
 
 Missing inputs were tried too: a missing database, a final database without
 parasitics, a CTS database that is only placed, ``PDK_ROOT`` unset and a

@@ -157,11 +157,13 @@ counts.
        lines both ways, curves leaving on all four sides, segments without a
        sample row, horizontal segments, a clamped middle point, the flat
        start, coordinates at -128 and +127.996, g clamped to 7, reserved bits
-       set, the quotient at d = den on each sample row, a closed ring
-     - 113
-     - 3,584
-     - 5,242
-     - 14
+       set, the quotient at d = den on each sample row, a closed ring, d just
+       below den (d = 8 and den = 10 with the discriminant two below a square,
+       d = 1,745 and den = 1,747)
+     - 115
+     - 3,840
+     - 5,296
+     - 15
    * - ``hazard``
      - one-job and marker-only bins between normal bins, bins that meet at
        word 103 adjacent and across an empty bin, two one-job segments on one
@@ -202,7 +204,7 @@ counts.
      - 45,054
      - 32
 
-The cases hold 24,832 beats in all. The random cases have 14 bins each to keep
+The cases hold 25,088 beats in all. The random cases have 14 bins each to keep
 the total near 25,000.
 
 Bin 0x0C of ``format`` makes the divider take its d >= den path on every sample
@@ -472,6 +474,26 @@ Runs
      - case ``workload``, ``seg_valid`` and ``cov_ready`` always high, the bin
        bound, and ``FIGURE span_rate``
      - R5, throughput
+   * - ``unmapped``
+     - reads and writes of unmapped and mapped addresses in every order, with
+       their responses, described under *Register responses* below
+     - SLVERR, ``ID``, responses while idle
+   * - ``status``
+     - a bin of one left-edge line over all 32 rows (256 jobs, last-in-bin flag
+       on the line itself): every ``STATUS`` read from the edge that takes the
+       segment to 255 cycles later must show ``seg_busy``. Then the three
+       bins of ``heavy_light``'s second part, six times, with ``cov_ready``
+       held low until ``STATUS`` shows the stall and both buffers held.
+       ``STALL_COUNT`` is read, ``STATUS`` is then read back to back (every
+       six core cycles) while ``cov_ready`` is released 0 to 5 cycles after
+       the first read, and ``STALL_COUNT`` is read again once the bins have
+       drained. The two counts place the first cycle without the stall
+       exactly. Every ``STATUS`` read before it must show ``stall`` and every
+       read from it on must not. The read that falls on that cycle must show
+       one buffer held, because the waiting bin reads its buffer only at the
+       next edge, and a read of the cycle after it both. At least one of the
+       six tries must read the first cycle
+     - ``STATUS`` timing at the end of a stall
 
 The bin bound catches a deadlock or a lost bin long before the watchdog. Bin n
 gets J_n slot cycles, which is the sum over its segments of
@@ -492,8 +514,8 @@ Register tests
 ~~~~~~~~~~~~~~
 
 The ``axi`` run starts with the reset values of every register, ``ID``
-(0x47435201), reads at 0x1B and 0x02 (address bits 1:0 ignored), and reads of
-unmapped addresses. It then checks:
+(0x47435202), reads at 0x1B and 0x02 (address bits 1:0 ignored), and reads of
+unmapped addresses, which return zero with SLVERR. It then checks:
 
 * ``CTRL`` writes with byte strobes 1110, 0000, 0001 and 1111, and that bits
   31:1 read zero.
@@ -565,12 +587,15 @@ Choices where the documents are silent
 Results on the RTL
 ~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/gcr.toml --only lock,design,bench`` passed the lock,
-design and bench checks (12 of 12 bench items) and ended with SIGNOFF PARTIAL,
-because the other checks were left out. It reported ``bench_span_rate`` =
-0.999 and 7.09 s of simulation for the nine runs together. The command builds
-the RTL with Verilator 5.046 and the kit's cell and SRAM models. The core cycles
-below are those at which each run ended, from its log.
+``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 2``
+(``make function`` with two jobs) on release 1.5's RTL at commit ``95b52a9``
+passed the lock, design, bench, coverage and mutants checks (14 of 14 bench
+items) and ended with SIGNOFF PARTIAL, because the other checks were left
+out. It reported
+``bench_span_rate`` = 0.999 and 4.26 s of simulation for the eleven runs
+together. The command builds the RTL with Verilator 5.046 and the kit's cell
+and SRAM models. The core cycles below are those at which each run ended,
+from its log.
 
 .. list-table::
    :header-rows: 1
@@ -581,8 +606,8 @@ below are those at which each run ended, from its log.
      - Notes
    * - ``format``
      - pass
-     - 7,762
-     - 3,840 beats, 256 of them from the flat starts
+     - 8,024
+     - 4,096 beats, 256 of them from the flat starts
    * - ``hazard``
      - pass
      - 5,598
@@ -616,74 +641,174 @@ below are those at which each run ended, from its log.
      - pass
      - 46,818
      - 45,054 span updates in 45,104 cycles, span rate 0.999
+   * - ``unmapped``
+     - pass
+     - 3,490
+     - 11 unmapped addresses swept
+   * - ``status``
+     - pass
+     - 7,624
+     - 43 reads while the segment of 256 jobs was inside. Each stall ended
+       255 cycles after ``cov_ready`` was let go, and the try with the
+       release 4 cycles after the first read read the first cycle without
+       the stall
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels were run with the same bench on the RTL:
+Both levels were run with the same bench on release 1.5's RTL, at commit
+``95b52a9``, which brought that RTL into ``rtl/``:
 
-* ``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 4``
-* ``signoff run signoff/gcr_tile.toml --only lock,design,bench,coverage,mutants -j 4``
+* ``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 2``
+* ``signoff run signoff/gcr_tile.toml --only lock,design,bench,coverage,mutants -j 2``
+* ``signoff run CONFIG --only mutants --seed N -j 2`` for each of the two
+  configurations and N = 2, 3 and 4, each with its own ``--out``
 
-Both ended with SIGNOFF PARTIAL, with all five checks passed. The tile's runs
-judge all four instances through ``gcr``.
+All eight ended with SIGNOFF PARTIAL, with every check that they ran passed.
+The tile's runs judge all four instances through ``gcr``. Coverage is 557 of
+557 lines and 192 of 192 branches at ``gcr`` and 159 of 159 lines and 37 of
+37 branches at ``gcr_tile``. The command draws 30 mutants over all modules and 20 more in
+control logic, and numbers them in each draw, so a number names a mutant only
+together with its level and draw. A mutant that its proof shows to change no
+output is replaced (equivalent), and so is one that a rule sets aside.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Lines
-     - Branches
+   * - Level and draw
      - Mutants caught
      - Control mutants caught
+     - Replaced
      - Survivors
-   * - ``gcr``
-     - 556 of 556
-     - 192 of 192
+   * - ``gcr``, default
      - 30 of 30
      - 19 of 20
-     - 1 (number 91)
-   * - ``gcr_tile``
-     - 159 of 159
-     - 37 of 37
+     - 12 (set aside by rule: a clock gate's test pin, scan mode only)
+     - 91
+   * - ``gcr``, ``--seed 2``
+     - 30 of 30
+     - 20 of 20
+     - none
+     - none
+   * - ``gcr``, ``--seed 3``
+     - 29 of 30
+     - 20 of 20
+     - 7 (equivalent)
+     - 0
+   * - ``gcr``, ``--seed 4``
+     - 29 of 30
+     - 20 of 20
+     - 2 (equivalent)
+     - 16
+   * - ``gcr_tile``, default
      - 30 of 30
      - 19 of 20
-     - 1 (number 105)
+     - none
+     - 105
+   * - ``gcr_tile``, ``--seed 2``
+     - 28 of 30
+     - 19 of 20
+     - none
+     - 7, 17, 93
+   * - ``gcr_tile``, ``--seed 3``
+     - 29 of 30
+     - 19 of 20
+     - 24 (equivalent)
+     - 3, 94
+   * - ``gcr_tile``, ``--seed 4``
+     - 30 of 30
+     - 19 of 20
+     - none
+     - 98
 
-At the top the command also set aside one draw without proof and drew another
-in its place (mutant 12, the test pin of a clock gate stuck at 0, which shows
-only in scan mode). The same two survivors were left before and after the
-change to the ``core_reset`` run, and every other mutant was caught in both.
-An earlier run of the same draw, before the end-of-run checks, the held bins
-and the counter wrap were added, also left mutants 6 and 93 alive at the top.
+Before this bench and case, the same draws on the same RTL left four more
+survivors, which are now caught:
 
 .. list-table::
    :header-rows: 1
 
-   * - Level and number
+   * - Level, draw and number
+     - Change
+     - Caught by
+   * - ``gcr`` ``--seed 3`` 109
+     - ``gcr_bin_buffer.sv`` line 52, ``stall_q`` stuck at 0 in ``bin_start``,
+       so the waiting bin takes its buffer at the edge at which the stall
+       falls, one edge early
+     - ``status``: ``STATUS.held 2'b11 in the first cycle without the
+       stall, expected one buffer``
+   * - ``gcr`` ``--seed 3`` 24
+     - ``gcr_tile.sv`` line 330, ``den_sum[1]`` stuck at 0 in the comparison
+       with d in ``u_tile1``
+     - ``format``, bin 0x0D: at row 29, sample row 1, d = 8 and den = 10,
+       and the mutant takes d >= den (t = 65535 instead of 52428); three
+       beats differ
+   * - ``gcr`` ``--seed 4`` 26
+     - ``gcr_setup.sv`` line 297, bit 1 of the constant addend inverted, so
+       ``bb`` is by^2 + 2
+     - ``format``, bin 0x0D: at row 29, sample row 1, the discriminant 120
+       becomes 122 and den 11 instead of 10; two beats differ
+   * - ``gcr_tile`` ``--seed 3`` 18
+     - ``gcr_tile.sv`` line 410, bit 4 of ``divide_stage[6].rem`` inverted
+     - ``format``, bin 0x0D: at row 10, sample row 1 (d = 1,745, den =
+       1,747), the last quotient bits give t = 65461 instead of 65460 and a
+       contribution of 7 instead of 6; one beat differs
+
+Mutant 18 is caught by a single beat at a rounding step, so a change to bin
+0x0D of ``format`` must be checked against it again. The two segments of bin
+0x0D were found by a search in a copy of the reference model, kept outside
+the project, in which each mutant was emulated at the divider's step level.
+Each of the four was then run on the command's mutated netlist of its draw
+and failed, and the same netlists with no mutant passed.
+
+The survivors, and why we list them rather than test them. They are our
+reasoning from the RTL and the interface, and for some a search or a run as
+noted, not a proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw and number
      - Change
      - Status
-   * - ``gcr`` 6
-     - ``gcr_setup.sv`` line 180, the hold value of ``u_setup.c_valid`` stuck
-       at 1, so stage c becomes valid during any stall that finds it empty
-     - killed by ``heavy_light``: the lone marker bin stalls with setup empty,
-       the block sends that marker again, and a bin of tag 0xB3 appears with no
-       beat expected
-   * - ``gcr`` 93
-     - ``gcr_regs.sv`` line 222, bit 23 of ``job_count + 1`` inverted
-     - killed by ``axi``: after the wrap ``JOB_COUNT`` reads 0xFF00008C
-       instead of 0x8C
-   * - ``gcr`` 91
+   * - ``gcr`` default 91
      - ``gcr_bin_buffer.sv`` line 154, ``drain_capture_buffer == b`` stuck at 1
        in the capture enable of macro (0, 2)
      - survivor, extra loads of a capture register that nothing reads
-   * - ``gcr_tile`` 105
+   * - ``gcr`` ``--seed 3`` 0
+     - ``gcr_tile_divide.sv`` line 26, bit 17 of ``shifted - {1'b0, den}``
+       stuck at 0 in step 1 of ``u_tile1.divide_stage[6]``
+     - survivor, the remainder stays below 2^17
+   * - ``gcr`` ``--seed 4`` 16
+     - ``gcr.sv`` line 157, ``sequencer_busy`` stuck at 0 in
+       ``STATUS.seg_busy``
+     - survivor, shows only in the cycle after a lone segment's last job
+       leaves setup, whose timing the documents leave open
+   * - ``gcr_tile`` default 105
      - ``gcr_tile.sv`` line 397, the reset of ``divide_stage[1].valid`` lost
      - survivor, reachable only by a core reset shorter than the interface
        allows
-
-We list both survivors rather than test them, for the reasons below. They are
-our reasoning from the RTL and the interface, not a proof.
+   * - ``gcr_tile`` ``--seed 2`` 93
+     - ``gcr_tile.sv`` line 147, the reset of ``dist_valid`` lost
+     - as 105
+   * - ``gcr_tile`` ``--seed 3`` 94
+     - ``gcr_tile.sv`` line 101, the reset of ``edge_valid`` lost
+     - as 105
+   * - ``gcr_tile`` ``--seed 4`` 98
+     - ``gcr_tile.sv`` line 267, the reset of ``root_stage[3].valid`` lost
+     - as 105
+   * - ``gcr_tile`` ``--seed 3`` 3
+     - ``gcr_tile_divide.sv`` line 26, ``den[17]`` stuck at 0 in the
+       subtraction of step 1 of ``divide_stage[1]``
+     - survivor, den stays below 2^17
+   * - ``gcr_tile`` ``--seed 2`` 7
+     - ``gcr_tile.sv`` line 510, ``cross_sum[34]`` (bit 18 of the crossing x)
+       stuck at 0
+     - survivor, changes only a negative x, which every lane clamps
+   * - ``gcr_tile`` ``--seed 2`` 17
+     - ``gcr_clock_gate.sv`` line 9, the clock input of the gate of
+       ``root_stage[2]`` inverted
+     - survivor, one cycle less tile latency in a zero-delay simulation and
+       a setup failure in a layout
 
 Mutant 91 makes the capture register of macro (0, 2) load whenever the resolve
 captures a word of buffer 1 while buffer 0 waits in ``DRAIN``. Only two units
@@ -697,6 +822,48 @@ the buffer becomes ``FULL``, so none of its values is still waiting when buffer
 0 reaches ``DRAIN``. The extra loads therefore overwrite a value that nobody
 reads again. The command's proof found no difference in the frames it reached
 and stopped undecided.
+
+Mutants 0 and 3 need a value of 2^17 (131,072) or more in the divider, and no
+row that a segment crosses gives one. Setup orients and clamps every segment,
+so 0 <= by <= h with h = ymax - ymin <= 65,535, and ay = h - 2 by. On a
+crossed row 0 <= d < h, and disc = by^2 + ay d lies between by^2 and
+(h - by)^2, so den = by + s is at most max(2 by, h), which is at most
+131,070. Because den grows with by, its largest value on a crossed row comes
+at by = h: 65,535 + isqrt(65,535 x 32,735) = 111,852, for q0y = -128,
+q1y = q2y = 127.996 and sample row 0 of row 0. Every restoring step leaves a
+remainder below den, so bit 17 of the difference that a step takes is 0
+(mutant 0), and bit 17 of den is 0 (mutant 3). The two special loads change
+nothing either. With den = 0 every step fits whatever the remainder holds, so
+t stays 65535, and with den = 1 the remainder stays 0. A row that the segment
+does not cross can give larger values, but its lanes send 0 whatever t is.
+
+Mutant 7 clears bit 18 of the crossing x, because ``cross_x`` is
+``cross_sum[35:16]``. The curve is a convex combination of its control
+points, and the two truncating shifts move x down by less than two units, so
+on a crossed row x lies between -32,770 and 32,767. Bit 18 is therefore set
+only when x is negative, and the mutant then moves x down by 262,144 without
+leaving the 20-bit range. For every lane the distance (c + 1) x 256 - x is
+above 256 both before and after the change, so every lane clamps to the full
+16. We emulated mutants 0, 3 and 7 in a copy of the reference model and ran
+120,000 segments (about 8.7 million crossings): segments with coordinates
+anywhere in the Q8.8 range, tall segments whose middle point sits at an end,
+and flat starts on every sample row. Mutants 0 and 3 never changed t. Mutant
+7 changed x on 4.3 million crossings and no lane. The largest den seen was
+111,519. Mutant 7 was not run on the command's mutated netlist.
+
+Mutant 16 drops the sequencer's broadcast register from ``STATUS.seg_busy``.
+While the sequencer walks a segment, setup's output register still holds it,
+so ``seg_busy`` is set anyway. Only the broadcast register is left in the
+cycle after the segment's last job leaves setup, and only when nothing
+follows in setup or the segment input, or for longer when a stall freezes
+exactly that state. The mutant then reads 0 one cycle early. The ``status``
+run reads ``STATUS`` throughout a lone segment of 256 jobs, and the mutant
+passes it, because none of its reads falls on that cycle with an expected
+value: the specification fixes no latency from ``seg_*`` to the broadcast
+register, so the bench cannot tell which cycle is the last one with the
+segment inside. A test would have to pin that latency. Software that polls
+``seg_busy`` to see the input side drained sees the same result one cycle
+earlier.
 
 Mutant 105 lets ``divide_stage[1].valid`` follow ``divide_stage[0].valid`` at
 reset edges too. The tile's reset is the top's registered core reset, which is
@@ -712,6 +879,55 @@ not apply it. The ``core_reset`` run resets the block during a stall with jobs
 in the tiles, and the mutant passes it too. Bin 0x0C of ``format``
 (d >= den on every sample row) was added for the divider's other path, and it
 does not touch this mutant.
+
+Mutants 93 and 98 are of the same kind. Mutant 93 lets ``dist_valid`` follow
+``edge_valid`` at reset edges, and mutant 98 lets ``root_stage[3].valid``
+follow ``root_stage[2].valid``. In both, the stage in front keeps its own
+reset, so the argument for 105 holds unchanged: the first enabled reset edge
+clears the stage in front, the second clears the mutated stage, and a legal
+reset gives the tile at least three enabled edges. Mutant 94 lets
+``edge_valid`` follow ``job_valid``, the sequencer's broadcast register. That
+register runs on the ungated core clock and its reset wins over ``stall``, so
+it is 0 from the first edge at which the registered reset is low, even when
+that edge is stalled. ``stall_q`` is cleared at the same edge, so the next
+edge is enabled and ``edge_valid`` takes the cleared ``job_valid`` there.
+
+We checked these counts on a copy of the bench, kept outside the project, in
+which the ``core_reset`` run's reset was cut short. A one-cycle reset, taken
+while jobs were flowing and ``stall_q`` was low, failed with each of 93, 94
+and 98 and passed on the design: the job that the mutant kept either raised
+``JOB_COUNT`` by one or, when it was a bin's first slot, held a buffer in
+``ACCUM`` until the watchdog ended the run. A two-cycle reset passed with all
+three mutants, with and without a stall at its first edge. A one-cycle reset
+inside the run's stall fails on the design itself, because no tile edge is
+enabled during it. The ``core_reset`` run as written passes with all three.
+
+Mutant 17 feeds the inverted core clock to the clock gate of
+``root_stage[2]``. The kit's gate loads its enable latch while its clock input
+is low and passes the clock while that input is high. With the input
+inverted, the stage loads at the falling edge, with the same enable that the
+other stages use at the next rising edge. In a zero-delay simulation the
+stage therefore takes ``root_stage[1]``'s new value half a cycle after the
+rising edge, and ``root_stage[3]`` takes it at the next rising edge. One
+stage becomes transparent, so every update leaves the tile one enabled edge
+earlier, with the same values and the same response to ``stall``. The
+interface fixes the tile's latency only as a fixed number of enabled cycles,
+and the top does not depend on its value. All runs of that time pass with the
+mutant, with every beat one edge earlier (the last beat of ``hazard`` at edge
+4,162 instead of 4,163). A test could catch it only by pinning a latency that
+the specification leaves open. In a layout the same change would fail timing:
+``root_stage[1]`` to ``root_stage[2]`` is the tile's critical path, with
++0.267 ns of setup slack at slow in release 1.5's sign-off, and capture at the
+falling edge takes half of the 7.5 ns period from it (an estimate; no timing
+run was made with the change).
+
+The command's proof, from a start of zeros with the tile's clock gates as
+enables, found an output that differs for 93, 94, 98 and 105 (asserted in
+frame 20; the proof's inputs are not held to the interface's reset length)
+and for 17 (a combinational check of the gate's clock pin). For
+0, 3, 7, 16 and 91 it found no difference in the frames it reached and stopped
+undecided. Each proof's log is ``mutants/proofs/proofN.log`` in the draw's
+folder, N being the mutant's number in that draw.
 
 A caught mutant is a run of the bench that failed, and the command's
 ``mutants/mutants.csv`` names that run.
@@ -733,27 +949,32 @@ Netlist runs
 
 ``signoff run signoff/gcr.toml --only gatesim -j 4`` and the same for
 ``signoff/gcr_tile.toml`` passed 18 of 18 items each, on the synthesized and
-final netlists then in the build area. Each netlist ran the nine runs from three
-random starts and from all ones. The ``core_reset`` run reached the same state
+final netlists then in the build area, at release 1.4 (nine runs). Each
+netlist ran the nine runs from three random starts and from all ones. Release 1.5's
+sign-off (``top-release-15-r1``) ran the ten runs of that time, ``unmapped``
+included, on the ECO's netlists. The ``status`` run and bin 0x0D of
+``format`` have not run on any netlist yet, because main's RTL is not built
+at this commit. The ``core_reset`` run reached the same state
 on every netlist and start as on the RTL, with ``STATUS`` = 0x1E and the reset
 from edge 4,776 to 4,800.
 
 Not run here: the four-state simulation.
 
-Release 1.5 (ECO 1)
--------------------
+Register responses
+------------------
 
-Release 1.5's testbench is release 1.4's with the patch
-``eco/gcr_eco1_tb.patch``, which ``make eco1-src`` applies to a copy of
-``tb/gcr_tb.sv``. It was written from the updated interface document (Register
-map, Write and read channels, When requests meet) and the review of the ECO
-plan (*Design review*, *Review of ECO 1*). Every run now expects OKAY for word
-addresses 0 to 6 and SLVERR for 7 to 63, zero data from an unmapped read, and
-``ID`` = 0x47435202. In every sampled cycle outside a fabric reset,
-``s_axil_bresp`` must be OKAY while ``s_axil_bvalid`` is low, and
-``s_axil_rresp`` while ``s_axil_rvalid`` is low. Once an address has been
-taken, the bench drives its inverse on ``s_axil_awaddr`` or ``s_axil_araddr``,
-so that a response decoded from the port instead of the held address shows.
+The checks of the register responses came with release 1.5, whose ECO added
+SLVERR. At that release (commit ``d2d1dab``) they were a patch to a copy of
+the bench, and they are now part of ``tb/gcr_tb.sv``. They were written from
+the interface document (Register map, Write and read channels, When requests
+meet) and the review of the ECO plan (*Design review*, *Review of ECO 1*).
+Every run expects OKAY for word addresses 0 to 6 and SLVERR for 7 to 63, zero
+data from an unmapped read, and ``ID`` = 0x47435202. In every sampled cycle
+outside a fabric reset, ``s_axil_bresp`` must be OKAY while ``s_axil_bvalid``
+is low, and ``s_axil_rresp`` while ``s_axil_rvalid`` is low. Once an address
+has been taken, the bench drives its inverse on ``s_axil_awaddr`` or
+``s_axil_araddr``, so that a response decoded from the port instead of the
+held address shows.
 
 The new run ``unmapped`` (``+test=unmapped +seed=7``, about 3,500 cycles)
 covers:
@@ -775,10 +996,11 @@ covers:
   response pending, and one with an unmapped write response and an ``ID`` read
   pending, each followed by requests in the first cycle after the reset.
 
-``make eco1-bench`` passed all ten runs on the patched RTL (4.0 s of
-simulation together). Each fault below was built in a copy of the patched
-RTL outside the project and run through all ten runs; the bench failed on
-every one.
+At release 1.5, ``make eco1-bench`` passed all ten runs of that time on the
+patched RTL (4.0 s of simulation together). Each fault below was built in a
+copy of the patched RTL outside the project and run through all ten runs; the
+bench failed on every one. These faults were not run again against the
+current bench.
 
 .. list-table::
    :header-rows: 1
@@ -826,12 +1048,5 @@ every one.
      - all ten
      - ID reads 0x47435201
 
-The mutants check of ``signoff/gcr_eco1.toml`` draws its mutants at random
-over the whole RTL. In the ECO's trial (``top-eco1-t2``) it passed, but its
-default draw put no mutant on the new lines, and survivor 91 is the same as
-in release 1.4. A run with ``--seed 2`` drew ``s_axil_araddr[7:2] > ID``
-stuck at 0, which ``unmapped`` caught, and a run with ``--seed 3`` drew none
-of the new lines and left survivor 109 (``gcr_bin_buffer.sv:52``,
-``stall_q`` stuck at 0 in the logic of ``bin_start``), a line of release 1.4
-that is not looked into yet. Coverage, gate-level runs and power of the ECO
-are in its record.
+Coverage, gate-level runs and power of the ECO are in its record. The mutant
+draws of this RTL are under *Coverage and mutants*.

@@ -1,6 +1,8 @@
 ECO 1: SLVERR and ID 0x47435202 on release 1.4's routed top
 =============================================================
 
+Release 1.5 is commit ``d2d1dab``, signed off at both levels with this ECO.
+
 Release 1.5 takes one late functional change into the signed-off release 1.4
 as an engineering change order on the top's routed database. An AXI4-Lite
 access to an unmapped address completes with SLVERR, and ``ID`` reads
@@ -114,8 +116,8 @@ constrained and corners). The own checks on the ECO's top
 Release run
 -----------
 
-``top-release-15-r1`` is ``make signoff`` of commit ``d2d1dab`` (tag
-``release-1.5``) in a fresh clone with an empty build folder, from
+``top-release-15-r1`` is ``make signoff`` of commit ``d2d1dab`` (``git tag
+release-1.5 d2d1dab`` names it in a checkout) in a fresh clone with an empty build folder, from
 2026-12-25 04:28 to 07:30 UTC, exit status 0. It rebuilt the tile and release
 1.4's top (their figures equal those of release 1.4's run), then the ECO and
 the views of both tops, ran the sign-off of the tile, of release 1.4's top

@@ -1,6 +1,8 @@
 gcr tenth pass: the tiles' clock measured on the slow extraction, and release 1.2
 ===================================================================================
 
+Release 1.2, made in this pass, is commit ``72e1bce``. It was not signed off.
+
 This pass changes the slow ECO step only (commit ``72e1bce``). The stages up
 to routing are those of release 1.1 (same content stamps), so every trial
 here starts from release 1.1's routed database (folder ``gcr-r6``), and the

@@ -1,6 +1,8 @@
 gcr ninth pass: port skew and SRAM clock lead on the routed tree, and release 1.1
 =================================================================================
 
+Release 1.1, made in this pass, is commit ``dfe5561``. It was not signed off.
+
 This pass changes the slow ECO step only. The stages up to routing are those
 of the eighth pass (same content stamps), and every back-end stage runs on
 eight threads (``GCR_BACK_THREADS``). The build machine was replaced before

@@ -1,6 +1,9 @@
 Release 1.0: make signoff from an empty build folder
 ====================================================
 
+Release 1.0 is commit ``4cdd3f1``, which records the run below of the flow of
+``689e7cf``. It was not signed off.
+
 How it was run
 --------------
 

@@ -1,6 +1,8 @@
 Release 1.4: the top closed before routing, with a designed clock root and pin plan
 ===================================================================================
 
+Release 1.4 is commit ``77a558a``, signed off at both levels.
+
 Release 1.3 signed off both levels, but its top got there only through the
 ECO stage. The route stage's database missed setup by 2.286 ns at the slow
 corner (a ``sg13g2_buf_1`` port buffer driving 1 mm of the pass-through bus)
