@@ -753,6 +753,12 @@ survivors, which are now caught:
        1,747), the last quotient bits give t = 65461 instead of 65460 and a
        contribution of 7 instead of 6; one beat differs
 
+The ``status`` run's ``seg_busy`` check, which no drawn mutant reached, was
+run once on a copy of the RTL, kept outside the project, in which
+``seg_busy`` is the segment input's busy alone. It failed from the first read:
+``BENCH ERROR cycle 30: STATUS.seg_busy clear 1 cycles after a segment of 256
+jobs was taken``, up to the error limit of 20.
+
 Mutant 18 is caught by a single beat at a rounding step, so a change to bin
 0x0D of ``format`` must be checked against it again. The two segments of bin
 0x0D were found by a search in a copy of the reference model, kept outside
