@@ -25,7 +25,9 @@
       "+test=core_reset +seed=4",
       "+test=fabric_reset +seed=5",
       "+test=axi +seed=6",
-      "+test=workload"
+      "+test=workload",
+      "+test=unmapped +seed=7",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",
