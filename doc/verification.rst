@@ -656,8 +656,11 @@ from its log.
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels were run with the same bench on release 1.5's RTL, at commit
-``95b52a9``, which brought that RTL into ``rtl/``:
+Both levels were run with the same bench on release 1.5's RTL: ``gcr`` at
+commit ``95b52a9``, which brought that RTL into ``rtl/``, and ``gcr_tile`` at
+``991a822``, which adds the runs ``unmapped`` and ``status`` to the tile's bench
+as well (the tile's draws at ``95b52a9``, with nine runs, gave the same counts
+and survivors):
 
 * ``signoff run signoff/gcr.toml --only lock,design,bench,coverage,mutants -j 2``
 * ``signoff run signoff/gcr_tile.toml --only lock,design,bench,coverage,mutants -j 2``

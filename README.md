@@ -54,8 +54,8 @@ and the ECO's own build (its patches, scripts and `signoff/gcr_eco1.toml`)
 has left main, since its patches no longer apply. `make signoff` on main
 builds both levels from this RTL and signs them off; it has not been run at
 this commit. CI runs the RTL-level checks: lock, design, bench, coverage and
-mutants at both levels, and the flow through global placement. At commit
-`95b52a9` the eleven bench runs pass at both levels, coverage is 100% of
+mutants at both levels, and the flow through global placement. At commits
+`95b52a9` (top) and `991a822` (tile) the eleven bench runs pass at both levels, coverage is 100% of
 lines and branches at both, `check-xprop` passes, and the mutants check
 passes at both levels with the default draw and with `--seed 2`, `3` and `4`
 (counts and the listed survivors in `doc/verification.rst`, *Coverage and
