@@ -961,9 +961,10 @@ Netlist runs
 final netlists then in the build area, at release 1.4 (nine runs). Each
 netlist ran the nine runs from three random starts and from all ones. Release 1.5's
 sign-off (``top-release-15-r1``) ran the ten runs of that time, ``unmapped``
-included, on the ECO's netlists. The ``status`` run and bin 0x0D of
-``format`` have not run on any netlist yet, because main's RTL is not built
-at this commit. The ``core_reset`` run reached the same state
+included, on the ECO's netlists. The first build of main's RTL (run
+``top-main-15-r1``, commit ``5e699ee``) ran all eleven runs of the top's
+bench, ``status`` and bin 0x0D of ``format`` included, on its synthesized and
+final netlists, and passed 22 of 22 items. The ``core_reset`` run reached the same state
 on every netlist and start as on the RTL, with ``STATUS`` = 0x1E and the reset
 from edge 4,776 to 4,800.
 

@@ -119,3 +119,4 @@ top-eco1-t1,gcr,signoff,0.6548,0,,,,,eco1.rst,first ECO 1 stage on a copy of the
 top-eco1-t2,gcr,signoff,0.6548,0,0.0895,0,0,386881,eco1.rst,ECO 1 stage of f73bc10 on a copy of the release 1.4 run's build: 31 of 32 checks passed and record failed for want of rows (then written by --record); cells added 32 removed 2 moved 0; nets routed again 79; hold at fast +0.100 func and +0.090 shift; power 156.147 mW; stage 5 min 49 s at 8 threads; own checks PASS
 tile-release-15-r1,gcr_tile,signoff,0.267,0,0.047,0,0,315165,eco1.rst,tile in the clean make signoff of d2d1dab (release 1.5): SIGNOFF PASS gcr_tile (29 passed); figures equal to tile-release-14-r3
 top-release-15-r1,gcr,signoff,0.6548,0,0.0895,0,0,386881,eco1.rst,clean make signoff of d2d1dab (release 1.5) 04:28 to 07:30 UTC exit 0: SIGNOFF PASS gcr_eco1 (32 passed) and SIGNOFF PASS gcr (release 1.4's top rebuilt: 31 passed; figures equal to top-release-14-r3); own checks PASS on both tops; ECO stage 258 s with one detailed routing run; cells added 32; nets routed again 79; hold at fast +0.100 func and +0.090 shift; 156.147 mW
+top-main-15-r1,gcr,signoff,0.6556,0,0.058,0,0,386364,main-rtl-15.rst,make signoff of 5e699ee (release 1.5's function in rtl/ through release 1.4's flow) 10:01 to 13:05 UTC exit 2: SIGNOFF PASS gcr_tile and SIGNOFF FAIL gcr on antenna (3 nets at tile inputs on Metal3) and electrical (1 SRAM address pin slew 0.614 ns); own checks PASS; gatesim 22 of 22 with the status run; not a release

@@ -53,7 +53,10 @@ applied to `rtl/` and `tb/`, the bench has the runs `unmapped` and `status`,
 and the ECO's own build (its patches, scripts and `signoff/gcr_eco1.toml`)
 has left main, since its patches no longer apply. `make signoff` on main
 builds both levels from this RTL and signs them off; it has not been run at
-this commit. CI runs the RTL-level checks: lock, design, bench, coverage and
+this commit. Run at `5e699ee` (same RTL and flow; run `top-main-15-r1`,
+record `runs/main-rtl-15.rst`), it gave `SIGNOFF PASS gcr_tile` and
+`SIGNOFF FAIL gcr` on two layout checks, antenna (three nets at tile inputs)
+and electrical (one SRAM address pin's slew), with the own checks passing. CI runs the RTL-level checks: lock, design, bench, coverage and
 mutants at both levels, and the flow through global placement. At commits
 `95b52a9` (top) and `991a822` (tile) the eleven bench runs pass at both levels, coverage is 100% of
 lines and branches at both, `check-xprop` passes, and the mutants check
@@ -104,8 +107,9 @@ names another run. Release 1.4's own figures are in its record.
 
 ## Open
 
-- Main's RTL (release 1.5's function) has not been built past CI's global
-  placement, and is not signed off at this commit.
+- Main's RTL (release 1.5's function) is not signed off. Its first build
+  through release 1.4's flow (`top-main-15-r1`) fails sign-off at the top on
+  three antenna nets and one slew pin, not looked into yet.
 - Mutant survivors that no test kills are listed with their reasoning in
   `doc/verification.rst` (*Coverage and mutants*), for the default draw and
   the draws with `--seed 2`, `3` and `4` at both levels.
