@@ -35,7 +35,9 @@ The two failures:
 Both are layout results of a new synthesis of the top, not of the function.
 The three antenna nets end at tile inputs of the job broadcast on Metal3, and
 the slew is on one SRAM address pin of macro (0, 2). Their causes were not
-looked into in this run.
+looked into in this run. Both stand in ``signoff/pending``; with those rows,
+``signoff run signoff/gcr.toml --only antenna,electrical`` on this run's
+build reads ``OPEN`` for both checks.
 
 .. list-table::
    :header-rows: 1

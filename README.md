@@ -109,7 +109,8 @@ names another run. Release 1.4's own figures are in its record.
 
 - Main's RTL (release 1.5's function) is not signed off. Its first build
   through release 1.4's flow (`top-main-15-r1`) fails sign-off at the top on
-  three antenna nets and one slew pin, not looked into yet.
+  three antenna nets and one slew pin, not looked into yet. Both stand in
+  `signoff/pending`, so that run reads SIGNOFF OPEN for them.
 - Mutant survivors that no test kills are listed with their reasoning in
   `doc/verification.rst` (*Coverage and mutants*), for the default draw and
   the draws with `--seed 2`, `3` and `4` at both levels.
