@@ -79,6 +79,12 @@ clean:
 pin-order: $(GCR_FINAL)/6_final.odb
 	openroad -python -no_init -no_splash -exit scripts/pin_order.py $< doc
 
+# Spare cell tables of both routed levels
+.PHONY: spare-tables
+spare-tables: $(GCR_FINAL)/6_final.odb build/gcr_tile/final/6_final.odb
+	openroad -python -no_init -no_splash -exit scripts/spare_table.py build/gcr_tile/final/6_final.odb gcr_tile doc/spares_gcr_tile.rst
+	openroad -python -no_init -no_splash -exit scripts/spare_table.py $(GCR_FINAL)/6_final.odb gcr doc/spares_gcr.rst
+
 floorplan-picture: $(GCR_FINAL)/6_final.odb
 	openroad -python -no_init -no_splash -exit scripts/floorplan_picture.py $< doc/floorplan.png
 

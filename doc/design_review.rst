@@ -796,3 +796,124 @@ the RTL patch was written.
      - wording
      - Fixed in the ECO description.
      - ECO 1: SLVERR and ID revision 0x02, Netlist change
+
+Review of the release 1.6 plan
+------------------------------
+
+Before the first layout run of release 1.6, the plan (shared tie cells and
+the smaller tile outline, the top's floorplan with the smaller tiles in the
+same die, spare cells at both levels, the two misses of the first build of
+release 1.5's RTL, hold repair in both modes and the ECO in at most two
+routing passes) was read by one reviewer who had only the requirements and
+that plan, and ran nothing. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - Id
+     - Finding
+     - Severity
+     - Answer
+     - Test or run
+   * - R1
+     - Groups within 40 um hold four or five flops, so the tile would keep
+       470 to 590 tie cells for its flops alone, against at most 500.
+     - defect
+     - Confirmed on the first placed tile: 819 within 40 um. A split that
+       leaves whole groups of eight on one side, and 150 um for a group,
+       keep about 420 with the spares' pins. A tie net is no timing path.
+     - tile placement log, tie cell count in the release record
+   * - R2
+     - A hold session at the fast corner can break slow setup or shift
+       setup unseen, and the shift session routes straight after it.
+     - defect
+     - The second pass times the routed, extracted top at the slow corner
+       first and repairs setup, slew and capacitance there when they miss,
+       then hold in both modes, and routes once more. Both hold sessions of
+       the placement stage run after the clock tree with propagated clocks.
+     - ``eco_guard`` and ``eco_hold*`` logs; sign-off setup and hold in both
+       modes
+   * - R3
+     - A 200 um grid at the top leaves cells up to 141 um from a group
+       before legalization, and narrow bands may get no grid point.
+     - defect
+     - The top's groups are chosen from its own cells and pins: the place
+       that reaches the most cells not yet within 125 um goes first, until
+       every cell is reached. The distance is straight-line, to the group's
+       centre, and the placement stage measures it on the legal placement
+       and fails beyond 150 um.
+     - top placement log (``spares: ... beyond 150 um``)
+   * - R4
+     - A metal-only ECO needs a free tie-high and a diode near a spare, and
+       a spare flop's clock can't be balanced with metal alone.
+     - risk
+     - Each tile group has its own tie-high cell, with no load, and a diode.
+       The top's groups share the nearby tie cells, which hold at most eight
+       loads. A spare flop's clock comes from the nearest leaf buffer of the
+       tree, and its skew is checked in the ECO's own sign-off.
+     - spare tables in ``doc/``; the first metal-only ECO
+   * - R5
+     - Spares can still move after they are measured, and the base layers
+       are not recorded.
+     - risk
+     - Spares are fixed (``FIRM``) once the placement stage has legalized
+       them, so later stages leave them. The base layers are the release's
+       GDS at its commit. A comparison of the base layers belongs to the
+       first metal-only ECO.
+     - spare tables from the final databases
+   * - R6
+     - Two flops of a group could share a name, and the tile's spares
+       appear under the tile's instance at the top.
+     - wording
+     - The tile's flops are ``spare_N_flop_a`` and ``spare_N_flop_b``. The
+       scan check traces each level on its own database, where the tile's
+       spares keep their own names, and it also fails on a spare flop found
+       on a chain.
+     - ``check-scan``
+   * - R7
+     - Spare flops with a tied clock may trip the unconstrained-endpoint
+       check, crossings or equivalence.
+     - risk
+     - The flow's constraint check passes a list of unclocked pins only when
+       it names spare flops' clock pins alone. CI places both levels with
+       their spares. The sign-off result is in the release record.
+     - CI (``early``); ``signoff`` at both levels
+   * - R8
+     - The smaller tile saves about 19 um of height, not 27, and centred
+       tiles may fall off the track grid.
+     - wording
+     - The tile is 655.20 x 714.42 um (22.68 um lower than before). Tile
+       origins are snapped to the 0.48 um site, whose grid the tracks share.
+     - ``gcr-check-floorplan``
+   * - R9
+     - Unrouting only the touched nets could leave opens where legalization
+       moved neighbours, and antenna diodes after the pass add a routing.
+     - risk
+     - A net counts as touched when any of its pins changed cell, place or
+       orientation, and routed cells stay locked while new ones are
+       legalized. Antenna diodes go in on the global routes before the
+       pass's detailed routing. A leftover antenna gets one more round, which
+       the log counts as a routing pass.
+     - ``eco_*`` logs (routing passes); ``drc``, ``lvs``, ``antenna``
+   * - R10
+     - Sizing the outline without the spares and extra tie cells puts the
+       tile above 58% once they are in.
+     - risk
+     - The outline comes from the cells at the floorplan, where
+       ``check-targets`` measures 58%. Spares (about 1.5% of the area) are
+       placed later, like the repair buffers.
+     - ``check-targets``
+   * - R11
+     - The cell total has about 850 cells of headroom against 92,000.
+     - risk
+     - The top's tie cells are shared within 150 um too (931 with its
+       spares, against 1,616 in the last build).
+     - cell counts in the release record
+   * - R12
+     - The antenna and slew fixes were only candidates.
+     - wording
+     - Antenna: a diode on each tile input's own net, beside its pin.
+       Slew: a buffer beside the driver of every SRAM input above 80% of its
+       limit at placement and 90% on the routed top.
+     - ``antenna`` and ``electrical`` at sign-off

@@ -237,17 +237,21 @@ Floorplan
 
 The floorplan stage strips the buffers that ABC left, swaps every flop for its
 scan twin with ``scan_replace`` (it must run before the power grid exists on this
-kit), and gives each tied pin its own tie cell. The kit has no flop without a
-reset pin, so every flop without a reset costs one ``sg13g2_tiehi``.
+kit), and ties the pins that need it. The kit has no flop without a reset pin,
+so every flop without a reset has a tied ``RESET_B``, 2,373 tied pins in all.
+Tied pins of one kind share a tie cell, up to the kit's fanout of 8, in the
+order of their instance names, so that the bits of one register share. That
+leaves 301 tie cells where one a pin took 2,373 (17,208 um2).
 
 The outline is then sized from the cell area at that point, at 58% utilization
 and in the plan's 711 x 776 shape. With the current RTL the cells cover
-280,102 um2, so the core needs 482,934 um2. Its width is
-sqrt(482,934 x 711 / 776) = 665.2 um, rounded up to 1,386 sites (665.28 um), and
-its height 482,934 / 665.28 = 725.9 um, rounded up to 193 rows (729.54 um). The
+265,064 um2, so the core needs 457,007 um2. Its width is
+sqrt(457,007 x 711 / 776) = 647.1 um, rounded up to 1,349 sites (647.52 um), and
+its height 457,007 / 647.52 = 705.8 um, rounded up to 187 rows (706.86 um). The
 die adds 3.84 um (eight tracks) at the sides and 3.78 um (nine tracks) at the top
-and bottom, so it is 672.96 x 737.10 um. The tracks start at the die's corner, so
-these margins keep them on the cells' grid.
+and bottom, so it is 655.20 x 714.42 um. The tracks start at the die's corner, so
+these margins keep them on the cells' grid. Spare cells, placed later, are left
+out of the sizing, as are the repair buffers.
 
 All pins are on Metal2. The north edge holds, from west to east, ``scan_in[0]``,
 ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_en``, ``rst_n``,
@@ -269,8 +273,10 @@ The clock gates get ``dont_touch`` last, because ``global_connect`` skips
 Placement
 ~~~~~~~~~
 
-Global placement is timing-driven at a target density of 0.66. The scan chains
-are stitched next by ``scan_chains.tcl``. The flops are sorted by x and cut into
+Global placement is timing-driven at a target density of 0.66. Spare cells
+follow (see Spare cells below): a group for each 800 cells, 20 groups in a
+grid of 4 x 5 over the core. The scan chains are stitched next by
+``scan_chains.tcl``, which leaves the spare flops out. The flops are sorted by x and cut into
 four strips of equal count, chain k taking the k-th strip from the west. Each
 chain runs south through the west half of its strip and back north through the
 east half, row by row with the direction turning at every row, so it starts and
@@ -278,11 +284,25 @@ ends near its ports on the north edge. The first flop's ``SCD`` takes
 ``scan_in[k]``, and the last flop's ``Q`` drives ``scan_out[k]`` in place of the
 tie cell that the RTL put there.
 
+The tie cells are then shared again by place. Every tie cell is removed,
+and the tied pins of each kind are split along their longer extent, with
+whole groups of eight on one side, until a group has at most eight pins within
+150 um (half perimeter). Each group gets one tie cell at its centre. Within
+40 um, as the top first had it, the tile kept 819 tie cells, because groups of
+four or five flops fill such a box. A tie net is no timing path.
+
 ``buffer_ports`` and ``repair_design`` then run with ``scan_en`` freed, as
 described under Constraints, and the clock gates lose their ``dont_touch`` for
 that step, because ``repair_design`` stops (RSZ-3006) on a net that has a
-``dont_touch`` load. ``repair_timing`` follows with a setup margin of 0.3 ns, and
-``detailed_placement`` legalizes. The stage reports setup at the slow corner with
+``dont_touch`` load. Every input except ``clk`` then gets a diode (``sg13g2_antennanp``)
+on its own net, beside its pin, whose other load is the port buffer. The
+top's routes to the tile pins otherwise took a new long Metal3 branch in each
+antenna repair round, and three were left above the limit in the first build
+of release 1.5's RTL (ratios up to 1,087 against 200). The diode's 2.0 um2 of
+diffusion protects whatever the top routes to the pin, and the abstract states
+it. ``repair_timing`` follows with a setup margin of 0.3 ns, and
+``detailed_placement`` legalizes. The spares are then fixed in place, and the
+stage stops if a cell lies farther than 200 um from a spare group. The stage reports setup at the slow corner with
 ideal clocks, placement parasitics, derates and uncertainty.
 
 Timing-driven placement matters for this tile. With the current RTL, plain
@@ -302,9 +322,22 @@ then read again with ``clock_tree_built`` set, so that every port budget
 counts from the registers' mean arrival. Two rebuffer cells left by the
 placement repair are removed first, and setup and hold are repaired after the
 tree, hold with ``scan_en`` free so that the shift paths get their buffers too.
+The hold margin is 0.1 ns here and after global routing. At 0.05 ns the tile
+of release 1.5 came out at +0.047 ns at sign-off's fast corner.
+
+The 20 clock gates are kept as they are, one for each stage's registers, and
+not cloned. Each drives 20 to 173 registers through a subtree of its own, and
+the stage reports every gate's enable slack at the slow corner. On the first
+build of this release the smallest was +0.599 ns (``root_stage[0]``), with the
+tile's setup at +0.146 ns after the tree, so no enable path limits the tile, and
+a clone would add a gate to balance for no slack gained.
 
 Routing
 ~~~~~~~
+
+The clock input's diode is added before global routing, because the tree
+builder's latency balancing crashed on a diode on the clock net. The route
+stage stops if an input has lost its diode to a repair.
 
 Global routing uses Metal2 to Metal4 with the platform's adjustments (Metal2
 0.65, Metal3 and Metal4 0.15), clocks included. Repair on the router's
@@ -436,17 +469,18 @@ lacks, which is why they stay out rather than being named in
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the outline from the macro's LEF
-(702.83 x 136.97 um) and the tile's abstract, so the outline follows the tile
-when its abstract changes. Every coordinate is rounded to the site (0.48 um)
-or the row (3.78 um). The figures below are for the current tile abstract of
-672.96 x 737.10 um.
+The die is the integrated one, 2,960.96 x 1,479.08 um, and stays so when a
+block shrinks. The floorplan stage derives the room that the macro's LEF
+(702.83 x 136.97 um) and the tile's abstract need, stops if that exceeds the
+die, and then takes the die as it is. Every coordinate is rounded to the site
+(0.48 um) or the row (3.78 um). The figures below are for the current tile
+abstract of 655.20 x 714.42 um.
 
 The width is set by the macro row. The macro columns step by
 702.83 + 36 = 738.83 um, rounded up to 739.20 um, so the gaps are 36.37 um and
 the row is 3 x 739.20 + 702.83 = 2,920.43 um wide. The core is 2,920.80 um
-wide. The tiles step by 672.96 + 25 = 697.96 um, rounded down to 697.92 um,
-which leaves 24.96 um channels and a tile row of 2,766.72 um, centred over the
+wide. The tiles step by 655.20 + 25 = 680.20 um, rounded down to 680.16 um,
+which leaves 24.96 um channels and a tile row of 2,695.68 um, centred over the
 macro row. The core starts at 20.16 um (42 sites), and the die is
 20.16 + 2,920.80 + 20 = 2,960.96 um wide.
 
@@ -480,20 +514,21 @@ The height is the sum of the bands, from south to north.
      - 82.27
      - 465.83
    * - tiles
-     - 737.10
-     - 737.10
+     - 714.42
+     - 714.42
      - 548.10
    * - north band
      - 150
-     - 151.20
-     - 1,285.20
+     - 173.88
+     - 1,262.52
 
 The core is 1,436.40 um (380 rows) high and starts at 22.68 um (6 rows), so
 the die is 22.68 + 1,436.40 + 20 = 1,479.08 um high. The datapath channel is
 30 um taller than the plan's 120 um, because at 120 um the slices did not stay
 beside their macros, and their nets across the macro rows overflowed at global
-route (see the congestion run record). The tile came out 39 um lower than the
-plan's, so the die still has the plan's height of about 1,480 um.
+route (see the congestion run record). The tile is 22.68 um lower than in
+release 1.5, and the north band takes that height, so the die, its pins and
+the tiles' lower edge stay where they were.
 
 Blocks
 ~~~~~~
@@ -515,11 +550,11 @@ corners:
    * - 0
      - 20.16, 351.54
      - 20.16, 64.26
-     - 96.96, 570.78
+     - 132.48, 570.78
    * - 1
      - 759.36, 351.54
      - 759.36, 64.26
-     - 794.88, 570.78
+     - 812.64, 570.78
    * - 2
      - 1,498.56, 351.54
      - 1,498.56, 64.26
@@ -527,7 +562,7 @@ corners:
    * - 3
      - 2,237.76, 351.54
      - 2,237.76, 64.26
-     - 2,190.72, 570.78
+     - 2,172.96, 570.78
 
 Keep-outs
 ~~~~~~~~~
@@ -571,10 +606,12 @@ on each macro (the BIST port, the mask bits, ``A_DLY`` and ``B_DLY``) and the
 and every flop of the kit has an asynchronous reset pin. Before the synthesis
 buffers are removed, ``repair_tie_fanout`` gives every tied pin its own tie
 cell, 5,243 in all. Without this step one tie net spanned the die and the
-macros' mask pins saw slews of 166 ns. Once the cells are placed, nearby pins
-of one kind share a tie cell again, up to the kit's fanout of 8 and within
-40 um (width plus height of their box), and the shared cell moves to their
-centroid. This left 1,619 tie cells on the trial ``top-trial-14b``.
+macros' mask pins saw slews of 166 ns. Once the cells are placed, the tie
+cells are shared again by place, as in the tile (``flow/common/ties.tcl``):
+up to the kit's fanout of 8 and within 150 um (width plus height of their
+box), with each shared cell at its pins' centre. Within 40 um, as before
+release 1.6, the top kept 1,872 tie cells with its spares; within 150 um it
+keeps 931 (CI's placement of this commit).
 
 Pins
 ~~~~
@@ -601,18 +638,17 @@ Pins
 
 ``clk`` sits at the middle of the north edge (x = 1,480.32 um), over the
 channel between tiles 1 and 2, where the clock tree's root buffer stands
-below it. The other north and south pins are placed by query, not by the pin
-placer. After a first global placement without pins, each interface gets a
-window of adjacent slots, one every four Metal4 tracks (1.92 um), with its
-bits in order from west to east, centred over the mean x of the cells on its
-ports' nets. The interfaces are the segment input (``seg_valid``,
-``seg_ready``, ``seg_data[0]`` to ``[111]``), the AXI4-Lite port (``aresetn``,
-then the ``aw``, ``w``, ``b``, ``ar`` and ``r`` channels), ``fabric_phase``,
-``rst_n``, ``scan_en`` and the coverage output. A window that would overlap
-the one before it moves east. Each tile chain's ports sit over the tile's own
-scan pins, and once the top's chains are stitched their ports move over each
-chain's first and last register. The timing-driven placement that follows
-then sees every pin where it stays. The generated tables in the integration
+below it. Every pin keeps the shape and place that it has in release 1.5,
+which the chip is integrated with. ``flow/gcr/pins.txt`` holds them, written
+by ``scripts/pin_table.py`` from release 1.5's final database, and the
+floorplan places every pin from it and stops on a port that the table lacks.
+Release 1.5 placed the north and south pins by query after a first global
+placement: each interface got a window of adjacent slots, one every four
+Metal4 tracks (1.92 um), centred over the mean x of the cells on its ports'
+nets, each tile chain's ports sat over the tile's own scan pins, and the
+top's chain ports over each chain's first and last register. A new
+placement moved them (101 north pins moved in the first build of release
+1.5's RTL), so they are now fixed. The generated tables in the integration
 notes give every pin's place.
 
 The pass-through pins are fixed by the floorplan. From south to north both
@@ -707,13 +743,22 @@ straight from the ports through the tiles in the RTL.
 Placement
 ~~~~~~~~~
 
-Global placement runs first without the pins, then ``place_pins``, then a
-timing-driven and routability-driven placement at a target density of 0.62. On
-the current design 0.55 gave -0.384 ns and 0.62 gave +0.613 ns, with the same
-netlist. The place stage runs ``repair_design`` with 20% slew and capacitance
-margins, ``detailed_placement``, and the same pair once more, because the first
+Global placement is timing-driven and routability-driven at a target density
+of 0.62, with the pins already in place. On the release 1.4 design 0.55 gave
+-0.384 ns and 0.62 gave +0.613 ns, with the same netlist. Spare cells, scan
+stitching and tie sharing follow in the same stage. The place stage runs
+``repair_design`` with 20% slew and capacitance margins,
+``detailed_placement``, and the same pair once more, because the first
 legalization pushed three macro address nets past the macro's 0.6 ns slew
-limit. There is no timing repair yet.
+limit. Between the second repair and its legalization, every driver of an
+SRAM input whose slew is above 80% of the macro's 0.5952 ns limit gets a
+``sg13g2_buf_4`` beside it, which then drives the macro pin alone. The macro's
+Liberty measures slew between 30% and 70% and the cells' between 20% and 80%,
+so a macro pin sees 4/3 of its driver's slew, and in the first build of release
+1.5's RTL a ``sg13g2_o21ai_1`` with slow inputs of its own drove ``B_ADDR[6]`` of
+macro (0, 2) to 0.614 ns at sign-off, which the resizer's slew margin had left.
+The stage then fixes the spares in place and stops if a cell of the top lies
+farther than 150 um from a spare group. There is no timing repair yet.
 
 Timing is reported at the slow corner with ideal clocks, placement parasitics,
 the SDC's derates and uncertainty, and the scan flops and clock gates in place.
@@ -895,96 +940,85 @@ earlier database had thousands of wires under the minimum area).
 Repair on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Four ECO stages follow (``flow/gcr/eco.tcl``), each in a session of its own
-with one corner loaded. Each reads the routed database as written and the
-parasitics that the stage before extracted from it, without extracting again.
-It starts the incremental global router, makes its changes, legalizes, takes
-the wires off every net whose pins changed or moved, routes those globally and
-in detail, repeats antenna repair, writes its database and then extracts it.
-The extraction uses the kit's via resistances (every stage's ``setRC.tcl``
-writes a tenth of them into the database for its estimates), and each stage
-writes the parasitics of its own corner and of the next stage's corner, at
-1.12 times the nominal capacitance for the slow corner and 0.88 times for the
-fast one, as the views and sign-off extract them. On release 1.0 the fast
-stage repaired hold on nominal parasitics, and sign-off's fast corner then
-found ``scan_out[15]`` at -0.033 ns where the flow gave +0.066 ns.
+Repair on the routed top (``flow/gcr/eco.tcl``) runs in at most two passes of
+three sessions, each session with one corner and one mode loaded. The first
+session of a pass works at the slow corner, the second repairs hold at the
+fast corner with the functional constraints, and the third repairs hold at
+the fast corner with the shift constraints and then routes. The first two
+legalize their cells and take the wires off every net whose pins changed or
+moved, and write their database without routing. Each session reads the
+parasitics extracted from the last routed database at its corner, estimates
+every net without wires from placement, and the third reconnects those nets
+once after starting the incremental global router, so that it routes them
+with its own. Antenna diodes are added on the global routes, and the
+detailed router then runs once for the pass. A leftover antenna gets one more
+round of diodes and routing, which the log counts as a routing pass. The
+routed database is written and then extracted at both corners, with the
+kit's via resistances and at 1.12 times the nominal capacitance for the slow
+corner and 0.88 times for the fast one, as the views and sign-off extract
+them. Until release 1.5 each of four steps routed the whole top in detail,
+and release 1.4's ECO took 2 h 08 min so.
+
+The first pass always repairs. The second (``eco_guard``, ``eco_hold``,
+``eco_hold_shift``) repairs only what the first pass's extraction misses:
+setup with ``scan_en`` low, a slew or capacitance pin, or an SRAM input above
+90% of its slew limit at the slow corner, and hold below +0.07 ns at the fast
+corner in each mode. The flow's fast corner has read hold up to 0.02 ns
+better than sign-off's. The third session of the second pass routes only if a
+net lost its wires.
 
 * ``eco_slow`` first reports the routed clock and changes nothing in it: the
   tiles against the top's registers on the slow corner's extraction, which a
   session before the step writes (``flow/gcr/extract.tcl``), and the SRAM
-  clock lead. Until release 1.3 the step put chains of delay buffers in front
-  of early port registers, the tiles and the SRAM branch, moved leaf buffers
-  and sized them up, because the routed tree differed from the one balanced
-  on global routes (on release 1.3 the registers' mean went from 2.84 ns on
-  global routes to 3.43 ns at sign-off, and the ECO added 144 clock cells and
-  reordered 29 chains). With the gates cloned and the trunk repeated, no
-  stage after the clock stage adds, moves or resizes a clock cell, and
-  ``check-targets`` compares the clock cells of the routed and final
-  databases.
+  clock lead. No stage after the clock stage adds, moves or resizes a clock
+  cell, and ``check-targets`` compares the clock cells of the routed and
+  final databases.
 
 * ``eco_slow`` then puts a ``sg13g2_buf_8`` beside every driver whose slew
   at the slow corner is above 2.0 ns (at 1.0 ns it took 617 buffers, mostly
   on pass-through and port nets within the kit's slew limits, and the
   detailed router stalled above 20,000 violations): one gate of the resolve
   drove a net that the detailed router had made long (0.29 pF, 2.8 ns of
-  slew), missed setup by 3.2 ns on the second pass, and the resizer could
-  neither size it up nor rebuild the net (``RSZ-0075``). Last come the
-  resizer's slew and capacitance repair with 20% margins and its setup repair
-  with a 0.6 ns margin at the slow corner, with ``scan_en`` held low. The
-  margins stand for sign-off's extraction of the slow corner at 1.12 times
-  the flow's nominal capacitance: on the third pass, with the stage's
+  slew), and the resizer could neither size it up nor rebuild the net
+  (``RSZ-0075``). Then come the resizer's slew and capacitance repair with
+  20% margins, a buffer beside the driver of every SRAM input above 90% of
+  its slew limit, and setup repair with a 0.6 ns margin, with ``scan_en``
+  held low. The margins stand for sign-off's extraction of the slow corner
+  at 1.12 times the nominal capacitance: on the third pass, with the stage's
   default margins, a path that the flow timed at +0.337 ns missed by
-  0.133 ns at sign-off. The stage ends with hold repair at the slow corner,
-  with ``scan_en`` free and a 0.05 ns margin: on the fifth pass, when the
-  step still moved clock leaves, the slow
-  corner's hold after this stage was -0.303 ns, which the fast stage, with
-  only the fast corner loaded, never sees.
+  0.133 ns at sign-off. The session ends with hold repair at the slow
+  corner, with ``scan_en`` free and a 0.1 ns margin.
 * ``eco_fast`` repairs hold at the fast corner with ``scan_en`` free and a
-  margin of 0.05 ns, against the tiles' views. The resizer stops
+  margin of 0.1 ns, against the tiles' views. The resizer stops
   (``RSZ-0064``) on a miss whose net runs from a tile output, directly or
   through buffers, into a top register, so each such register input that
   misses hold first gets a chain of ``sg13g2_dlygate4sd3_1`` cells beside it
-  (about 0.25 ns each at the fast corner; four inputs on the fourth pass).
-  Flat timing of both levels finds registers that the tiles feed missing
-  hold where the view shows them met (review O9), and two ways of covering
-  that here failed: with the tiles' early delays taken at a fraction of the
-  view's, the resizer inserted one buffer for 236 endpoints and stopped; with
-  delay cells before all 136 tile-fed inputs short of such a margin, the
-  detailed router stayed at 46 to 90 shorts on Metal4 and Metal5 for twenty
-  iterations. Those flat misses stay open.
+  (about 0.25 ns each at the fast corner). Flat timing of both levels finds
+  registers that the tiles feed missing hold where the view shows them met
+  (review O9), and two ways of covering that here failed: with the tiles'
+  early delays taken at a fraction of the view's, the resizer inserted one
+  buffer for 236 endpoints and stopped; with delay cells before all 136
+  tile-fed inputs short of such a margin, the detailed router stayed at 46
+  to 90 shorts on Metal4 and Metal5 for twenty iterations. Drivers whose
+  load, scaled to the slow corner, comes within 95% of their capacitance
+  limit are sized up or buffered before and after the hold repair.
+* ``eco_shift`` does the same with the shift constraints (``clk`` at 40 ns,
+  ``scan_en`` high, no divided fabric clock), and then routes. Release 1.4
+  missed its +0.05 ns hold in shift (+0.026 ns), after a flow that had
+  repaired hold only with the functional constraints and ``scan_en`` free.
+* ``eco_guard`` buffers weak drivers as ``eco_slow`` does, also those above
+  1.0 ns on a path short of the setup margin, and repairs slew, capacitance
+  and setup at the slow corner up to three times, while its legalization
+  still moves cells. On release 1.0 the fast stage's hold buffers and the
+  nets that it routed again left the slow corner at -4.644 ns (pass-through
+  input nets on single-strength buffers over routes of up to 1.17 pF) with
+  48 capacitance and 108 slew misses.
+* ``eco_hold`` and ``eco_hold_shift`` are ``eco_fast`` and ``eco_shift``
+  once more.
 
-  A net whose pins the repair changes keeps its old extracted parasitics in
-  the session until it is routed and extracted again, so the repair can
-  misjudge it: on the seventh pass's trial the net from
-  ``u_tile1/upd_addr[5]`` had been routed at 0.487 pF, the repair saw the
-  tile's output arc at that load and ended at +0.050 ns, and routed again the
-  net took 0.105 pF, the arc was 0.262 ns faster and hold was -0.131 ns. The
-  stage therefore runs a second session, as described below.
-
-* ``eco_guard`` works on the slow parasitics that ``eco_fast`` wrote. Until
-  release 1.3 it first took buffers off delay chains of ``eco_slow`` whose
-  port registers came out late once routed (release 1.2 missed the ``clk``
-  port skew by 0.063 ns so), and there are no such chains now. The step buffers weak drivers as ``eco_slow`` does and repairs slew,
-  capacitance and setup at the slow corner once more, with the margins of
-  ``eco_slow`` and ``scan_en`` held low, on the slow parasitics that
-  ``eco_fast`` wrote. The fast stage loads only the
-  fast corner: on release 1.0 its hold buffers and the nets that it routed
-  again left the slow corner at -4.644 ns (pass-through input nets on
-  single-strength buffers over routes of up to 1.17 pF) with 48 capacitance
-  and 108 slew misses, and flat timing then found the stall into the tiles'
-  root clock gates at -3.525 ns, through a ``sg13g2_buf_2`` driving
-  1.40 pF with 3.7 ns of slew. A stronger driver makes its paths faster, so
-  hold is repaired after it.
-* ``eco_hold`` is ``eco_fast`` once more, on the fast parasitics that
-  ``eco_guard`` wrote. On the seventh pass's trial without it, sign-off found
-  a pass-through scan path at -0.155 ns after the guard step.
-
-The fast and hold stages run a second session, on their own database and
-parasitics, while routed hold at the fast corner still misses, and the guard
-stage while routed setup at the slow corner misses or a pin there breaks the
-slew or capacitance limit (its buffers can be legalized far from where the
-repair put them, and then drive long routes). Each such session logs to
-``reports/eco_STAGE_round2.log``.
+The placement stage's hold repair (``flow/gcr/hold.tcl``) likewise runs twice
+at the fast corner on placement estimates, with the functional constraints
+and then with the shift constraints, each in a session of its own.
 
 Each legalization in these stages holds every instance that stands as
 routed (``LOCKED``, and ``PLACED`` again after it), so that only cells that

@@ -431,9 +431,10 @@ foreach chain [concat $core_chains $fabric_chain] {
         miss "scan chain $chain holds no register"
     }
 }
+# Spare flops stay out of the chains.
 set scan_registers 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_registers
     }
 }

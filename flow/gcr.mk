@@ -9,7 +9,7 @@ GCR_TILE_ABSTRACT ?= build/gcr_tile/abstract
 GCR_TILE_VIEWS = $(GCR_TILE_ABSTRACT)/gcr_tile.lef $(GCR_TILE_ABSTRACT)/gcr_tile_slow.lib
 GCR_RTL ?= $(filter-out rtl/gcr_tile%,$(sort $(wildcard rtl/*.sv)))
 GCR_SDC := flow/gcr/flow.sdc constraints/gcr_func.sdc constraints/gcr_common.sdc
-GCR_TCL := flow/gcr/common.tcl flow/gcr/settings.tcl
+GCR_TCL := flow/gcr/common.tcl flow/gcr/settings.tcl flow/gcr/pins.txt flow/common/ties.tcl flow/common/spares.tcl
 GCR_FINAL := $(GCR_BUILD)/final
 GCR_ENV = GCR_RESULTS=$(CURDIR)/$(GCR_RESULTS) GCR_REPORTS=$(CURDIR)/$(GCR_REPORTS) \
     GCR_FINAL=$(CURDIR)/$(GCR_FINAL) \
@@ -22,21 +22,26 @@ GCR_ENV = GCR_RESULTS=$(CURDIR)/$(GCR_RESULTS) GCR_REPORTS=$(CURDIR)/$(GCR_REPOR
 # the same count; the stages up to placement, which CI runs, keep four.
 GCR_BACK_THREADS ?= 8
 
-# One openroad session: script flow/gcr/$(1).tcl, log $(1).log, $(2) threads
-# (four if not given)
+# One openroad session: script flow/gcr/$(1).tcl, $(2) threads (four if not
+# given), further environment $(3), log $(4).log ($(1).log if not given).
+# Each session's start and end go to logs/times.txt.
 define gcr_stage
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
-$(GCR_ENV) openroad -threads $(or $(2),4) -exit -no_init -no_splash flow/gcr/$(1).tcl > $(GCR_BUILD)/logs/$(1).log 2>&1 || \
-    { tail -30 $(GCR_BUILD)/logs/$(1).log; exit 1; }
+echo "$(or $(4),$(1)) start $$(date +%s)" >> $(GCR_BUILD)/logs/times.txt
+$(GCR_ENV) $(3) openroad -threads $(or $(2),4) -exit -no_init -no_splash flow/gcr/$(1).tcl > $(GCR_BUILD)/logs/$(or $(4),$(1)).log 2>&1 || \
+    { tail -30 $(GCR_BUILD)/logs/$(or $(4),$(1)).log; exit 1; }
+echo "$(or $(4),$(1)) end $$(date +%s)" >> $(GCR_BUILD)/logs/times.txt
 endef
 
 # One repair session on the routed top: step $(1), input $(2), its
 # parasitics $(3), output $(4), further environment $(5), log eco_$(1).log
 define gcr_eco
 mkdir -p $(GCR_BUILD)/logs $(GCR_REPORTS)
+echo "eco_$(1) start $$(date +%s)" >> $(GCR_BUILD)/logs/times.txt
 $(GCR_ENV) ECO_STEP=$(1) ECO_INPUT=$(CURDIR)/$(2) ECO_SPEF=$(CURDIR)/$(3) ECO_OUTPUT=$(CURDIR)/$(4) $(5) \
     openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/eco.tcl > $(GCR_BUILD)/logs/eco_$(1).log 2>&1 || \
     { tail -30 $(GCR_BUILD)/logs/eco_$(1).log; exit 1; }
+echo "eco_$(1) end $$(date +%s)" >> $(GCR_BUILD)/logs/times.txt
 endef
 
 # Synthesis
@@ -111,13 +116,21 @@ $(GCR_RESULTS)/4_2_clock.odb: $(GCR_STAMPS)/clock_route
 
 gcr-clock-route: $(GCR_RESULTS)/4_2_clock.odb
 
-# Hold repair at the fast corner on global routes
+# Hold repair at the fast corner on placement estimates, with the functional
+# and then the shift constraints
 $(GCR_STAMPS)/hold: $(GCR_RESULTS)/4_2_clock.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/hold.tcl $(GCR_BACK_INPUTS)
 
-$(GCR_RESULTS)/4_cts.odb: $(GCR_STAMPS)/hold
+$(GCR_RESULTS)/4_3_hold.odb: $(GCR_STAMPS)/hold
 	rm -f $@
-	$(call gcr_stage,hold,$(GCR_BACK_THREADS))
+	$(call gcr_stage,hold,$(GCR_BACK_THREADS),HOLD_MODE=func)
+
+$(GCR_STAMPS)/hold_shift: $(GCR_RESULTS)/4_3_hold.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< flow/gcr/hold.tcl flow/gcr/flow_shift.sdc constraints/gcr_shift.sdc $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/4_cts.odb: $(GCR_STAMPS)/hold_shift
+	rm -f $@
+	$(call gcr_stage,hold,$(GCR_BACK_THREADS),HOLD_MODE=shift,hold_shift)
 
 gcr-hold: $(GCR_RESULTS)/4_cts.odb
 
@@ -131,14 +144,13 @@ $(GCR_RESULTS)/5_route.odb: $(GCR_STAMPS)/route
 
 gcr-route: $(GCR_RESULTS)/5_route.odb
 
-# Repair on the routed top's extracted parasitics: clock delay, slew,
-# capacitance and setup at the slow corner, hold at the fast corner, then
-# slew, capacitance and setup at the slow corner again and hold at the fast
-# corner again, each in a session of its own and each routed again. The
-# first step repairs on the route stage's parasitics and measures the tiles'
-# clock on the slow corner's extraction, made in a session before it
-# (flow/gcr/extract.tcl).
-GCR_ECO_TCL = flow/gcr/eco.tcl flow/gcr/parasitics.tcl
+# Repair on the routed top's extracted parasitics, in at most two passes of
+# three sessions: slow-corner repair, functional hold and shift hold at the
+# fast corner. The first two sessions of a pass leave their nets unrouted,
+# and the third routes them. The second pass repairs only what the first
+# leaves (flow/gcr/eco.tcl). The routed top is extracted at both corners
+# first (flow/gcr/extract.tcl).
+GCR_ECO_TCL = flow/gcr/eco.tcl flow/gcr/parasitics.tcl flow/gcr/flow_shift.sdc constraints/gcr_shift.sdc
 
 $(GCR_STAMPS)/eco_slow: $(GCR_RESULTS)/5_route.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) flow/gcr/extract.tcl $(GCR_BACK_INPUTS)
@@ -148,33 +160,47 @@ $(GCR_RESULTS)/5_2_eco_slow.odb: $(GCR_STAMPS)/eco_slow
 	$(GCR_ENV) EXTRACT_INPUT=$(CURDIR)/$(GCR_RESULTS)/5_route.odb \
 	    openroad -threads $(GCR_BACK_THREADS) -exit -no_init -no_splash flow/gcr/extract.tcl > $(GCR_BUILD)/logs/extract_route.log 2>&1 || \
 	    { tail -30 $(GCR_BUILD)/logs/extract_route.log; exit 1; }
-	$(call gcr_eco,slow,$(GCR_RESULTS)/5_route.odb,$(GCR_REPORTS)/route.spef,$@,ECO_CLOCK_SPEF=$(CURDIR)/$(GCR_RESULTS)/5_route_slow.spef)
+	$(call gcr_eco,slow,$(GCR_RESULTS)/5_route.odb,$(GCR_RESULTS)/5_route_slow.spef,$@,ECO_CLOCK_SPEF=$(CURDIR)/$(GCR_RESULTS)/5_route_slow.spef)
 
 $(GCR_STAMPS)/eco_fast: $(GCR_RESULTS)/5_2_eco_slow.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_3_eco_fast.odb: $(GCR_STAMPS)/eco_fast
 	rm -f $@
-	$(call gcr_eco,fast,$(GCR_RESULTS)/5_2_eco_slow.odb,$(GCR_RESULTS)/5_2_eco_slow_fast.spef,$@)
+	$(call gcr_eco,fast,$(GCR_RESULTS)/5_2_eco_slow.odb,$(GCR_RESULTS)/5_route_fast.spef,$@)
 
-$(GCR_STAMPS)/eco_guard: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
+$(GCR_STAMPS)/eco_shift: $(GCR_RESULTS)/5_3_eco_fast.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
-$(GCR_RESULTS)/5_4_eco_guard.odb: $(GCR_STAMPS)/eco_guard
+$(GCR_RESULTS)/5_4_eco_shift.odb: $(GCR_STAMPS)/eco_shift
 	rm -f $@
-	$(call gcr_eco,guard,$(GCR_RESULTS)/5_3_eco_fast.odb,$(GCR_RESULTS)/5_3_eco_fast_slow.spef,$@)
+	$(call gcr_eco,shift,$(GCR_RESULTS)/5_3_eco_fast.odb,$(GCR_RESULTS)/5_route_fast.spef,$@)
 
-$(GCR_STAMPS)/eco_hold: $(GCR_RESULTS)/5_4_eco_guard.odb stamp-force
+$(GCR_STAMPS)/eco_guard: $(GCR_RESULTS)/5_4_eco_shift.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
 
-$(GCR_RESULTS)/5_5_eco_hold.odb: $(GCR_STAMPS)/eco_hold
+$(GCR_RESULTS)/5_5_eco_guard.odb: $(GCR_STAMPS)/eco_guard
 	rm -f $@
-	$(call gcr_eco,hold,$(GCR_RESULTS)/5_4_eco_guard.odb,$(GCR_RESULTS)/5_4_eco_guard_fast.spef,$@)
+	$(call gcr_eco,guard,$(GCR_RESULTS)/5_4_eco_shift.odb,$(GCR_RESULTS)/5_4_eco_shift_slow.spef,$@)
 
-gcr-eco: $(GCR_RESULTS)/5_5_eco_hold.odb
+$(GCR_STAMPS)/eco_hold: $(GCR_RESULTS)/5_5_eco_guard.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/5_6_eco_hold.odb: $(GCR_STAMPS)/eco_hold
+	rm -f $@
+	$(call gcr_eco,hold,$(GCR_RESULTS)/5_5_eco_guard.odb,$(GCR_RESULTS)/5_4_eco_shift_fast.spef,$@)
+
+$(GCR_STAMPS)/eco_hold_shift: $(GCR_RESULTS)/5_6_eco_hold.odb stamp-force
+	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) $(GCR_BACK_INPUTS)
+
+$(GCR_RESULTS)/5_7_eco_hold_shift.odb: $(GCR_STAMPS)/eco_hold_shift
+	rm -f $@
+	$(call gcr_eco,hold_shift,$(GCR_RESULTS)/5_6_eco_hold.odb,$(GCR_RESULTS)/5_4_eco_shift_fast.spef,$@)
+
+gcr-eco: $(GCR_RESULTS)/5_7_eco_hold_shift.odb
 
 # Filler, final database, netlist, parasitics and IR drop
-$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_5_eco_hold.odb stamp-force
+$(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_7_eco_hold_shift.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< flow/gcr/finish.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_FINAL)/6_final.odb: $(GCR_STAMPS)/finish

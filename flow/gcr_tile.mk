@@ -17,8 +17,10 @@ stamp-force:
 # One openroad session: script flow/gcr_tile/$(1).tcl, log $(2).log, environment $(3)
 define tile_stage
 mkdir -p $(TILE_BUILD)/logs
+echo "$(2) start $$(date +%s)" >> $(TILE_BUILD)/logs/times.txt
 $(3) $(OPENROAD_RUN) flow/gcr_tile/$(1).tcl > $(TILE_BUILD)/logs/$(2).log 2>&1 || \
     { tail -30 $(TILE_BUILD)/logs/$(2).log; exit 1; }
+echo "$(2) end $$(date +%s)" >> $(TILE_BUILD)/logs/times.txt
 endef
 
 # Platform copy
@@ -47,7 +49,7 @@ gcr_tile-synth: $(TILE_RESULTS)/1_synth.v
 
 # Floorplan, scan swap and power grid
 $(TILE_STAMPS)/floorplan: $(TILE_RESULTS)/1_synth.v build/platform/stamp stamp-force
-	@$(STAMP) $@ $< flow/gcr_tile/floorplan.tcl flow/common/views.tcl $(TILE_SDC) build/platform/stamp
+	@$(STAMP) $@ $< flow/gcr_tile/floorplan.tcl flow/common/views.tcl flow/common/ties.tcl $(TILE_SDC) build/platform/stamp
 
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
 	rm -f $@
@@ -57,7 +59,8 @@ gcr_tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 
 # Placement
 $(TILE_STAMPS)/place: $(TILE_RESULTS)/2_floorplan.odb stamp-force
-	@$(STAMP) $@ $< flow/gcr_tile/place.tcl flow/gcr_tile/scan_chains.tcl flow/common/views.tcl $(TILE_SDC)
+	@$(STAMP) $@ $< flow/gcr_tile/place.tcl flow/gcr_tile/scan_chains.tcl flow/common/views.tcl \
+	    flow/common/ties.tcl flow/common/spares.tcl flow/gcr_tile/input_diodes.tcl $(TILE_SDC)
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place
 	rm -f $@
@@ -78,7 +81,8 @@ gcr_tile-cts: $(TILE_RESULTS)/4_cts.odb
 
 # Global routing and antenna repair
 $(TILE_STAMPS)/grt: $(TILE_RESULTS)/4_cts.odb stamp-force
-	@$(STAMP) $@ $< flow/gcr_tile/global_route.tcl flow/common/views.tcl $(TILE_SDC) build/platform/stamp
+	@$(STAMP) $@ $< flow/gcr_tile/global_route.tcl flow/gcr_tile/input_diodes.tcl flow/common/views.tcl $(TILE_SDC) \
+	    build/platform/stamp
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt
 	rm -f $@

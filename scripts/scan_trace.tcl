@@ -100,6 +100,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             break
         }
         dict set seen $inst 1
+        if {$kind eq "flop" && [string match spare_* [$inst getName]]} {
+            fail "chain $chain: holds the spare flop [plain [$inst getName]]"
+        }
         if {$kind eq "flop"} {
             incr length
             set next [[$inst findITerm Q] getNet]
@@ -125,11 +128,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Scan flops that no chain holds, and registers that are no scan flop
+# Spare flops (spare_*) stay out of the chains and are counted apart.
 set flops 0
 set others 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && [string match spare_* [$inst getName]]} {
+        incr spares
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         incr flops
     } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"} {
         if {$others < 5} {
@@ -142,7 +149,7 @@ if {$others > 0} {
     fail "$others registers of this level are not scan flops"
 }
 set own [expr {[tcl::mathop::+ {*}$lengths] - $block_flops}]
-puts "scan_trace: $own of $flops scan flops of this level are on a chain"
+puts "scan_trace: $own of $flops scan flops of this level are on a chain, $spares spare flops on none"
 if {$own != $flops} {
     fail "[expr {$flops - $own}] scan flops of this level are on no chain"
 }

@@ -36,7 +36,8 @@ proc read_slow_views {} {
 # Any warning while the SDC is read means a constraint matched nothing or
 # was dropped, so it fails the stage.
 proc read_constraints {} {
-    tee -quiet -variable sdc_log [list read_sdc $::flow_dir/flow.sdc]
+    set sdc [expr {[info exists ::flow_sdc] ? $::flow_sdc : "$::flow_dir/flow.sdc"}]
+    tee -quiet -variable sdc_log [list read_sdc $sdc]
     puts -nonewline $sdc_log
     foreach line [split $sdc_log "\n"] {
         if {[string match {*WARNING*} $line] || [string match {*ERROR*} $line]} {
@@ -86,12 +87,29 @@ proc calibrate_wire_rc {} {
     }
 }
 
-# check_setup prints nothing on a clean design.
+# check_setup prints nothing on a clean design, except the list of
+# unclocked register pins that the spare flops' tied clocks make. That list
+# passes when it names spare flops' CLK pins only.
 proc check_constraints {} {
     tee -quiet -variable setup_log {check_setup -verbose}
     puts -nonewline $setup_log
+    set groups {}
     foreach line [split [string trim $setup_log] "\n"] {
-        if {$line ne ""} {
+        if {$line eq ""} continue
+        if {[string match " *" $line] && [llength $groups]} {
+            lset groups end end+1 $line
+        } else {
+            lappend groups [list $line]
+        }
+    }
+    foreach group $groups {
+        set members [lrange $group 1 end]
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} [lindex $group 0]] && [llength $members]
+                && [llength [lsearch -all -not -regexp $members {^\s+spare_\d+_\w+/CLK$}]] == 0} {
+            puts "check_setup: [llength $members] unclocked pins, all spare flops' clocks"
+            continue
+        }
+        foreach line $group {
             fail "check_setup: $line"
         }
     }
@@ -155,6 +173,90 @@ proc check_macros {} {
             }
         }
     }
+}
+
+# SRAM inputs near their slew limit
+# The macro's Liberty measures slew between 30% and 70% and the cells' between
+# 20% and 80%, so a macro pin sees 4/3 of its driver's slew. A minimum-size
+# gate with slow inputs of its own then drove B_ADDR[6] of macro (0, 2) to
+# 0.614 ns against 0.5952 at sign-off, and the resizer's slew margin left it.
+# Every driver of a macro input whose slew is above fraction of the limit gets
+# a buffer beside it, which then drives the macro pin alone.
+proc buffer_sram_inputs {fraction master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set drivers {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+            set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+            set slew [get_property $pin slew_max]
+            if {$slew eq "INF" || $slew <= $fraction * $::sram_slew_limit} continue
+            foreach term [[$iterm getNet] getITerms] {
+                if {[$term isOutputSignal] && $term ni $drivers} {
+                    puts [format "SRAM input %s/%s at %.3f ns, driven by %s" [$inst getName] \
+                        [[$iterm getMTerm] getName] $slew [[$term getInst] getName]]
+                    lappend drivers $term
+                }
+            }
+        }
+    }
+    set count 0
+    foreach driver $drivers {
+        set net [$driver getNet]
+        set name sram_input_buffer_[$net getId]
+        set inst [odb::dbInst_create $block $master $name]
+        set new [odb::dbNet_create $block ${name}_in]
+        $driver disconnect
+        $driver connect $new
+        [$inst findITerm A] connect $new
+        [$inst findITerm X] connect $net
+        lassign [$driver getAvgXY] found x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    return $count
+}
+
+# Pins of the integrated top
+# Every pin keeps the shape that it had in release 1.5, from the table that
+# scripts/pin_table.py wrote. A port missing from the table, or a table row
+# without its port, stops the stage.
+proc place_recorded_pins {table} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set placed [dict create]
+    set channel [open $table]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] != 6} {
+            error "place_recorded_pins: cannot read '$line'"
+        }
+        lassign $line name layer_name x1 y1 x2 y2
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "place_recorded_pins: no port $name"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        dict set placed $name 1
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} {
+            error "place_recorded_pins: port [$bterm getName] is not in $table"
+        }
+    }
+    puts "pins placed from $table: [dict size $placed]"
 }
 
 # Pins by edge

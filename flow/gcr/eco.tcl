@@ -1,16 +1,17 @@
-# gcr repair on the routed top, on its extracted parasitics, one corner a session
+# gcr repair on the routed top, on its extracted parasitics, one corner and mode a session
 #
-# ECO_STEP slow: slew, capacitance and setup repair with scan_en held low,
-# then hold.
-# ECO_STEP fast: hold repair at the fast corner.
-# ECO_STEP guard: weak drivers, slew, capacitance and setup repair at the
-# slow corner again, after the fast step's hold buffers and routes.
-# ECO_STEP hold: the fast step once more, for what the guard step changed.
+# A pass is three sessions. ECO_STEP slow (first pass) or guard (second
+# pass): weak drivers, slew, capacitance and setup at the slow corner. fast
+# or hold: hold at the fast corner, functional constraints. shift or
+# hold_shift: hold at the fast corner, shift constraints, and then the one
+# detailed routing of the pass. The first two sessions legalize their cells
+# and take the wires off the nets that they touched, and the third routes
+# every net without wires. The second pass repairs only what the first
+# pass's extraction still misses, and routes only if a net changed.
 # ECO_INPUT and ECO_OUTPUT name the databases, ECO_SPEF the parasitics that
-# the stage before extracted from ECO_INPUT. The database is read as routed
-# and never extracted in this session before the repair, because extraction
-# drops the router's patches. Only the nets whose pins changed or moved lose
-# their wires, and the detailed router routes those again.
+# were extracted from the last routed database at this session's corner. The
+# database is never extracted in a session before the repair, because
+# extraction drops the router's patches.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
@@ -30,13 +31,15 @@ set eco_setup_margin 0.6
 set hold_margin 0.1
 
 set step $::env(ECO_STEP)
-if {$step ni {slow fast guard hold}} {
-    error "ECO_STEP is $step, not slow, fast, guard or hold"
+if {$step ni {slow fast shift guard hold hold_shift}} {
+    error "ECO_STEP is $step, not slow, fast, shift, guard, hold or hold_shift"
 }
-set corner [expr {$step in {fast hold} ? "fast" : "slow"}]
+set corner [expr {$step in {slow guard} ? "slow" : "fast"}]
+set mode [expr {$step in {shift hold_shift} ? "shift" : "func"}]
+set routing [expr {$step in {shift hold_shift}}]
+set first_pass [expr {$step in {slow fast shift}}]
 set reports $::env(GCR_REPORTS)
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set label eco_$step[expr {$round > 1 ? "_round$round" : ""}]
+set label eco_$step
 
 read_db $::env(ECO_INPUT)
 read_corner_views $corner
@@ -50,6 +53,9 @@ read_tile_clock_latency
 # sign-off, which picks on its extraction, timed it against
 # u_sequencer.job_bx[12] (1.655 ns) at -0.106 ns.
 read_spef $::env(ECO_SPEF)
+if {$mode eq "shift"} {
+    set ::flow_sdc $flow_dir/flow_shift.sdc
+}
 read_tree_constraints
 # Estimates for the nets that the stage makes or changes
 # The routed nets take their extracted parasitics from ECO_SPEF. A net that
@@ -71,6 +77,9 @@ proc estimate_stage_nets {insts} {
     estimate_parasitics -placement
     read_spef $::env(ECO_SPEF)
     set nets [dict create]
+    foreach net [unrouted_nets] {
+        dict set nets [$net getName] [lindex [$net getITerms] 0]
+    }
     foreach inst $insts {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -85,7 +94,22 @@ proc estimate_stage_nets {insts} {
     }
     return [dict size $nets]
 }
+# Signal nets that an earlier session of the pass left without wires
+proc unrouted_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        lappend found $net
+    }
+    return $found
+}
 set block [ord::get_db_block]
+set unrouted [unrouted_nets]
+puts "$label: nets without wires from the pass's earlier sessions: [llength $unrouted]"
+if {[llength $unrouted]} {
+    estimate_stage_nets {}
+}
 set clock_buffer_count [clock_buffer_start]
 report_corner_slack "$label, routed, before repair, scan_en free" $corner
 
@@ -216,7 +240,24 @@ proc legalize_new_cells {} {
     puts "legalized with [llength $locked] routed instances locked, $moved cells moved, $estimated nets estimated"
     return $moved
 }
-global_route -start_incremental -allow_congestion
+# The nets that earlier sessions of the pass left without wires are
+# reconnected once after the router starts, so that it routes them with the
+# nets that this session changes.
+if {$routing} {
+    global_route -start_incremental -allow_congestion
+    foreach net $unrouted {
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isDoNotTouch]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        $net setDoNotTouch $held
+    }
+}
 
 # Weak drivers of long routed nets
 # On the second pass one gate of the resolve drove a net that the detailed
@@ -487,6 +528,37 @@ proc delay_tile_loads {tiles margin cell} {
 # Repair
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 read_capacitance_limits
+
+# The second pass repairs only what the first pass's routed top misses:
+# setup with scan_en low, a slew or capacitance pin, or an SRAM input within
+# eco_sram_slew_fraction of its limit at the slow corner, and hold below
+# hold_target at the fast corner in either mode. The flow's fast corner read
+# hold up to 0.02 ns better than sign-off's, so the target keeps that.
+set hold_target 0.07
+set eco_sram_slew_fraction 0.9
+set eco_sram_buffer sg13g2_buf_4
+proc guard_needed {} {
+    set_case_analysis 0 [get_ports scan_en]
+    lassign [corner_slack slow] wns tns hold
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    set sram 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+            set slew [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew ne "INF" && $slew > $::eco_sram_slew_fraction * $::sram_slew_limit} {
+                incr sram
+            }
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    puts [format "routed at the slow corner: setup %.3f ns, %d slew, %d capacitance and %d SRAM input pins over" \
+        $wns $slews $caps $sram]
+    return [expr {$wns < 0 || $slews > 0 || $caps > 0 || $sram > 0}]
+}
 # Clock on the routed top
 # The clock stage balances the tree on global routes, before the signals are
 # routed, and this stage adds and moves no clock cell. The slow step reports
@@ -507,6 +579,8 @@ if {$step eq "slow"} {
     unset_dont_touch $clock_gates
     repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
     set_dont_touch $clock_gates
+    puts "$label: SRAM input drivers buffered: [buffer_sram_inputs $eco_sram_slew_fraction $eco_sram_buffer]"
+    legalize_new_cells
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
     report_corner_slack "$label, after repair on routed parasitics, scan_en low" $corner
     unset_case_analysis [get_ports scan_en]
@@ -520,7 +594,9 @@ if {$step eq "slow"} {
     # about twice the setup.
     repair_timing -hold -hold_margin $hold_margin
     report_corner_slack "$label, after hold repair on routed parasitics, scan_en free" $corner
-} elseif {$step in {fast hold}} {
+} elseif {$step in {hold hold_shift} && [lindex [corner_slack fast] 2] >= $hold_target} {
+    puts [format "%s: routed hold %.3f ns at the fast corner, no repair" $label [lindex [corner_slack fast] 2]]
+} elseif {$step in {fast hold shift hold_shift}} {
     # Hold is repaired against the tiles' views as they are. Flat timing
     # (check-flat) showed registers that the tiles feed missing hold by more
     # than the views do, and two ways of covering that here failed: taking
@@ -546,6 +622,8 @@ if {$step eq "slow"} {
         repair_timing -hold -hold_margin $hold_margin
         report_corner_slack "$label, after repair pass $pass on routed parasitics, scan_en free" $corner
     }
+} elseif {![guard_needed]} {
+    puts "$label: routed setup, slew and capacitance met at the slow corner, no repair"
 } else {
     # Guard at the slow corner
     # The fast step loads only the fast corner. On the release run its hold
@@ -577,6 +655,7 @@ if {$step eq "slow"} {
         if {[legalize_new_cells] == 0} break
     }
     puts "$label: drivers near the capacitance limit: [size_up_loaded_drivers $eco_cap_fraction 1.0 $eco_driver_buffer]"
+    puts "$label: SRAM input drivers buffered: [buffer_sram_inputs $eco_sram_slew_fraction $eco_sram_buffer]"
     unset_case_analysis [get_ports scan_en]
 }
 legalize_new_cells
@@ -585,7 +664,7 @@ if {[catch {check_placement -verbose -report_file_name $reports/${label}_legalit
     fail "check_placement: $message"
 }
 
-# The touched nets lose their wires and are routed again.
+# The touched nets lose their wires. The pass's last session routes them.
 set after [net_signatures]
 set touched 0
 dict for {name pins} $after {
@@ -597,21 +676,112 @@ dict for {name pins} $after {
     }
     incr touched
 }
-puts "$label: nets changed or moved: $touched"
+
+# Neighbours of the changed cells
+# The pass's new and moved cells can take a routed neighbour's pin access:
+# on the first trial of this pass the detailed router stopped on
+# u_regs.w_data[2]$_DFF_P_/SCD with DRT-1231 (a pin without access point).
+# Every cell within margin um of a cell on an unrouted net, in the same row,
+# loses the wires of its signal nets other than clocks, and the router takes
+# them with the rest.
+proc release_neighbours {margin} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set reach [expr {round($margin * $units)}]
+    set step [expr {20 * $units}]
+    set buckets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $step}]} {$x <= [$box xMax] / $step} {incr x} {
+            dict lappend buckets [list $x [expr {[$box yMin] / $step}]] $inst
+        }
+    }
+    set changed [dict create]
+    foreach net [unrouted_nets] {
+        foreach iterm [$net getITerms] {
+            dict set changed [$iterm getInst] 1
+        }
+    }
+    set released 0
+    foreach inst [dict keys $changed] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $reach}]
+        set x2 [expr {[$box xMax] + $reach}]
+        for {set x [expr {$x1 / $step}]} {$x <= $x2 / $step} {incr x} {
+            if {![dict exists $buckets [list $x [expr {[$box yMin] / $step}]]]} continue
+            foreach other [dict get $buckets [list $x [expr {[$box yMin] / $step}]]] {
+                set other_box [$other getBBox]
+                if {[$other_box yMin] != [$box yMin] || [$other_box xMax] < $x1 || [$other_box xMin] > $x2} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+                    set wire [$net getWire]
+                    if {$wire eq "NULL"} continue
+                    odb::dbWire_destroy $wire
+                    set held [$net isDoNotTouch]
+                    $net setDoNotTouch 0
+                    foreach term [$net getITerms] {
+                        if {![[$term getInst] isDoNotTouch]} {
+                            $term disconnect
+                            $term connect $net
+                            break
+                        }
+                    }
+                    $net setDoNotTouch $held
+                    incr released
+                }
+            }
+        }
+    }
+    return $released
+}
+if {$routing} {
+    puts "$label: neighbours' nets without wires: [release_neighbours 1.0]"
+}
+set unrouted_now [llength [unrouted_nets]]
+puts "$label: nets changed or moved: $touched, nets without wires: $unrouted_now"
+if {!$routing} {
+    check_clock_fanout
+    check_macros
+    check_supply_connections
+    finish_stage $label $::env(ECO_OUTPUT)
+    exit
+}
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt
 
-set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/${label}_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-# Antenna repair after detailed routing updates the global routes. On the
-# fifth pass that update marked the guides congested after the fast repair's
-# delay cells, and the detailed router then refused them (DRT-0352). The
-# router resolves the small overflow that the diodes make, so the update may
-# stay congested.
-for {set antenna_round 1} {$antenna_round <= 3 && [check_antennas]} {incr antenna_round} {
-    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
-    global_connect
-    detailed_route {*}$route_args
+# Antennas on the global routes, so that their diodes route with the rest
+repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
+global_connect
+if {[catch {check_placement -verbose -report_file_name $reports/${label}_antenna_legality.rpt} message]} {
+    fail "check_placement: $message"
 }
+
+# Detailed routing
+# The pass routes once when a net lost its wires. A leftover antenna gets one
+# more round of diodes and routing, which the log counts as a pass of its own.
+set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/${label}_drc.rpt -verbose 1]
+set passes 0
+if {$unrouted_now > 0} {
+    if {[catch {detailed_route {*}$route_args} message]} {
+        # A pin without access point stops the router early. The nets of a
+        # wider ring of neighbours lose their wires and it starts again.
+        puts "$label: detailed routing stopped ($message)"
+        global_route -start_incremental -allow_congestion
+        puts "$label: neighbours' nets without wires: [release_neighbours 5.0]"
+        global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion_retry.rpt
+        detailed_route {*}$route_args
+    }
+    incr passes
+    if {[check_antennas]} {
+        repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
+        global_connect
+        detailed_route {*}$route_args
+        incr passes
+    }
+}
+puts "$label: detailed routing passes: $passes"
 puts "router violations: [drt::detailed_route_num_drvs]"
 check_antennas -report_file $reports/${label}_antenna.rpt
 puts "antenna violations: [ant::antenna_violation_count]"
@@ -626,73 +796,11 @@ finish_stage $label $::env(ECO_OUTPUT)
 # router's patches)
 # The parasitics are extracted as the views and sign-off extract them: with
 # the kit's via resistances, and the capacitance taken at 1.12 times nominal
-# for the slow corner and 0.88 times for the fast one. This step's report
-# reads its own corner's file, and the next step reads the file of its
-# corner: the fast step's file after the slow step, the slow one's after the
-# fast step. On the release run the fast step repaired hold on nominal
-# parasitics, and sign-off's fast corner then found scan_out[15] at
-# -0.033 ns, where the flow's timing gave +0.066 ns.
-set next_corner [expr {$corner eq "slow" ? "fast" : "slow"}]
-write_corner_parasitics [file rootname $::env(ECO_OUTPUT)] [list $next_corner $corner]
+# for the slow corner and 0.88 times for the fast one. The next pass reads
+# the file of each session's corner.
+write_corner_parasitics [file rootname $::env(ECO_OUTPUT)] {slow fast}
 read_spef [file rootname $::env(ECO_OUTPUT)]_$corner.spef
-report_corner_slack "$label, routed again, scan_en free" $corner
-if {[catch {lindex [sram_lead $corner] 0} lead]} {
-    puts "$label: SRAM clock lead not measured: $lead"
-} else {
-    puts [format "$label: SRAM clock lead over the slice registers, routed again: %.3f ns at the %s corner" $lead $corner]
-}
-set_case_analysis 0 [get_ports scan_en]
-report_corner_slack "$label, routed again, scan_en low" $corner
-set direction [expr {$corner eq "slow" ? "max" : "min"}]
-report_checks -path_delay $direction -group_path_count 10 -format full_clock_expanded \
+report_corner_slack "$label, routed again, shift constraints" $corner
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
     -fields {fanout cap slew} -digits 3 > $reports/${label}_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${label}_electrical.rpt
-unset_case_analysis [get_ports scan_en]
-
-# Further rounds
-# A net whose pins the repair changes keeps its old extracted parasitics in
-# this session until it is routed and extracted again. On the trial of the
-# seventh pass the net from u_tile1/upd_addr[5] had been routed at 0.487 pF;
-# with a delay cell on it the repair saw the tile's output arc at that load
-# and ended at +0.050 ns, and routed again the net took 0.105 pF, the arc
-# 0.262 ns less, and hold was -0.131 ns. In the same trial the guard step's
-# own buffers were legalized away from where the repair put them and drove
-# up to 0.417 pF routed. The fast and hold steps therefore run again, in a
-# session of their own on their own result and parasitics, while routed hold
-# at the fast corner misses, and the guard step while routed setup at the
-# slow corner (scan_en low) misses or a pin breaks the slew or capacitance
-# limit there, up to max_rounds sessions in all. (The first trial of this
-# counted its rounds in the variable of the antenna loop above, and so never
-# ran a second.)
-set max_rounds 2
-set again ""
-if {$step in {fast hold}} {
-    lassign [corner_slack fast] wns tns hold
-    if {$hold < 0} {
-        set again [format "routed hold %.3f ns" $hold]
-    }
-} elseif {$step eq "guard"} {
-    set_case_analysis 0 [get_ports scan_en]
-    lassign [corner_slack slow] wns tns hold
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    unset_case_analysis [get_ports scan_en]
-    if {$wns < 0 || $slews > 0 || $caps > 0} {
-        set again [format "routed setup %.3f ns, %d slew and %d capacitance pins over" $wns $slews $caps]
-    }
-}
-if {$again ne "" && $round < $max_rounds} {
-    set output $::env(ECO_OUTPUT)
-    set log $reports/eco_${step}_round[expr {$round + 1}].log
-    puts "$label: $again, another round ($log)"
-    set ::env(ECO_ROUND) [expr {$round + 1}]
-    set ::env(ECO_INPUT) $output
-    set ::env(ECO_SPEF) [file rootname $output]_$corner.spef
-    if {[catch {exec openroad -threads $thread_count -exit -no_init -no_splash [info script] > $log 2>@1} message]} {
-        puts "round [expr {$round + 1}]: $message"
-        exit 1
-    }
-    puts "$label: round [expr {$round + 1}] ended, see $log"
-} elseif {$again ne ""} {
-    puts "$label: $again after $round rounds"
-}

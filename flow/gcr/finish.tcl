@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
 
-read_db $::env(GCR_RESULTS)/5_5_eco_hold.odb
+read_db $::env(GCR_RESULTS)/5_7_eco_hold_shift.odb
 read_corner_views typ
 read_tile_clock_latency
 read_tree_constraints

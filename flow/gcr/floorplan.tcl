@@ -62,6 +62,20 @@ set core_x [snap_up $core_margin $site_width]
 set core_y [snap_up $core_margin $row_height]
 set die_width [expr {$core_x + $core_width + $core_margin}]
 set die_height [expr {$core_y + $core_height + $core_margin}]
+
+# Die
+# The die, and with it every pin, is the integrated one. Blocks that need
+# less room leave it as it is, and the north band takes what the tiles give
+# up.
+lassign $die_size fixed_width fixed_height
+if {$die_width > $fixed_width + 1e-6 || $die_height > $fixed_height + 1e-6} {
+    fail [format "the blocks need a die of %.2f x %.2f um, larger than %.2f x %.2f um" \
+        $die_width $die_height $fixed_width $fixed_height]
+}
+set die_width $fixed_width
+set die_height $fixed_height
+set core_width [expr {$die_width - $core_x - $core_margin}]
+set core_height [expr {$die_height - $core_y - $core_margin}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um at %.2f %.2f" \
     $die_width $die_height $core_width $core_height $core_x $core_y]
 
@@ -346,9 +360,7 @@ if {[dict size $stage_registers] == 2} {
 puts [format "pass-through repeaters: %d, blocks from x %s" $repeaters [join [lmap x $repeater_x0 {format %.2f $x}] {, }]]
 
 # Other pins
-# The interface pins are placed over their logic after a first global
-# placement; this only gives every pin a place until then.
-place_io_pins $die_width
+place_recorded_pins $flow_dir/pins.txt
 
 # Rows and taps
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo

@@ -13,17 +13,104 @@ set ::env(MIN_ROUTING_LAYER) $signal_layer_min
 set ::env(MAX_ROUTING_LAYER) $signal_layer_max
 source $::env(PLATFORM_DIR)/fastroute.tcl
 
-# Placement with the final pin positions
-# The pins are placed over the cells that a first placement without them
-# puts nearest their loads and drivers. scan_en is held low while the placer
-# weighs nets by slack. Left free, the shift paths set the worst slack and the
-# functional paths get little weight.
-global_placement -skip_io -density $place_density
-place_interface_pins
+# Placement
+# scan_en is held low while the placer weighs nets by slack. Left free, the
+# shift paths set the worst slack and the functional paths get little weight.
 set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -routability_driven -density $place_density
 unset_case_analysis [get_ports scan_en]
 global_connect
+
+# Spare cells
+# Groups go where they reach the most cells of the top's own logic not yet
+# within spare_reach um of a group, until every cell is, so that the
+# legalizer's moves stay within spare_limit. Candidate places are cells, one
+# in each square of spare_step um.
+source [file join $flow_dir .. common spares.tcl]
+set units [$block getDbUnitsPerMicron]
+set top_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match *tap* [$master getName]]} continue
+    set box [$inst getBBox]
+    lappend top_cells [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+# The placement stage puts a buffer at every port, so each pin counts as a
+# cell just inside the core.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 5 * $units), [$core xMax] - 5 * $units) / $units}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 5 * $units), [$core yMax] - 5 * $units) / $units}]
+    lappend top_cells [list $x $y]
+}
+set buckets [dict create]
+set candidates [dict create]
+set index 0
+foreach cell $top_cells {
+    lassign $cell x y
+    dict lappend buckets [list [expr {int($x / $spare_reach)}] [expr {int($y / $spare_reach)}]] $index
+    set square [list [expr {int($x / $spare_step)}] [expr {int($y / $spare_step)}]]
+    if {![dict exists $candidates $square]} {
+        dict set candidates $square $cell
+    }
+    incr index
+}
+set reaches {}
+set places {}
+dict for {square cell} $candidates {
+    lassign $cell x y
+    set column [expr {int($x / $spare_reach)}]
+    set row [expr {int($y / $spare_reach)}]
+    set reached {}
+    for {set i -1} {$i <= 1} {incr i} {
+        for {set j -1} {$j <= 1} {incr j} {
+            set key [list [expr {$column + $i}] [expr {$row + $j}]]
+            if {![dict exists $buckets $key]} continue
+            foreach other [dict get $buckets $key] {
+                lassign [lindex $top_cells $other] other_x other_y
+                if {hypot($other_x - $x, $other_y - $y) <= $spare_reach} {
+                    lappend reached $other
+                }
+            }
+        }
+    }
+    lappend places $cell
+    lappend reaches $reached
+}
+set covered [lrepeat [llength $top_cells] 0]
+set left [llength $top_cells]
+set counts [lmap reached $reaches {llength $reached}]
+set points {}
+while {$left > 0} {
+    # Counts only fall, so a stale best that still leads after its recount wins.
+    while {1} {
+        set best [lindex [lsort -integer -decreasing -indices $counts] 0]
+        set count 0
+        foreach other [lindex $reaches $best] {
+            if {![lindex $covered $other]} {
+                incr count
+            }
+        }
+        set stale [lindex $counts $best]
+        lset counts $best $count
+        if {$count == $stale} break
+    }
+    if {$count == 0} {
+        error "spare groups: $left cells are out of reach of every candidate"
+    }
+    foreach other [lindex $reaches $best] {
+        if {![lindex $covered $other]} {
+            lset covered $other 1
+            incr left -1
+        }
+    }
+    lset counts $best 0
+    lappend points [lindex $places $best]
+}
+insert_spares $points $top_spare_cells
 
 # Scan chains
 # The top's core registers form chains 16 to 18 and its fabric registers
@@ -86,7 +173,7 @@ proc stitch_chain {index insts} {
 set fabric [lmap cell [all_registers -clock fabric_clk -cells] {sta::sta_to_db_inst $cell}]
 set core {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL" && $inst ni $fabric} {
+    if {[$inst findITerm SCD] ne "NULL" && $inst ni $fabric && ![is_spare $inst]} {
         lappend core $inst
     }
 }
@@ -97,80 +184,16 @@ foreach chain $core_chains order [scan_order $core [llength $core_chains]] {
 foreach order [scan_order $fabric 1] {
     stitch_chain $fabric_chain $order
 }
-place_chain_pins [concat $core_chains $fabric_chain]
 
 # Shared tie cells
 # The floorplan gives every tied pin a tie cell of its own, about 5,200 in
 # all, most of them on the reset pins of registers without a reset. Nearby
 # pins of one tie kind now share a cell, up to the kit's fanout of 8 and
-# within tie_share_span um, so that the die carries a tenth of them.
-proc tie_groups {loads} {
-    global tie_share_fanout tie_share_span
-    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
-    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
-    set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
-    set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-    if {[llength $loads] <= $tie_share_fanout && $width + $height <= $tie_share_span} {
-        return [list $loads]
-    }
-    set index [expr {$width >= $height ? 1 : 2}]
-    set sorted [lmap entry [lsort -integer -index 1 [lmap iterm $loads {list $iterm [lindex [$iterm getAvgXY] $index]}]] {lindex $entry 0}]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]]] [tie_groups [lrange $sorted $half end]]]
-}
-
-proc count_ties {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-            incr count
-        }
-    }
-    return $count
-}
-
-set tie_before [count_ties]
-foreach {tie_master tie_pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
-    set master [[ord::get_db] findMaster $tie_master]
-    set loads {}
-    foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} continue
-        foreach iterm [[[$inst findITerm $tie_pin] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-    }
-    foreach group [tie_groups $loads] {
-        set shared [[lindex $group 0] getNet]
-        foreach iterm [lrange $group 1 end] {
-            set net [$iterm getNet]
-            if {$net eq $shared} continue
-            $iterm disconnect
-            $iterm connect $shared
-            set left [llength [$net getBTerms]]
-            set driver NULL
-            foreach term [$net getITerms] {
-                if {[$term isInputSignal]} {
-                    incr left
-                } elseif {[$term isOutputSignal]} {
-                    set driver [$term getInst]
-                }
-            }
-            if {$left == 0} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $net
-            }
-        }
-        foreach term [$shared getITerms] {
-            if {[$term isOutputSignal]} {
-                move_to_loads [$term getInst] $group
-            }
-        }
-    }
-}
-set tie_after [count_ties]
-puts "tie cells: $tie_before before sharing, $tie_after after"
+# within tie_share_span um.
+source [file join $flow_dir .. common ties.tcl]
+share_ties place $tie_share_fanout $tie_share_span
+global_connect
+hold_spares
 
 # Checks
 set unstitched 0

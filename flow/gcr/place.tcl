@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+source [file join $flow_dir .. common spares.tcl]
 read_db $::env(GCR_RESULTS)/3_1_global_place.odb
 read_slow_views
 read_constraints
@@ -22,6 +23,8 @@ repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
+estimate_parasitics -placement
+puts "SRAM input drivers buffered: [buffer_sram_inputs 0.8 sg13g2_buf_4]"
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose -report_file_name $reports/place_legality.rpt} message]} {
@@ -46,6 +49,11 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cells after placement: $cells (registers and clock gates $registers, buffers $buffers, tie cells $ties)"
+fix_spares
+lassign [spare_reach $spare_limit] spare_distance spare_beyond
+if {$spare_beyond > 0} {
+    fail "$spare_beyond cells are farther than $spare_limit um from a spare group"
+}
 
 # Slow-corner timing
 # The flow leaves scan_en free, so its paths to every scan enable are timed

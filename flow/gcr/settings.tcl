@@ -3,6 +3,7 @@
 set thread_count 4
 
 # Outline (um)
+set die_size {2960.96 1479.08}
 set core_margin 20
 set north_band 150
 set spine_height 80
@@ -17,12 +18,15 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set tile_master gcr_tile
 set tile_names {u_tile0 u_tile1 u_tile2 u_tile3}
 set tile_utilization 0.58
-set tile_utilization_tolerance 0.03
+set tile_utilization_tolerance 0.01
 
 # Bin buffer macro names
 # The first group of the pattern is the buffer b and the second the sample row k.
 set sram_name_pattern {u_bin_buffer\.g_buffer\[(\d)\]\.g_row\[(\d)\]\.}
 set sram_name_order {buffer row}
+
+# The macro's max_transition at its inputs in the slow view (ns)
+set sram_slew_limit 0.5952
 
 # Keep-outs
 set sram_halo 2
@@ -40,9 +44,27 @@ set pin_layer_horizontal Metal3
 # Pass-through
 set passthrough_repeater sg13g2_buf_4
 
+# Spare cells
+# The top's own logic lies in bands across the die, and reaching all of it
+# within 150 um takes about 60 groups, so a group here has one cell of each
+# kind.
+set top_spare_cells {
+    inv sg13g2_inv_2
+    nand sg13g2_nand2_2
+    nor sg13g2_nor2_2
+    mux sg13g2_mux2_2
+    xor sg13g2_xor2_1
+    flop sg13g2_sdfrbpq_1
+}
+set spare_step 40
+set spare_reach 125
+set spare_limit 150
+
 # Tie cells
+# A tie net is no timing path, and within 40 um the top kept 1,872 tie cells
+# with its spares, where 150 um keeps about half as many.
 set tie_share_fanout 8
-set tie_share_span 40
+set tie_share_span 150
 
 # Layers
 # Signals route from Metal2 up, and Metal1 carries the cells' own pins.

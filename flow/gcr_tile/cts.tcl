@@ -60,7 +60,7 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100
 # buffers as well. The hold check does not depend on the period, so timing
 # them at 7.5 ns covers shift mode.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.1 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalization
@@ -83,6 +83,17 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
+
+# Clock gate enables
+# Each of the 20 gates drives one stage's registers. Their enable paths and
+# the tree below them decide whether a gate is cloned.
+set gate_enables [get_pins -of_objects $clock_gates -filter "direction == input && name == GATE"]
+report_checks -path_delay max -scenes slow -to $gate_enables -group_path_count 5 -endpoint_path_count 1 \
+    -fields {fanout slew cap} -digits 3
+foreach gate $clock_gates {
+    set name [get_full_name $gate]
+    puts "clock gate $name enable slack [get_property [get_pins $name/GATE] slack_max] ns"
+}
 
 # Shift paths with scan_en free
 unset_case_analysis [get_ports scan_en]

@@ -41,11 +41,16 @@ scan_replace
 report_size "with scan flops"
 
 # Tie cells
-# Every kit flop has a reset pin, so each flop without a reset gets its own
-# tie cell. They are made before the outline so that its area counts them.
+# Every kit flop has a reset pin, so each flop without a reset is tied. Tied
+# pins share a tie cell, up to the kit's fanout of 8, in the order of their
+# instance names, before the outline is sized from the cells that remain.
+# The placement stage groups them again by place.
+source flow/common/ties.tcl
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-set cell_area [report_size "with tie cells"]
+report_size "with a tie cell a pin"
+share_ties name 8
+set cell_area [report_size "with shared tie cells"]
 
 # Outline
 # Core at 58% of the cell area, in the plan's 711 x 776 shape, rounded to

@@ -23,6 +23,24 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file build/gcr_tile/reports/antennas.rpt
 
+# Input diodes still on the pins' own nets
+set bare {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getNet] eq "NULL"} continue
+    set found 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            set found 1
+        }
+    }
+    if {!$found} {
+        lappend bare [$bterm getName]
+    }
+}
+if {[llength $bare]} {
+    error "[llength $bare] inputs have no diode on their own net: [lrange $bare 0 9]"
+}
+
 # Reports
 report_design_area
 puts "unrouted nets: [expr {![design_is_routed]}]"

@@ -23,6 +23,7 @@ set flops {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list [expr {double($x) / $micron}] [expr {double($y) / $micron}] $inst]
 }
