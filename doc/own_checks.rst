@@ -80,7 +80,9 @@ Scan shift
 from ``scan_in`` through buffers and delay cells, ``SCD`` to ``Q``, to
 ``scan_out``. At the top it counts a tile's chain as its traced length. The
 trace fails on a chain that forks, loops or ends open, on a scan flop outside
-every chain and on a register that is not a scan flop. The testbench
+every chain and on a register that is not a scan flop. Spare flops, whose
+names begin with ``spare_``, stay out of the chains: the trace counts them
+apart and fails if a chain passes one. The testbench
 ``scripts/scan_shift_tb.sv`` then holds ``scan_en`` at 1, clocks at 40 ns and
 drives a pseudo-random bit into every chain each cycle. After exactly the
 traced length of a chain, each ``scan_out`` bit must equal the bit driven that
@@ -341,6 +343,29 @@ top:
 
 The same break in the tile's placed database gave ``SCAN chain 1 matches the
 pattern at no delay`` and ``check-scan: FAIL, gcr_tile``.
+
+Scan shift with spares, on the tile and top that CI placed at commit
+``8c16956`` with the tie cell names fixed after it, first with one functional
+flop taken off its chain and then with a flop on a chain named as a spare:
+
+.. code-block:: console
+
+   $ BREAK_DB=build/gcr_tile/results/3_place.odb BREAK_KIND=off_chain \
+         BREAK_OUT=build/checks/bad/tile_off_chain.odb \
+         openroad -exit -no_init -no_splash scripts/break_copy.tcl
+   break_copy: cross_neg$_DFF_P_ off its chain, cross_x\[16\]$_DFF_P_ takes its SCD net
+   $ sh scripts/check_scan.sh build/checks/bad/tile_off_chain.odb \
+         build/gcr-early/results/3_place.odb build/checks/scan_bad
+   SCAN FAIL 1 scan flops of this level are on no chain
+   check-scan: FAIL, the chains of gcr_tile cannot be traced
+
+   $ BREAK_KIND=spare_on_chain ...          # same database
+   break_copy: cross_neg$_DFF_P_ on its chain renamed spare_999_flop
+   SCAN FAIL chain 2: holds the spare flop spare_999_flop
+   check-scan: FAIL, the chains of gcr_tile cannot be traced
+
+The same databases unbroken pass, with 2,359 of 2,359 scan flops of the tile
+and 3,196 of the top's on a chain, and 40 and 63 spare flops on none.
 
 Flat timing, with ``u_tile2/stall`` tied low in a copy of the top, and with
 ``clk`` at 5 ns in a copy of the SDC:

@@ -3,6 +3,9 @@
 #   scan_enable   the SCE pin of one scan flop is tied low, so its chain breaks
 #   stall         u_tile2/stall is tied low instead of driven by stall_q
 #   passthru      fb_in_data[5] skips its first stage, and the die is 40 um taller
+#   off_chain     one functional scan flop leaves its chain, whose next flop
+#                 takes its SCD net
+#   spare_on_chain  one scan flop on a chain is renamed as a spare flop
 
 read_db $::env(BREAK_DB)
 set block [ord::get_db_block]
@@ -52,6 +55,32 @@ switch $kind {
         $die set_yhi [expr {[$die yMax] + 40 * [$block getDbUnitsPerMicron]}]
         $block setDieArea $die
         puts "break_copy: [$stage_b getName] takes fb_in_data\[5\] directly, die 40 um taller"
+    }
+    off_chain {
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
+            set next ""
+            foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    set next $iterm
+                }
+            }
+            if {$next ne ""} break
+        }
+        set chain_net [[$inst findITerm SCD] getNet]
+        [$inst findITerm SCD] disconnect
+        $next disconnect
+        $next connect $chain_net
+        puts "break_copy: [$inst getName] off its chain, [[$next getInst] getName] takes its SCD net"
+    }
+    spare_on_chain {
+        foreach inst [$block getInsts] {
+            if {[$inst findITerm SCD] ne "NULL" && [[$inst findITerm SCD] getNet] ne "NULL"
+                    && ![string match spare_* [$inst getName]]} break
+        }
+        set name [$inst getName]
+        $inst rename spare_999_flop
+        puts "break_copy: $name on its chain renamed spare_999_flop"
     }
     default {
         error "unknown BREAK_KIND $kind"

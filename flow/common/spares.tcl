@@ -47,7 +47,7 @@ proc insert_spares {points {group_cells ""}} {
         set x [expr {round($x * $units)}]
         set y [expr {round($y * $units)}]
         set tie_inst [odb::dbInst_create $block $tie spare_${group}_tie]
-        set tie_net [odb::dbNet_create $block spare_${group}_tie]
+        set tie_net [odb::dbNet_create $block spare_${group}_tie_net]
         [$tie_inst findITerm L_LO] connect $tie_net
         $tie_inst setLocation $x $y
         $tie_inst setPlacementStatus PLACED

@@ -80,11 +80,11 @@ proc share_ties {mode fanout {span 0}} {
         foreach group $groups {
             incr count
             set name ${tie_master}_shared_$count
-            while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+            while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
                 append name _
             }
             set inst [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$inst findITerm $tie_pin] connect $net
             foreach iterm $group {
                 $iterm connect $net

@@ -240,22 +240,40 @@ proc legalize_new_cells {} {
     puts "legalized with [llength $locked] routed instances locked, $moved cells moved, $estimated nets estimated"
     return $moved
 }
-# The nets that earlier sessions of the pass left without wires are
-# reconnected once after the router starts, so that it routes them with the
-# nets that this session changes.
+# The nets that earlier sessions of the pass left without wires are made
+# again after the router starts, so that it routes them with the nets that
+# this session changes. Reconnecting a pin was not enough for a net that an
+# earlier session had created: on the trial of this pass 273 hold buffer
+# outputs stayed open.
+proc renew_net {net} {
+    set block [ord::get_db_block]
+    set name [$net getName]
+    set fresh [odb::dbNet_create $block ${name}_renewed]
+    $fresh setSigType [$net getSigType]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $fresh
+        $inst setDoNotTouch $inst_held
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    $fresh setDoNotTouch $held
+    return $fresh
+}
 if {$routing} {
     global_route -start_incremental -allow_congestion
-    foreach net $unrouted {
-        set held [$net isDoNotTouch]
-        $net setDoNotTouch 0
-        foreach iterm [$net getITerms] {
-            if {![[$iterm getInst] isDoNotTouch]} {
-                $iterm disconnect
-                $iterm connect $net
-                break
-            }
-        }
-        $net setDoNotTouch $held
+    set unrouted [lmap net $unrouted {renew_net $net}]
+    if {[llength $unrouted]} {
+        estimate_stage_nets {}
     }
 }
 
@@ -720,16 +738,7 @@ proc release_neighbours {margin} {
                     set wire [$net getWire]
                     if {$wire eq "NULL"} continue
                     odb::dbWire_destroy $wire
-                    set held [$net isDoNotTouch]
-                    $net setDoNotTouch 0
-                    foreach term [$net getITerms] {
-                        if {![[$term getInst] isDoNotTouch]} {
-                            $term disconnect
-                            $term connect $net
-                            break
-                        }
-                    }
-                    $net setDoNotTouch $held
+                    renew_net $net
                     incr released
                 }
             }
@@ -751,16 +760,12 @@ if {!$routing} {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt
 
-# Antennas on the global routes, so that their diodes route with the rest
-repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
-global_connect
-if {[catch {check_placement -verbose -report_file_name $reports/${label}_antenna_legality.rpt} message]} {
-    fail "check_placement: $message"
-}
-
 # Detailed routing
-# The pass routes once when a net lost its wires. A leftover antenna gets one
-# more round of diodes and routing, which the log counts as a pass of its own.
+# The pass routes once when a net lost its wires. An antenna that it leaves
+# gets one round of diodes and routing, which the log counts as a pass of its
+# own. Diodes added on the global routes before the routing, on the trial of
+# this pass, were placed so that two flops' SCD pins had no access point
+# (DRT-1231), and the router stopped.
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/${label}_drc.rpt -verbose 1]
 set passes 0
 if {$unrouted_now > 0} {
@@ -774,14 +779,18 @@ if {$unrouted_now > 0} {
         detailed_route {*}$route_args
     }
     incr passes
-    if {[check_antennas]} {
-        repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
-        global_connect
-        detailed_route {*}$route_args
-        incr passes
-    }
+}
+if {[check_antennas]} {
+    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
+    global_connect
+    detailed_route {*}$route_args
+    incr passes
 }
 puts "$label: detailed routing passes: $passes"
+set open_nets [llength [unrouted_nets]]
+if {$open_nets > 0} {
+    fail "$open_nets signal nets have no wires after routing"
+}
 puts "router violations: [drt::detailed_route_num_drvs]"
 check_antennas -report_file $reports/${label}_antenna.rpt
 puts "antenna violations: [ant::antenna_violation_count]"
