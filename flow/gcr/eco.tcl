@@ -762,7 +762,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 
 # Detailed routing
 # The pass routes once when a net lost its wires. An antenna that it leaves
-# gets one round of diodes and routing, which the log counts as a pass of its
+# gets rounds of diodes and routing, which the log counts as passes of their
 # own. Diodes added on the global routes before the routing, on the trial of
 # this pass, were placed so that two flops' SCD pins had no access point
 # (DRT-1231), and the router stopped.
@@ -780,7 +780,10 @@ if {$unrouted_now > 0} {
     }
     incr passes
 }
-if {[check_antennas]} {
+# The first pass takes one round, because the second routes again anyway;
+# the second pass takes up to three, as the stages before release 1.6 did.
+set antenna_rounds [expr {$first_pass ? 1 : 3}]
+for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect
     detailed_route {*}$route_args

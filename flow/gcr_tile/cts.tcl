@@ -35,6 +35,48 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 -distance_between_buffers 100 \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -repair_clock_nets -dont_use_dummy_load
 set_dont_touch $clock_gates
+
+# Clock nets over the fanout limit
+# In the tile of 655 x 714 um the builder left two edge_clk branch buffers
+# driving 16 buffers each, against the kit's limit of 8. Such a net's loads
+# are split along x into groups of at most 8, each behind a buffer of its own.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads [list $iterm [lindex [$iterm getAvgXY] 1]]
+        }
+    }
+    if {[llength $loads] <= 8} continue
+    set loads [lsort -integer -index 1 $loads]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        incr split
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_split_$split]
+        set output [odb::dbNet_create [ord::get_db_block] clknet_split_$split]
+        $output setSigType CLOCK
+        set x 0
+        set y 0
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        foreach entry $members {
+            set iterm [lindex $entry 0]
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+        $inst setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+        $inst setPlacementStatus PLACED
+    }
+}
+puts "clock buffers added for the fanout limit: $split"
+global_connect
 set_propagated_clock [all_clocks]
 
 # Budgets after the tree
