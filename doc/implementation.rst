@@ -274,8 +274,8 @@ Placement
 ~~~~~~~~~
 
 Global placement is timing-driven at a target density of 0.66. Spare cells
-follow (see Spare cells below): a group for each 800 cells, 20 groups in a
-grid of 4 x 5 over the core. The scan chains are stitched next by
+follow (see Spare cells below): a group for each 1,000 cells, 16 groups in a
+grid of 4 x 4 over the core. The scan chains are stitched next by
 ``scan_chains.tcl``, which leaves the spare flops out. The flops are sorted by x and cut into
 four strips of equal count, chain k taking the k-th strip from the west. Each
 chain runs south through the west half of its strip and back north through the
@@ -322,8 +322,9 @@ then read again with ``clock_tree_built`` set, so that every port budget
 counts from the registers' mean arrival. Two rebuffer cells left by the
 placement repair are removed first, and setup and hold are repaired after the
 tree, hold with ``scan_en`` free so that the shift paths get their buffers too.
-The hold margin is 0.1 ns here and after global routing. At 0.05 ns the tile
-of release 1.5 came out at +0.047 ns at sign-off's fast corner.
+The hold margin is 0.08 ns here and after global routing. At 0.05 ns the tile
+of release 1.5 came out at +0.047 ns at sign-off's fast corner, and a trial
+at 0.1 ns came out at +0.091 ns with 367 delay cells, where 0.05 ns took 153.
 
 The 20 clock gates are kept as they are, one for each stage's registers, and
 not cloned. Each drives 20 to 173 registers through a subtree of its own, and

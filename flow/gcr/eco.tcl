@@ -361,8 +361,10 @@ proc buffer_drivers {iterms buffer} {
 # at 317 fF, hold12506/X at 313 fF, against 300). Each driver whose load,
 # scaled to the slow corner, is above the fraction eco_cap_fraction of its
 # limit becomes the next size of its kind whose limit holds the load with
-# that margin, or, where there is none, gets a buffer beside it.
-set eco_cap_fraction 0.95
+# that margin, or, where there is none, gets a buffer beside it. At 0.95,
+# the routing of the second pass on the first build of release 1.6 left
+# three drivers up to 24% over the limit (fanout11167/X at 372 fF).
+set eco_cap_fraction 0.85
 proc read_capacitance_limits {} {
     global capacitance_limits
     set capacitance_limits [dict create]
@@ -697,11 +699,12 @@ dict for {name pins} $after {
 
 # Neighbours of the changed cells
 # The pass's new and moved cells can take a routed neighbour's pin access:
-# on the first trial of this pass the detailed router stopped on
-# u_regs.w_data[2]$_DFF_P_/SCD with DRT-1231 (a pin without access point).
-# Every cell within margin um of a cell on an unrouted net, in the same row,
-# loses the wires of its signal nets other than clocks, and the router takes
-# them with the rest.
+# on the first trial of this pass the detailed router stopped on _14335_/A1
+# with DRT-1231 (a pin without access point). If it stops so, every cell
+# within margin um of a cell on an unrouted net, in the same row, loses the
+# wires of its signal nets other than clocks, and the router starts again.
+# Done on every routing, this rerouted about 800 nets in the second pass of
+# the first build, and three drivers came out over the capacitance limit.
 proc release_neighbours {margin} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -746,9 +749,6 @@ proc release_neighbours {margin} {
     }
     return $released
 }
-if {$routing} {
-    puts "$label: neighbours' nets without wires: [release_neighbours 1.0]"
-}
 set unrouted_now [llength [unrouted_nets]]
 puts "$label: nets changed or moved: $touched, nets without wires: $unrouted_now"
 if {!$routing} {
@@ -759,6 +759,16 @@ if {!$routing} {
     exit
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt
+
+# Antennas on the global routes
+# Diodes go in before the detailed routing and are legalized with the routed
+# cells held, so that they route with the rest. Added without that
+# legalization, they took two SCD pins' access on a trial (DRT-1231).
+if {[llength [unrouted_nets]] > 0} {
+    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
+    legalize_new_cells
+    global_connect
+}
 
 # Detailed routing
 # The pass routes once when a net lost its wires. An antenna that it leaves
@@ -780,9 +790,9 @@ if {$unrouted_now > 0} {
     }
     incr passes
 }
-# The first pass takes one round, because the second routes again anyway;
-# the second pass takes up to three, as the stages before release 1.6 did.
-set antenna_rounds [expr {$first_pass ? 1 : 3}]
+# The first pass takes none, because the second routes again anyway; the
+# second takes up to three, as the stages before release 1.6 did.
+set antenna_rounds [expr {$first_pass ? 0 : 3}]
 for {set round 1} {$round <= $antenna_rounds && [check_antennas]} {incr round} {
     repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
     global_connect

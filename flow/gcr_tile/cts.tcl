@@ -102,7 +102,7 @@ repair_timing -setup -setup_margin 0.15 -repair_tns 100
 # buffers as well. The hold check does not depend on the period, so timing
 # them at 7.5 ns covers shift mode.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalization

@@ -34,14 +34,15 @@ report_worst_slack -min -digits 3
 # Setup is repaired with scan_en held low, as in functional sign-off, and hold
 # with it free so that the shift paths keep their margin. A hold margin of
 # 0.05 ns here came out at +0.047 ns at sign-off's fast corner (release 1.5),
-# against the specification's +0.05 ns, so the margin is 0.1 ns.
+# against the specification's +0.05 ns, and 0.1 ns at +0.091 ns with 367
+# delay cells, where 0.05 ns took 153. The margin is 0.08 ns.
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 unset_dont_touch $clock_gates
 repair_design
 set_dont_touch $clock_gates
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.1 -repair_tns 100
+repair_timing -hold -hold_margin 0.08 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
 
 global_route -start_incremental

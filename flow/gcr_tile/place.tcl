@@ -18,8 +18,8 @@ unset_dont_touch $clock_gates
 global_placement -density 0.66 -timing_driven
 
 # Spare cells
-# A group for each 800 cells, as the floorplan counted them, on a regular
-# grid over the core, so that every cell has a group within 200 um.
+# A group for each 1,000 cells, on a regular grid over the core, so that
+# every cell has a group within 200 um.
 source flow/common/spares.tcl
 set core [[ord::get_db_block] getCoreArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         incr cells
     }
 }
-set groups [expr {round($cells / 800.0)}]
+set groups [expr {round($cells / 1000.0)}]
 set columns [expr {max(1, round(sqrt($groups * $core_width / $core_height)))}]
 set rows [expr {max(1, round(double($groups) / $columns))}]
 set points {}
