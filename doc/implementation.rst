@@ -1127,6 +1127,64 @@ database and check the copy:
 The command exits with 1. On the unmodified database it prints
 ``check_floorplan: every floorplan and scan target holds`` and exits with 0.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in metal
+alone. They are placed after global placement, spread over each level's
+standard-cell area, and take about 1% of its cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Placement
+     - Reach
+   * - ``gcr_tile``
+     - ``sg13g2_inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_2``, ``a21oi_2``,
+       ``xor2_1``, two ``sdfrbpq_1``, a ``tiehi`` and a diode
+       (``antennanp``)
+     - a group for each 1,000 cells, on a regular grid over the core
+     - every cell within 200 um of a group
+   * - ``gcr``
+     - ``sg13g2_inv_2``, ``nand2_2``, ``nor2_2``, ``mux2_2``, ``xor2_1`` and
+       one ``sdfrbpq_1``
+     - where a group reaches the most cells of the top's own logic, and the
+       port buffers that follow, not yet within 125 um of one, until all are
+     - every cell within 150 um of a group
+
+The top's own logic lies in bands across the die (the north band, the spine,
+the datapath channel and the south window), and reaching all of it within
+150 um takes about 60 groups, so a top group has one cell of each kind. Each
+instance is named ``spare_N_KIND``, with N the group. Every input is tied low
+through the shared tie cells, and every output is left open. The gates are
+``dont_touch``. The flops are not, because the clock tree builder stops on a
+``dont_touch`` flop (``ODB-0370``); their clock pins are tied, so they are no
+clock sinks, and the scan stitching leaves them out. Once the placement stage
+has legalized them, every spare is fixed (``FIRM``), and the stage measures
+the straight-line distance from each cell to the nearest group's centre and
+stops beyond the limit. ``make spare-tables`` writes the tables
+``doc/spares_gcr_tile.rst`` and ``doc/spares_gcr.rst`` (instance, cell and
+place) from the final databases with ``scripts/spare_table.py``.
+
+A metal-only ECO on a routed level uses them as follows. The new logic is
+mapped by hand or by synthesis onto the kinds that a group offers, and the
+nearest free group is chosen from the table. In a session on the final
+database, the spare's inputs are disconnected from their tie nets and joined
+to the signals, its output drives the new load, and every net whose pins
+changed loses its wires (``odb::dbWire_destroy``). No cell is added, moved or
+resized, so the base layers stay as they are. ``global_route
+-start_incremental`` and ``-end_incremental`` then route those nets globally
+and ``detailed_route`` in detail, and the result is written as a new variant
+of the level's final database, extracted, and signed off with a ``[frozen]``
+table that holds every placement and lists the touched nets. A tile group's
+own tie-high cell gives a spare input a logic 1 without reaching for a
+shared tie net, and its diode can protect a long new net. A spare flop needs
+a clock: its clock pin is joined to the nearest leaf net of the right clock
+branch, within the leaf's fanout limit of 8, and the ECO's sign-off then
+checks its skew and hold. The script comes with the first such ECO.
+
 Hand-off views
 --------------
 

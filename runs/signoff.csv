@@ -26,15 +26,15 @@ gcr_eco1,synth_cells,13720
 gcr_eco1,timed_endpoints,16896
 gcr_eco1,wire_length_um,2.25557e+06
 gcr_tile,bench_span_rate,0.999
-gcr_tile,cell_area_um2,312416
+gcr_tile,cell_area_um2,308023
 gcr_tile,core_area_um2,457706
 gcr_tile,die_area_um2,468088
 gcr_tile,excepted_endpoints,0
 gcr_tile,exceptions,2
-gcr_tile,hold_slack_ns,0.091172
+gcr_tile,hold_slack_ns,0.079941
 gcr_tile,period_ns,7.5
-gcr_tile,power_mw,26.5284
-gcr_tile,setup_slack_ns,0.285501
+gcr_tile,power_mw,26.4998
+gcr_tile,setup_slack_ns,0.18048
 gcr_tile,synth_cells,14995
 gcr_tile,timed_endpoints,9574
-gcr_tile,wire_length_um,590020
+gcr_tile,wire_length_um,582125

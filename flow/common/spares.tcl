@@ -41,6 +41,11 @@ proc insert_spares {points {group_cells ""}} {
     set units [$block getDbUnitsPerMicron]
     set tie [$db findMaster sg13g2_tielo]
     set group 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> index] && $index >= $group} {
+            set group [expr {$index + 1}]
+        }
+    }
     set cells 0
     foreach point $points {
         lassign $point x y
@@ -110,6 +115,37 @@ proc spare_centres {} {
         lappend centres [list $x $y]
     }
     return $centres
+}
+
+# Groups for the cells that repair put farther than reach um from every
+# group, each at the first such cell, before legalization
+proc cover_with_spares {reach group_cells} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set centres [spare_centres]
+    set points {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [is_spare $inst] || [string match *tap* [$master getName]]} continue
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set covered 0
+        foreach centre $centres {
+            if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) <= $reach * $units} {
+                set covered 1
+                break
+            }
+        }
+        if {!$covered} {
+            lappend centres [list $x $y]
+            lappend points [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+        }
+    }
+    if {[llength $points]} {
+        insert_spares $points $group_cells
+    }
+    return [llength $points]
 }
 
 # Largest distance in um from a standard cell (not a spare, tap or filler)

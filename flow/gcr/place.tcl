@@ -25,6 +25,16 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 puts "SRAM input drivers buffered: [buffer_sram_inputs 0.8 sg13g2_buf_4]"
+
+# Spare groups for repair buffers on long nets
+# The repair puts buffers along long nets, and one of them lay 230 um from
+# every group on a trial.
+if {[cover_with_spares $spare_reach $top_spare_cells] > 0} {
+    source [file join $flow_dir .. common ties.tcl]
+    share_ties place $tie_share_fanout $tie_share_span
+    global_connect
+    hold_spares
+}
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose -report_file_name $reports/place_legality.rpt} message]} {
