@@ -69,8 +69,17 @@ proc repair_antennas_on_all_nets {args} {
 # keeps 0.4 of its tracks in reserve here instead of the platform's 0.5. The
 # clock stage routes with the same values, so that the routes on which it
 # balances the tree are the ones that the route stage makes again.
+# Every net between the datapath channel and the spine passes the upper
+# macro row through its three 36 um gaps, on Metal2 and Metal4. On the first
+# build with the smaller tiles, five such nets found the gaps full and were
+# routed over the macros instead (103 overflow, 61 on Metal4), so Metal2 keeps
+# 0.5 of its tracks in reserve instead of 0.65, and Metal4 and Metal5 0.1
+# instead of 0.15.
 proc adjust_channel_routing {} {
+    set_global_routing_layer_adjustment Metal2 0.5
     set_global_routing_layer_adjustment Metal3 0.4
+    set_global_routing_layer_adjustment Metal4 0.1
+    set_global_routing_layer_adjustment Metal5 0.1
 }
 
 # Views by corner
