@@ -760,22 +760,12 @@ if {!$routing} {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion.rpt
 
-# Antennas on the global routes
-# Diodes go in before the detailed routing and are legalized with the routed
-# cells held, so that they route with the rest. Added without that
-# legalization, they took two SCD pins' access on a trial (DRT-1231).
-if {[llength [unrouted_nets]] > 0} {
-    repair_antennas_on_all_nets $antenna_cell -iterations 5 -ratio_margin 10 -allow_congestion
-    legalize_new_cells
-    global_connect
-}
-
 # Detailed routing
 # The pass routes once when a net lost its wires. An antenna that it leaves
 # gets rounds of diodes and routing, which the log counts as passes of their
-# own. Diodes added on the global routes before the routing, on the trial of
-# this pass, were placed so that two flops' SCD pins had no access point
-# (DRT-1231), and the router stopped.
+# own. Diodes added on the global routes before the routing took a flop's
+# SCD pin access on two trials, legalized or not (DRT-1231), and the router
+# stopped.
 set route_args [list -droute_end_iter $route_end_iteration -output_drc $reports/${label}_drc.rpt -verbose 1]
 set passes 0
 if {$unrouted_now > 0} {
@@ -786,7 +776,10 @@ if {$unrouted_now > 0} {
         global_route -start_incremental -allow_congestion
         puts "$label: neighbours' nets without wires: [release_neighbours 5.0]"
         global_route -end_incremental -allow_congestion -congestion_report_file $reports/${label}_congestion_retry.rpt
-        detailed_route {*}$route_args
+        if {[catch {detailed_route {*}$route_args} message]} {
+            fail "detailed routing stopped again ($message)"
+            finish_stage $label $::env(ECO_OUTPUT)
+        }
     }
     incr passes
 }
