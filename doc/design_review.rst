@@ -822,7 +822,8 @@ that plan, and ran nothing. Its findings:
      - defect
      - Confirmed on the first placed tile: 819 within 40 um. A split that
        leaves whole groups of eight on one side, and 150 um for a group,
-       keep about 420 with the spares' pins. A tie net is no timing path.
+       keep 390 with the spares' pins (release run). A tie net is no timing
+       path.
      - tile placement log, tie cell count in the release record
    * - R2
      - A hold session at the fast corner can break slow setup or shift
@@ -884,7 +885,9 @@ that plan, and ran nothing. Its findings:
        tiles may fall off the track grid.
      - wording
      - The tile is 655.20 x 714.42 um (22.68 um lower than before). Tile
-       origins are snapped to the 0.48 um site, whose grid the tracks share.
+       origins are snapped to the 0.48 um site, whose grid the tracks share,
+       and every pin is placed from release 1.5's table; the pin order
+       tables written from the release's top equal release 1.5's.
      - ``gcr-check-floorplan``
    * - R9
      - Unrouting only the touched nets could leave opens where legalization
@@ -907,9 +910,12 @@ that plan, and ran nothing. Its findings:
    * - R11
      - The cell total has about 850 cells of headroom against 92,000.
      - risk
-     - The top's tie cells are shared within 150 um too (931 with its
-       spares, against 1,616 in the last build).
-     - cell counts in the release record
+     - Confirmed: the first build came to 92,348. The top's tie cells are
+       shared within 150 um too (953 with its spares, against 1,616 before),
+       the tile's hold margin is 0.08 ns (181 delay cells against 367 at
+       0.1 ns) and it has 16 spare groups, not 20. The release has
+       4 x 17,865 + 20,022 = 91,482.
+     - sign-off's ``placed_cells`` at both levels
    * - R12
      - The antenna and slew fixes were only candidates.
      - wording

@@ -391,11 +391,16 @@ LEF sizes.
      - 2,359
      - 20
      - 262,894
-   * - with tie cells (floorplan)
+   * - with a tie cell a pin
      - 16,839
      - 2,359
      - 20
      - 280,102
+   * - with shared tie cells (floorplan)
+     - 14,767
+     - 2,359
+     - 20
+     - 265,064
 
 .. list-table::
    :header-rows: 1
@@ -403,19 +408,15 @@ LEF sizes.
    * - Figure
      - Value
    * - die
-     - 672.96 x 737.10 um
-   * - utilization after placement
-     - 60% (288,842 um2)
-   * - setup WNS and TNS, slow corner, placed
-     - +0.186 ns, 0 ns
-   * - run time, synthesis to abstract
-     - 49 s
+     - 655.20 x 714.42 um
+   * - placed cells, final (fill left out)
+     - 17,865, of them 390 tie cells, 160 spares and 180 input diodes
+   * - setup and hold at sign-off
+     - +0.180 ns at slow, +0.080 ns at fast in both modes
 
-After placement the flow continues to GDS without a change between stages.
-The first full pass and its sign-off are in the tile's routing record. In
-short, the tile signs off with +0.267 ns of setup slack at the slow corner and
-+0.047 ns of hold slack at the fast one, no DRC, LVS or antenna violation, and
-0.06% of static IR drop.
+These are release 1.6's figures (run record *Release 1.6*). Release 1.5's
+tile, 672.96 x 737.10 um with 2,373 tie cells, signed off with +0.267 ns of
+setup and +0.047 ns of hold.
 
 Top flow
 --------

@@ -502,6 +502,48 @@ its RTL for the next base layers. That RTL is not built or signed off yet,
 and ECO 1's build (``make eco1``, ``make views-eco1``) is only in
 ``d2d1dab``, because its patches no longer apply to main's RTL.
 
+Release 1.6 (new base layers)
+-----------------------------
+
+Release 1.6 (commit ``d21cecc``, run record *Release 1.6: new base layers
+with shared tie cells, spare cells and a two-pass repair*) builds release
+1.5's function anew, so that the next fix can be an ECO in metal alone.
+
+For integration the outline and the pins stay as they were: the die is
+2,960.96 x 1,479.08 um, and every pin keeps release 1.5's layer, shape and
+place. The pin order tables in this document, written again from release
+1.6's routed top, are unchanged. What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View or figure
+     - Release 1.5
+     - Release 1.6
+   * - timing views (Liberty at three corners)
+     - from release 1.4's top with the ECO
+     - new, from release 1.6's top; the arcs are the same ports
+   * - LEF view
+     - pins and obstructions of release 1.4
+     - the same pins and obstructions; the pins' antenna figures are new
+   * - setup at slow, hold at fast (functional, shift)
+     - +0.655 ns; +0.100 ns, +0.090 ns
+     - @@SETUP@@; @@HOLD@@
+   * - power, sustained workload, typical corner
+     - 156.147 mW
+     - @@POWER@@
+   * - static IR drop, port skew, clock slew
+     - 0.19%, 0.210 ns, 66.3 ps
+     - @@IRSKEW@@
+   * - spare cells
+     - none
+     - 70 groups of six at the top and 16 groups of ten in each tile
+       (``doc/spares_gcr.rst``, ``doc/spares_gcr_tile.rst``)
+
+Inside, the tiles are smaller (655.20 x 714.42 um) and 24.96 um apart, with
+the north band taking the height that they gave up. The chip's own
+connection to the block does not see this.
+
 Open items
 ----------
 

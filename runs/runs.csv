@@ -120,3 +120,10 @@ top-eco1-t2,gcr,signoff,0.6548,0,0.0895,0,0,386881,eco1.rst,ECO 1 stage of f73bc
 tile-release-15-r1,gcr_tile,signoff,0.267,0,0.047,0,0,315165,eco1.rst,tile in the clean make signoff of d2d1dab (release 1.5): SIGNOFF PASS gcr_tile (29 passed); figures equal to tile-release-14-r3
 top-release-15-r1,gcr,signoff,0.6548,0,0.0895,0,0,386881,eco1.rst,clean make signoff of d2d1dab (release 1.5) 04:28 to 07:30 UTC exit 0: SIGNOFF PASS gcr_eco1 (32 passed) and SIGNOFF PASS gcr (release 1.4's top rebuilt: 31 passed; figures equal to top-release-14-r3); own checks PASS on both tops; ECO stage 258 s with one detailed routing run; cells added 32; nets routed again 79; hold at fast +0.100 func and +0.090 shift; 156.147 mW
 top-main-15-r1,gcr,signoff,0.6556,0,0.058,0,0,386364,main-rtl-15.rst,make signoff of 5e699ee (release 1.5's function in rtl/ through release 1.4's flow) 10:01 to 13:05 UTC exit 2: SIGNOFF PASS gcr_tile and SIGNOFF FAIL gcr on antenna (3 nets at tile inputs on Metal3) and electrical (1 SRAM address pin slew 0.614 ns); own checks PASS; gatesim 22 of 22 with the status run; not a release
+eco-trial-16,gcr,eco,,,,,,,release-1.6.rst,routed-top repair of release 1.6 on top-main-15-r1's routed database: first routing stopped on DRT-1231 at a pin beside a new cell; then 273 nets made by an earlier session stayed unrouted; fixed before the builds below
+tile-trial-16a,gcr_tile,signoff,0.3519,0,0.0891,0,0,312270,release-1.6.rst,first tile with shared tie cells (427) and spares; hold margin 0.1 (367 delay cells); SIGNOFF FAIL on fanout (two edge_clk branch buffers of 16) and record (outline moved)
+top-trial-16a,gcr,signoff,,,,0,0,,release-1.6.rst,first top with the smaller tiles against tile-trial-16a: antenna and SRAM slew rows no longer fail; 3 pins over the capacitance limit after the second repair pass (372 fF); 92348 placed cells with four tiles
+tile-trial-16b,gcr_tile,signoff,0.1805,0,0.0799,0,0,308020,release-1.6.rst,hold margin 0.08 (181 delay cells) and 16 spare groups; SIGNOFF PASS gcr_tile; runs/signoff.csv tile rows recorded from it
+top-trial-16b,gcr,route,,,,103,,,release-1.6.rst,global route left 103 overflow in five nets over the upper macro row; a repair buffer 230 um from every spare group
+top-trial-16c,gcr,eco,,,,0,,,release-1.6.rst,Metal2 0.5 and Metal4-5 0.1 reserve: no overflow; diodes added before the repair's routing stopped it on DRT-1231 at an SCD pin
+top-trial-16d,gcr,signoff,0.6139,0,0.0876,0,0,394389,release-1.6.rst,flow of c013d5e in a separate folder: SIGNOFF PASS gcr (30 passed); 154.81 mW; 20022 placed cells; runs/signoff.csv top rows recorded from it
