@@ -528,13 +528,13 @@ place. The pin order tables in this document, written again from release
      - the same pins and obstructions; the pins' antenna figures are new
    * - setup at slow, hold at fast (functional, shift)
      - +0.655 ns; +0.100 ns, +0.090 ns
-     - @@SETUP@@; @@HOLD@@
+     - +0.614 ns; +0.089 ns, +0.088 ns
    * - power, sustained workload, typical corner
      - 156.147 mW
-     - @@POWER@@
+     - 154.810 mW
    * - static IR drop, port skew, clock slew
      - 0.19%, 0.210 ns, 66.3 ps
-     - @@IRSKEW@@
+     - 0.23%, 0.134 ns, 67.4 ps
    * - spare cells
      - none
      - 70 groups of six at the top and 16 groups of ten in each tile
@@ -543,6 +543,11 @@ place. The pin order tables in this document, written again from release
 Inside, the tiles are smaller (655.20 x 714.42 um) and 24.96 um apart, with
 the north band taking the height that they gave up. The chip's own
 connection to the block does not see this.
+
+Release 1.6 is signed off at both levels from one ``make signoff``
+(``top-release-16-r1``), and its views are the ones ``make views`` writes at
+its commit. It is the release to hand off; the open items below were written
+for releases 1.4 and 1.5.
 
 Open items
 ----------

@@ -127,3 +127,5 @@ tile-trial-16b,gcr_tile,signoff,0.1805,0,0.0799,0,0,308020,release-1.6.rst,hold 
 top-trial-16b,gcr,route,,,,103,,,release-1.6.rst,global route left 103 overflow in five nets over the upper macro row; a repair buffer 230 um from every spare group
 top-trial-16c,gcr,eco,,,,0,,,release-1.6.rst,Metal2 0.5 and Metal4-5 0.1 reserve: no overflow; diodes added before the repair's routing stopped it on DRT-1231 at an SCD pin
 top-trial-16d,gcr,signoff,0.6139,0,0.0876,0,0,394389,release-1.6.rst,flow of c013d5e in a separate folder: SIGNOFF PASS gcr (30 passed); 154.81 mW; 20022 placed cells; runs/signoff.csv top rows recorded from it
+tile-release-16-r1,gcr_tile,signoff,0.1805,0,0.0799,0,0,308020,release-1.6.rst,tile in the clean make signoff of release 1.6: SIGNOFF PASS gcr_tile (29 passed); 390 tie cells; 17865 placed cells; figures equal to tile-trial-16b
+top-release-16-r1,gcr,signoff,0.6139,0,0.0876,0,0,394389,release-1.6.rst,clean make signoff from c013d5e (moved to d21cecc in the repair stage) 16:41 to 18:11 UTC exit 0: SIGNOFF PASS gcr (31 passed) and gcr_tile; own checks PASS; hold +0.089 func +0.088 shift; 154.81 mW; 91482 placed cells with four tiles; four detailed-routing passes after the main route

@@ -11,63 +11,58 @@ that form two ping-pong bin buffers.
 
 ![gcr floorplan: the top's cells coloured by unit around the four tiles, the spine and the two SRAM rows](doc/floorplan.png)
 
-The picture is release 1.4's routed top, whose placement release 1.5 keeps,
-drawn by `scripts/floorplan_picture.py`: the four tiles along the north, the
-spine with the two pass-through stages, and the two macro rows with the
+The picture is release 1.6's routed top, drawn by
+`scripts/floorplan_picture.py`: the four tiles along the north, the spine
+with the two pass-through stages, and the two macro rows with the
 accumulation slices and the resolve in the channel between them. The routed
-metal is in `runs/pictures/gcr-release-1.4.png`, and release 1.5's changed
-cells in `runs/pictures/gcr-eco1-regs.png`.
+metal is in `runs/pictures/gcr-release-1.6.png` and the tile's in
+`runs/pictures/gcr_tile-release-1.6.png`.
 
 The specification is in `doc/specification.rst`, the ports and registers in
 `doc/interface.rst`, the review table in `doc/design_review.rst`, the testbench
 and model in `doc/verification.rst`, the constraints and flow in
 `doc/implementation.rst`, the project's own checks in `doc/own_checks.rst` and
 the notes for chip integration, with the pass-through pin order, in
-`doc/integration.rst`, and release 1.5's ECO in `doc/eco.rst`. Each run that
-decided something has a record in `runs/`, and `runs/runs.csv` is the table of runs. `runs/signoff.csv` is
-written by `signoff run --record` and holds the last recorded sign-off figures
-of each level: the tile's from release 1.3 (its build is unchanged since),
-the top's from the trial `top-release-14-r2b` of the release 1.4 flow, and
-release 1.5's ECO (`gcr_eco1`) from its trial `top-eco1-t2`.
+`doc/integration.rst`, release 1.5's ECO in `doc/eco.rst`, and the spare
+cells of each level in `doc/spares_gcr.rst` and `doc/spares_gcr_tile.rst`.
+Each run that decided something has a record in `runs/`, and `runs/runs.csv`
+is the table of runs. `runs/signoff.csv` is written by `signoff run --record`
+and holds release 1.6's sign-off figures of both levels.
 
 ## Status
 
-**Release 1.5 (commit `d2d1dab`) is the signed-off release.** It is release
-1.4 with one late change made as a scripted ECO on release 1.4's routed top:
-an AXI4-Lite access to an unmapped address completes with SLVERR, and `ID`
-reads 0x47435202. One `make signoff` of `d2d1dab` from an empty build folder
-in a fresh clone (run `top-release-15-r1`, 2026-12-25 04:28 to 07:30 UTC,
-exit status 0) rebuilt release 1.4, then the ECO and the views of both tops,
-and gave:
+**Release 1.6 (commit `d21cecc`) builds release 1.5's function as new base
+layers, and is signed off at both levels.** Its tiles share their tie cells (390 a tile, where
+release 1.5 had 2,373) and are 655.20 x 714.42 um, both levels carry spare
+cells for a metal-only ECO, every tile input carries a diode, and hold is
+repaired in the shift mode too. The die, the pins and the pass-through pin
+order are release 1.5's. One `make signoff` in a fresh clone with an empty
+build folder (run `top-release-16-r1`, started at `c013d5e`, 2026-12-25
+16:41 to 18:11 UTC, exit status 0) gave:
 
     SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
-    SIGNOFF PASS gcr_eco1: 32 passed; not applicable: rebuilt, faults
     SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
 
-with `check-xprop`, `check-scan`, `check-flat` and `check-targets` passing on
-both tops (`SIGNOFF PASS gcr` is release 1.4's top, rebuilt).
+with `check-xprop`, `check-scan`, `check-flat` and `check-targets` passing and
+`signoff/pending` empty.
 
-**Main holds release 1.5's function as RTL for the next base layers, not yet
-built or signed off at this commit.** The ECO's RTL and testbench patches are
-applied to `rtl/` and `tb/`, the bench has the runs `unmapped` and `status`,
-and the ECO's own build (its patches, scripts and `signoff/gcr_eco1.toml`)
-has left main, since its patches no longer apply. `make signoff` on main
-builds both levels from this RTL and signs them off; it has not been run at
-this commit. Run at `5e699ee` (same RTL and flow; run `top-main-15-r1`,
-record `runs/main-rtl-15.rst`), it gave `SIGNOFF PASS gcr_tile` and
-`SIGNOFF FAIL gcr` on two layout checks, antenna (three nets at tile inputs)
-and electrical (one SRAM address pin's slew), with the own checks passing. CI runs the RTL-level checks: lock, design, bench, coverage and
-mutants at both levels, and the flow through global placement. At commits
-`95b52a9` (top) and `991a822` (tile) the eleven bench runs pass at both levels, coverage is 100% of
-lines and branches at both, `check-xprop` passes, and the mutants check
-passes at both levels with the default draw and with `--seed 2`, `3` and `4`
-(counts and the listed survivors in `doc/verification.rst`, *Coverage and
-mutants*).
+The clone was moved on to `d21cecc` while its top was in the repair stage. That
+commit adds only the top's rows of `runs/signoff.csv`, written by `signoff run
+--record` from an earlier build of `c013d5e` in another folder
+(`top-trial-16d`), so the top's `record` check had figures to compare; it
+changes no input of any build stage. The commits after `d21cecc` change only
+documents.
+
+Release 1.5 (commit `d2d1dab`) stays signed off as it was. CI runs the
+RTL-level checks (lock, design, bench, coverage and mutants at both levels)
+and the flow through global placement at both levels with the spares, the
+shared tie cells and the early sign-off.
 
 ## Releases
 
 | Release | Commit | Record | Signed off |
 |---|---|---|---|
+| 1.6, new base layers: shared tie cells, smaller tiles, spare cells | `d21cecc` | `runs/release-1.6.rst` | yes, `tile-release-16-r1`, `top-release-16-r1` |
 | 1.5, ECO 1 of 1.4: SLVERR, `ID` 0x47435202 | `d2d1dab` | `runs/eco1.rst`, `doc/eco.rst` | yes, `top-release-15-r1` |
 | 1.4 | `77a558a` | `runs/release-1.4.rst` | yes, `tile-release-14-r3`, `top-release-14-r3` |
 | 1.3 | `84a613e` | `runs/release-1.3.rst` | yes |
@@ -75,52 +70,60 @@ mutants*).
 | 1.1 | `dfe5561` | `runs/gcr-route-9.rst` | no |
 | 1.0 | `4cdd3f1` | `runs/release-1.0.rst` | no |
 
+Release 1.6 builds with `git checkout d21cecc && make signoff` (about 1 h 30 min).
 Release 1.5 builds with `git checkout d2d1dab && make signoff` (release 1.4's top, then the ECO, about 3 h).
 Release 1.4 builds with `git checkout 77a558a && make signoff` (about 3 h 40 min).
+Neither of the last two was built again after release 1.5.
 
-The repository holds no tags. `git tag release-1.5 d2d1dab` and
-`git tag release-1.4 77a558a` make them in a checkout.
+The repository holds no tags. `git tag release-1.6 d21cecc`,
+`git tag release-1.5 d2d1dab` and `git tag release-1.4 77a558a` make them in
+a checkout.
 
-## Targets of release 1.5
+## Targets of release 1.6
 
-The figures are from `top-release-15-r1` (the top, `gcr_eco1`) and
-`tile-release-15-r1` (the tile), one `make signoff` of `d2d1dab`, unless a row
-names another run. Release 1.4's own figures are in its record.
+The figures are from `top-release-16-r1` and `tile-release-16-r1`, one
+`make signoff` in a fresh clone (*Release run* in `runs/release-1.6.rst`),
+unless a row names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock at the slow corner (1.08 V, 125 C) with 5% OCV | 7.5 ns | tile +0.267 ns setup slack; top +0.655 ns (shift mode +26.989 ns) | both |
-| Hold at the fast corner | 0 ns or more | tile +0.047 ns; top +0.100 ns functional, +0.090 ns shift; top +0.257 ns at slow, +0.166 ns at typical | both |
-| Flat timing across both levels, both corners | 0 ns or more | pass | `check-flat` on the ECO's top |
-| Span updates a cycle, sustained workload | 0.9 or more | 0.999 on RTL and on the final netlist | bench `+test=workload`, `gatesim` |
-| Tile cells, synthesized | about 17,000 | 14,995 | tile synthesis |
-| Top's own cells, synthesized | about 15,000 | 13,720 (the patched RTL) | `eco1-synth` |
-| Placed cells, four tiles and the top | about 83,000 | 97,611 (4 x 19,279 + 20,495), fill left out | sign-off's `placed_cells` |
-| Die | about 2,960 x 1,480 um; at most 4,379,500 um2 | 2,960.96 x 1,479.08 um (4.379 mm2) | top floorplan |
-| Line and branch coverage | 90% | 100% and 100% at both levels | `coverage` in both sign-off runs |
-| Static IR drop | 1.8% in the top, 1.2% in the tile | top 0.19%; tile 0.06% | both |
-| Port skew | 0.5 ns | top 0.210 ns; tile 0.069 ns | both |
-| Clock slew | 150 ps | top 66.3 ps; tile 60.4 ps (typical corner) | both |
-| Power, sustained workload, typical corner | reported | 156.147 mW (tile alone 26.9 mW; the top's clock network 14.0 mW) | both |
-| ECO: cells added, moved; nets routed again | at most 100, 0; at most 500 | 32, 0; 79 | `top-release-15-r1` |
-| ECO stage, release 1.4's final top to GDS, 8 threads | one round, at most 45 min | 4 min 18 s, one detailed routing run | `check-targets` in `top-release-15-r1` |
+| Sign-off of both levels, one clean `make signoff` | exit 0, `SIGNOFF PASS` for `gcr_tile` and `gcr`, own checks PASS, no row in `signoff/pending` | exit 0; both `SIGNOFF PASS`; own checks PASS; `signoff/pending` empty | `top-release-16-r1` |
+| Setup at slow (1.08 V, 125 C), 5% OCV | 0 ns or more at both levels; `check-flat` PASS | tile +0.180 ns; top +0.614 ns (shift +27.292 ns); `check-flat` PASS | both |
+| Hold at fast, functional and shift | +0.05 ns or more at both levels in each mode | tile +0.080 / +0.080 ns; top +0.089 / +0.088 ns | both |
+| Tie cells per tile | at most 500 | 390 (2,373 in release 1.5) | tile placement log |
+| Tile utilization (`check-targets`) | 58% within 1 point | 57.9% (655.20 x 714.42 um) | `check-targets` |
+| Placed cells, four tiles and the top, fill left out, spares counted | at most 92,000 (release 1.5: 97,611) | 91,482 (4 x 17,865 + 20,022) | sign-off's `placed_cells` |
+| Spare cells | about 1% of each level's cells | tile 160 of 17,865 (0.9%) in 16 groups, every cell within 131 um; top 420 of 20,022 (2.1%) in 70 groups, every cell within 150 um | placement logs, `doc/spares_*.rst` |
+| Top die, pins, pass-through pin order | as in release 1.5 | 2,960.96 x 1,479.08 um; every pin from release 1.5's table; the pin order tables equal release 1.5's | floorplan log, `make pin-order` |
+| Span updates a cycle on the final netlist (`gatesim`, workload) | 0.9 or more | 0.999 | `gatesim` |
+| Power, sustained workload, typical corner | at most 156.6 mW | 154.81 mW (tile alone 26.5 mW) | top sign-off |
+| Static IR drop, port skew, clock slew | within the locked limits (1.8% top, 1.2% tile, 0.5 ns, 150 ps) | top 0.23%, 0.134 ns, 67.4 ps; tile 0.05%, 0.086 ns, 46.6 ps | both |
+| Detailed-routing passes at the top after its main route | at most two | four: one in the first repair pass, one in the second and two rounds of antenna diodes after it | `eco_*` logs |
+| CI on the final commit | green within its budget | passed at `e77def4` in 11 min 22 s; the commits after it change only documents | local `.ci/run` |
+
+The stages' run times are in the release record. The routed top's repair
+took 19 min (release 1.4: 2 h 08 min), and the routed top before it read
+-0.043 ns of setup at slow (release 1.4: -0.158 ns).
 
 ## Open
 
-- Main's RTL (release 1.5's function) is not signed off. Its first build
-  through release 1.4's flow (`top-main-15-r1`) fails sign-off at the top on
-  three antenna nets and one slew pin, not looked into yet. Both stand in
-  `signoff/pending`, so that run reads SIGNOFF OPEN for them.
+- **Detailed-routing passes after the top's main route: four, against at
+  most two.** Each repair routing leaves a few nets over the antenna limit,
+  and the diodes take a round of routing each. Three placements of the diodes
+  were tried (before the routing on the global routes, the same legalized,
+  after the routing); the first two stopped the router at a flop's `SCD` pin
+  (`DRT-1231`). The repair still takes 19 min, against 2 h 08 min in release
+  1.4. Details in `runs/release-1.6.rst`.
+- Spare cells at the top are 2.1% of its cells, not about 1%, because
+  reaching all of its logic within 150 um takes 70 groups of six.
+- No metal-only ECO has been tried on the spares yet, and no comparison of
+  base layers exists; the first ECO brings both.
+- The release run's clone was moved from `c013d5e` to `d21cecc`, which adds
+  only the top's recorded figures, during its repair stage.
 - Mutant survivors that no test kills are listed with their reasoning in
-  `doc/verification.rst` (*Coverage and mutants*), for the default draw and
-  the draws with `--seed 2`, `3` and `4` at both levels.
-- Release 1.5's weaknesses are in its record (*What failed or went
-  unchecked*): three hold delay cells up to 47 um from their logic, the frozen
-  check not counting fill cells, and the ECO needing release 1.4's whole build
-  before its 4 minutes.
-- Release 1.4's routed top before its own ECO is at -0.158 ns of setup at
-  slow, and its shift mode misses the +0.05 ns hold target (+0.026 ns); see
-  its record (*What is open*).
+  `doc/verification.rst` (*Coverage and mutants*).
+- Releases 1.5 and 1.4 were not built again from their commits in this
+  release's work.
 - `check-targets`' reading of release 1.3's route database differs from that
   run's ECO log, and this has not been looked into.
 
@@ -146,6 +149,7 @@ and Python 3.11. Release 1.5's commit also needs GNU `patch`.
 | `make signoff` | both levels to GDS and their views, `signoff run` of the tile and the top, and the own checks |
 | `make check-own` | the own checks on the built databases |
 | `make pin-order` | pin order tables of every edge in `doc/` from the routed top |
+| `make spare-tables` | spare cell tables of both levels in `doc/` from the routed databases |
 | `make floorplan-picture` | `doc/floorplan.png` from the routed top |
 | `make cell-breakdown` | instances of each level by kind, synthesized and final |
 
