@@ -47,11 +47,12 @@ testbench run (``+test=NAME``) or the flow run that covers the finding.
        enabled cycle.
      - ``hazard`` (bins meeting at one word, also across an empty bin)
    * - R5
-     - Six segments of 5 rows from g = 4 give J = 120 and a rate of 0.47,
-       because a bin costs at least the 256-cycle drain.
+     - Six segments of 5 rows from g = 4 give J = 120 and a rate of 0.46,
+       because a bin costs at least the 256-cycle drain and 6 idle cycles.
      - serious
-     - The throughput model is max(J, 256) cycles a bin, and the workload is
-       text and gauge content whose bins mostly carry 256 jobs or more.
+     - The throughput model is max(C, 262) cycles a bin, with C the sum of its
+       segments' costs, and the workload is text and gauge content whose bins
+       mostly carry 262 jobs or more.
      - ``workload`` (``FIGURE span_rate``, at least 0.9)
    * - R6
      - ``seg_ready`` came from a register that the stall froze at 1, so every

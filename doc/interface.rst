@@ -11,7 +11,8 @@ Top ports
 All ports are timed against the mean clock arrival at the registers, with hold
 budgets of 0 ns. Single-bit valid/ready pairs follow the usual rule: a transfer
 happens at a rising edge of the clock where both are high, valid never waits
-for ready, and data and valid hold until the transfer.
+for ready, and data and valid hold until the transfer. ``seg_valid`` and
+``seg_data`` are free while ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +293,9 @@ Register map
 
 The register file is a 32-bit AXI4-Lite slave on ``fabric_clk``. Addresses are
 byte addresses, and bits 1:0 are ignored. ``s_axil_wstrb`` enables each byte of
-a write. Every access to an address in the table completes with OKAY
+a write. A counter write replaces the strobed bytes of the counter's value at its
+load edge and keeps the others. The increment of that edge is lost even when no
+strobe is set. Every access to an address in the table completes with OKAY
 (``2'b00``). Writes to ``STATUS`` and ``ID`` complete with OKAY and change
 nothing. Word addresses 7 to 63 (byte addresses 0x1C to 0xFF) are unmapped. A
 read of an unmapped address returns zero data with SLVERR (``2'b10``) on
@@ -324,7 +327,9 @@ and earlier answer every access with OKAY, unmapped ones included, and read
      - 0x00000000
      - bit 0 ``seg_busy``: the segment input, setup or sequencer holds a
        segment; bit 1 ``stall``: ``stall_q``; bits 3:2 ``held``: buffer b is not
-       ``FREE``; bit 4 ``cov_valid``. Other bits read zero.
+       ``FREE``; bit 4 ``cov_valid``. Other bits read zero. The core cycle at
+       which ``seg_busy`` and ``held`` change relative to ``seg_*`` and
+       ``cov_*`` is free. Both read 0 once every bin taken has been drained.
    * - 0x08
      - ``SEG_COUNT``
      - RW
@@ -352,8 +357,13 @@ and earlier answer every access with OKAY, unmapped ones included, and read
      - block identifier and version (0x47435201 up to release 1.4)
 
 The counters are 32 bits wide, count core-clock events, wrap at 2^32, and are
-cleared by a core reset. The fabric reset does not clear them. ``CTRL``, the
-valid outputs and the handshake state are cleared by the fabric reset alone.
+cleared by a core reset. A read returns the value held just before the fabric
+edge that accepts it. ``SEG_COUNT`` counts a segment at the edge that takes it,
+``BIN_COUNT`` a bin at the core edge after the one that takes its last beat,
+``JOB_COUNT`` a job at the edge after it enters accumulation, and
+``STALL_COUNT`` each edge before which ``stall_q`` was set. The fabric reset
+does not clear the counters. ``CTRL``, the valid outputs and the handshake
+state are cleared by the fabric reset alone.
 
 Write and read channels
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -366,7 +376,7 @@ that edge. The next write is accepted from the edge after ``s_axil_bready`` take
 the response.
 
 ``s_axil_arready`` is high when no read response is pending. A read returns the
-register's value at the fabric edge that accepts its address, and
+register's value just before the fabric edge that accepts its address, and
 ``s_axil_rvalid`` rises at that edge. The next read is accepted from the edge
 after ``s_axil_rready`` takes the data.
 
@@ -396,10 +406,12 @@ When requests meet
        fabric edge at which the write takes effect; an increment in that core
        cycle is lost, later increments count from the written value
    * - a read of a counter while it counts
-     - the counter's value at the fabric edge that accepts the address
-   * - ``CTRL.enable`` cleared while a segment is offered
-     - ``seg_ready`` falls at the second core edge after the write takes effect;
-       a segment accepted before that is processed
+     - the counter's value just before the fabric edge that accepts the
+       address
+   * - ``CTRL.enable`` cleared or set
+     - ``seg_ready`` falls, or rises when the segment input has room, at the
+       second core edge after the write takes effect. A segment accepted
+       before a fall is processed
    * - a stall and a core reset in one cycle
      - the reset wins: ``stall_q`` is cleared and every stage is reset
    * - ``cov_ready`` low and a core reset
@@ -410,8 +422,10 @@ When requests meet
        and a counter write whose core edge falls in the reset is lost
    * - a fabric reset alone
      - as in the specification; the core domain keeps running and counting,
-       ``CTRL.enable`` returns to 1, and a write or read in progress is
-       dropped without a response
+       and a write or read in progress is dropped without a response.
+       ``CTRL.enable`` returns to 1 at the second fabric edge at which
+       ``s_axil_aresetn`` is sampled low, and ``seg_ready`` follows as after a
+       write
    * - both resets together
      - each domain behaves as under its own reset
    * - a segment offered in the first cycle after a core reset

@@ -249,15 +249,16 @@ Throughput
 
 One job a cycle is 16 samples a cycle. Setup and sequencer accept one segment a
 cycle, so a segment of h rows from group g costs max(1, h x (8 - g)) cycles.
-With two buffers and a 256-cycle drain, a bin of J jobs takes max(J, 256) cycles
-in steady state, because the next bin but one waits for the resolve to release
-its buffer.
+When bins follow each other at full rate, a bin takes max(C, 262) cycles in
+steady state, where C is the sum of its segments' costs. The next bin but one
+waits for the resolve to release its buffer, and its stall also holds the last
+slots of the bin in between, which leaves 6 idle cycles between two drains.
 
 For example, six segments of 5 rows from g = 4 give J = 120 and a rate of
-120 / 256 = 0.47 span updates per cycle, while a glyph stroke of eight segments
+120 / 262 = 0.46 span updates per cycle, while a glyph stroke of eight segments
 of 8 rows from g = 2 gives J = 384 and a rate of 1.0. The sustained workload is
 therefore text and gauge content of the cluster panel, whose bins mostly carry
-256 jobs or more. Its run prints ``FIGURE span_rate``, the span updates (non-empty
+262 jobs or more. Its run prints ``FIGURE span_rate``, the span updates (non-empty
 jobs) divided by the core cycles from the first segment transfer to the first
 beat of the workload's last bin, and the run fails below 0.9. Its record gives
 the histogram of jobs per bin.
@@ -494,10 +495,10 @@ The first synthesis through the flow gives 14,995 cells per tile and 13,736
 for the top's own logic, 73,716 in all, which is 11% below the plan. Every
 unit is built at its planned width and depth, so the planned size is
 corrected to these figures. The plan's numbers were estimates made before the
-RTL existed. Placed cell counts are higher, because every flop without a reset
-gets a tie cell on its reset pin (2,359 per tile) and the clock tree and timing
-repair add buffers. The placed counts are in the README with the run that
-made them.
+RTL existed. Placed cell counts are higher, because tie cells are added and the
+clock tree and timing repair add buffers. The 2,359 flops without a reset in a
+tile have their reset pins tied, and they share 390 tie cells, up to 8 pins a
+tie cell. The placed counts are in the README with the run that made them.
 
 Known redundant logic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -544,10 +545,11 @@ pass-through pins sit on the west and east edges at the spine's height, in the
 same order, and its two register stages sit in the spine at about a third and
 two thirds of the width. Channels between tiles are 25 um. The channel was
 first planned at 120 um. At that height the slices spread out of it and their
-nets overflowed across the macro rows, so it is 150 um. The tile came out at
-672.96 x 737.10 um, 39 um lower than planned, so the die keeps its height of
-about 1,480 um (2,960.96 x 1,479.08 um as built). The outline is
-recomputed from the tile's figure at RTL freeze and never grows after that.
+nets overflowed across the macro rows, so it is 150 um. The tile is
+655.20 x 714.42 um (core 647.52 x 706.86 um), 62 um lower than planned, so the
+die keeps its height of about 1,480 um (2,960.96 x 1,479.08 um as built). The
+outline is recomputed from the tile's figure at RTL freeze and never grows after
+that.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -555,7 +557,8 @@ Outline at RTL freeze
 The RTL is frozen at commit ``077955c``. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit. The
 outline is fixed from the tile's figure at 58% and the bands above, and it
-never grows after this point.
+never grows after this point. The table gives each level's delivered outline and
+the area that it may not exceed.
 
 .. list-table::
    :header-rows: 1
@@ -564,13 +567,16 @@ never grows after this point.
      - Width (um)
      - Height (um)
      - Area (mm2)
+     - Area limit (mm2)
    * - ``gcr_tile``
-     - 672.96
-     - 737.10
+     - 655.20
+     - 714.42
+     - 0.468
      - 0.496
    * - ``gcr``
      - 2,960.96
      - 1,479.08
+     - 4.379
      - 4.379
 
 Power

@@ -48,8 +48,8 @@ author can call one step alone and look at its intermediate values.
      - the 256 beats of one bin in address order
    * - whole block
      - ``run(words)``
-     - per bin the beats, segments, jobs J, slots, issue cycles and
-       max(J, 256)
+     - per bin the beats, segments, jobs J, slots, issue cycles C and
+       max(C, 262)
 
 Every value is wrapped to the width the specification gives it, and ``>>`` on
 Python integers is the floor shift that the specification writes ``>>>``. The
@@ -266,11 +266,11 @@ and the numerals 0 to 80. Its bins are sent in raster order with the tag
    * - 2,048 to 2,718
      - 4
 
-The predicted span rate is sum(J) / (J of the first bin + the sum of
-max(J, 256) over the others), 45,054 / 45,065 = 0.9998. Counting one cycle for
-each segment without rows changes nothing here. With 31 of 32 bins above 256
-jobs, the 256-cycle drain hardly limits this workload, so a measured rate below
-0.9 would point at lost cycles in the pipeline rather than at the drain.
+The predicted span rate is sum(J) / (C of the first bin + the sum of
+max(C, 262) over the others), 45,054 / 45,071 = 0.9996, where C counts one
+cycle for each segment without rows. With 31 of 32 bins above 262 jobs, the
+drain hardly limits this workload, so a measured rate below 0.9 would point at
+lost cycles in the pipeline rather than at the drain.
 
 Testbench
 ---------

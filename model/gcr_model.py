@@ -11,7 +11,8 @@ ROWS = 32
 WORDS = ROWS * SPANS
 WINDING_MIN = -128
 WINDING_MAX = 127
-DRAIN_CYCLES = 256
+# Bins at full rate are drained every 256 + 6 cycles.
+BIN_CYCLES_MIN = 262
 
 
 def wrap_signed(value, bits):
@@ -240,7 +241,7 @@ class Bin:
 
     @property
     def estimate_cycles(self):
-        return max(self.jobs, DRAIN_CYCLES)
+        return max(self.issue_cycles, BIN_CYCLES_MIN)
 
 
 def split_bins(segments):
@@ -358,7 +359,7 @@ def predicted_span_rate(results):
     if not results:
         return 0.0
     jobs = sum(r.jobs for r in results)
-    cycles = results[0].jobs + sum(r.estimate_cycles for r in results[1:])
+    cycles = results[0].issue_cycles + sum(r.estimate_cycles for r in results[1:])
     return jobs / cycles if cycles else 0.0
 
 

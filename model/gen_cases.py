@@ -279,8 +279,8 @@ def workload_bins(binned, window):
 
 def busiest_window(binned, width=4, height=8, cycle_budget=1536):
     # Most pieces of their own among windows that keep the bench short.
-    jobs = {key: sum(model.setup(model.Segment(*s)).jobs for s in segments)
-            for key, segments in binned.items()}
+    costs = {key: sum(max(1, model.setup(model.Segment(*s)).jobs) for s in segments)
+             for key, segments in binned.items()}
     own = {key: sum(1 for s in segments if s[0] or s[2] or s[4])
            for key, segments in binned.items()}
     columns = max(c for c, _ in binned) + 1
@@ -289,7 +289,7 @@ def busiest_window(binned, width=4, height=8, cycle_budget=1536):
     for row0 in range(rows - height + 1):
         for column0 in range(columns - width + 1):
             keys = [(c, r) for r in range(row0, row0 + height) for c in range(column0, column0 + width)]
-            cycles = sum(max(jobs[k], model.DRAIN_CYCLES) for k in keys)
+            cycles = sum(max(costs[k], model.BIN_CYCLES_MIN) for k in keys)
             if cycles > cycle_budget * len(keys) or not all(binned[k] for k in keys):
                 continue
             score = (sum(own[k] for k in keys), -row0, -column0)
@@ -330,17 +330,13 @@ def histogram_lines(results):
         lines.append(f"{label:<15} {counts[i]:4d}")
 
     jobs = sum(r.jobs for r in results)
-    floor_cycles = results[0].jobs + sum(r.estimate_cycles for r in results[1:])
-    issue_cycles = results[0].issue_cycles + sum(max(r.issue_cycles, model.DRAIN_CYCLES)
-                                                 for r in results[1:])
+    cycles = results[0].issue_cycles + sum(r.estimate_cycles for r in results[1:])
     lines += [
         "",
         f"bins {len(results)}, span updates {jobs}, "
         f"jobs per bin from {min(r.jobs for r in results)} to {max(r.jobs for r in results)}",
         f"predicted span rate {model.predicted_span_rate(results):.4f} "
-        f"({jobs} / {floor_cycles} cycles, max(J, 256) a bin, first bin J)",
-        f"with issue cycles   {jobs / issue_cycles:.4f} "
-        f"({jobs} / {issue_cycles} cycles, one cycle for each segment without rows)",
+        f"({jobs} / {cycles} cycles, max(C, 262) a bin, first bin C)",
         "",
         "bin  tag  segments   jobs  cycles",
     ]
