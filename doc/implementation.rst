@@ -251,7 +251,8 @@ its height 457,007 / 647.52 = 705.8 um, rounded up to 187 rows (706.86 um). The
 die adds 3.84 um (eight tracks) at the sides and 3.78 um (nine tracks) at the top
 and bottom, so it is 655.20 x 714.42 um. The tracks start at the die's corner, so
 these margins keep them on the cells' grid. Spare cells, placed later, are left
-out of the sizing, as are the repair buffers.
+out of the sizing, as are the port and repair buffers, the clock tree and the
+hold cells, so the final tile is fuller than 58% (the README gives its figure).
 
 All pins are on Metal2. The north edge holds, from west to east, ``scan_in[0]``,
 ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``, ``scan_en``, ``rst_n``,
@@ -1082,11 +1083,15 @@ and in the run table
 Floorplan check
 ~~~~~~~~~~~~~~~
 
-``flow/check_floorplan.tcl`` reads the placed top (``GCR_DB``), the tile's
-floorplan database (``TILE_DB``) and ``flow/gcr/settings.tcl``, and prints one
-``MISS`` line for each target that does not hold.
+``flow/check_floorplan.tcl`` reads the placed top (``GCR_DB``), the placed
+tile (``TILE_DB``) and ``flow/gcr/settings.tcl``, and prints one ``MISS`` line
+for each target that does not hold.
 
-* The tile's cell area is 58% of its core, within 3 points.
+* The placed tile's cell area, without fill, decap or tap cells, is at most
+  59% of its core. That is the upper end of 58% and its tolerance
+  (``tile_utilization_tolerance``, 1 point), which ``check-targets`` applies
+  to the final tile, and the clock tree, hold cells and routed repair only add
+  cells after placement.
 * The tile channels carry their hard blockages, and the macro gaps and pin
   edges their soft ones.
 * Every pin is on its planned edge and on a layer no higher than Metal5, the
@@ -1118,15 +1123,19 @@ database and check the copy:
    $inst setLocation $x $y
    write_db build/gcr/flipped.odb
    EOF
-   $ GCR_DB=build/gcr/flipped.odb TILE_DB=build/gcr_tile/results/2_floorplan.odb \
+   $ GCR_DB=build/gcr/flipped.odb TILE_DB=build/gcr_tile/results/3_place.odb \
          openroad -exit -no_init -no_splash flow/check_floorplan.tcl
-   tile utilization 0.577
+   LISTED tile_utilization 0.6092, at most 0.59 (0.58 + 0.01), listed in signoff/pending
    MISS macro u_bin_buffer.g_buffer[1].g_row[2].u_sram.u_macro (buffer 1) is R0, expected MX
    MISS no kept rows beside the pins of u_bin_buffer.g_buffer[1].g_row[2].u_sram.u_macro
    check_floorplan: 2 miss(es)
 
 The command exits with 1. On the unmodified database it prints
-``check_floorplan: every floorplan and scan target holds`` and exits with 0.
+``check_floorplan: open, every miss is listed in signoff/pending`` and exits
+with 0, because the placed tile's utilization is a listed miss
+(*Own checks*, *Listed misses*). Without that row it prints
+``MISS placed tile utilization 0.6092, at most 0.59 (0.58 + 0.01)`` and
+exits with 1.
 
 Spare cells
 -----------

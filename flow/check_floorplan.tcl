@@ -1,8 +1,9 @@
-# Holds the placed top and the tile's floorplan to the floorplan and scan targets
+# Holds the placed top and the placed tile to the floorplan and scan targets
 
 source [file join [file dirname [info script]] gcr settings.tcl]
 
 set misses 0
+set listed_misses 0
 proc miss {message} {
     global misses
     puts "MISS $message"
@@ -25,24 +26,54 @@ proc plain {name} {
     return [string map {\\ {}} $name]
 }
 
-# Tile utilization, from the tile's own floorplan
+# Listed misses
+source [file join [file dirname [info script]] .. scripts pending.tcl]
+set listed [pending_items check-floorplan]
+foreach item [dict keys $listed] {
+    if {$item ni {tile_utilization}} {
+        miss "signoff/pending lists check-floorplan item $item, which this check does not have"
+    }
+}
+
+# Tile utilization
+# The clock tree, hold cells and routed repair still add cells after
+# placement, so the placed tile must already be no fuller than the final
+# tile's bound. Fill, decap and tap cells are left out, as in sign-off's
+# cell_area_um2.
 set tile_db [odb::dbDatabase_create]
 if {[catch {odb::read_db $tile_db $::env(TILE_DB)} message]} {
     miss "tile database $::env(TILE_DB) cannot be read: $message"
 } else {
     set tile_block [[$tile_db getChip] getBlock]
     set cell_area 0.0
+    set unplaced 0
     foreach inst [$tile_block getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock]} {
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
             set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+            if {![$inst isPlaced]} {
+                incr unplaced
+            }
         }
+    }
+    if {$unplaced > 0} {
+        miss "$unplaced cells of the tile in $::env(TILE_DB) are not placed, so its utilization is not that of a placed tile"
     }
     set core [$tile_block getCoreArea]
     set utilization [expr {$cell_area / ([$core dx] * double([$core dy]))}]
-    puts [format "tile utilization %.3f" $utilization]
-    if {abs($utilization - $tile_utilization) > $tile_utilization_tolerance} {
-        miss [format "tile utilization %.3f, target %.2f +/- %.2f" $utilization $tile_utilization $tile_utilization_tolerance]
+    set bound [expr {$tile_utilization + $tile_utilization_tolerance}]
+    set figure [format "%.4f, at most %.2f (%.2f + %.2f)" \
+        $utilization $bound $tile_utilization $tile_utilization_tolerance]
+    if {$utilization <= $bound} {
+        puts "placed tile utilization $figure"
+        if {[dict exists $listed tile_utilization]} {
+            miss "placed tile utilization holds, so its row in signoff/pending must be removed"
+        }
+    } elseif {[dict exists $listed tile_utilization]} {
+        puts "LISTED tile_utilization $figure, listed in signoff/pending"
+        incr listed_misses
+    } else {
+        miss "placed tile utilization $figure"
     }
 
     # Tile layers
@@ -491,4 +522,8 @@ if {$misses > 0} {
     puts "check_floorplan: $misses miss(es)"
     exit 1
 }
-puts "check_floorplan: every floorplan and scan target holds"
+if {$listed_misses > 0} {
+    puts "check_floorplan: open, every miss is listed in signoff/pending"
+} else {
+    puts "check_floorplan: every floorplan and scan target holds"
+}

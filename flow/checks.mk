@@ -17,7 +17,6 @@ CHECK_TILE_TIMING_DB ?= $(firstword $(wildcard $(CHECK_TILE_FINAL) build/gcr_til
 CHECK_TOP_TIMING_DB ?= $(firstword $(wildcard $(CHECK_TOP_FINAL) build/gcr/results/4_cts.odb) $(CHECK_TOP_DB))
 CHECK_TILE_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TILE_FINAL) build/gcr_tile/results/4_cts.odb))
 CHECK_TOP_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TOP_FINAL) build/gcr/results/4_cts.odb))
-CHECK_TILE_FLOORPLAN ?= build/gcr_tile/results/2_floorplan.odb
 CHECK_RTL ?= rtl
 CHECK_TILE_SPEF ?= $(TILE_VIEW_DIR)/gcr_tile_CORNER.spef
 CHECK_TOP_SPEF ?= $(GCR_VIEW_DIR)/gcr_CORNER.spef
@@ -36,7 +35,7 @@ check-flat:
 	    "$(if $(filter %6_final.odb,$(CHECK_TOP_TIMING_DB)),$(CHECK_TOP_SPEF))"
 
 check-targets:
-	sh scripts/check_targets.sh $(CHECK_TILE_FLOORPLAN) $(CHECK_TOP_DB) \
+	sh scripts/check_targets.sh $(CHECK_TILE_DB) $(CHECK_TOP_DB) \
 	    "$(CHECK_TILE_CLOCK_DB)" "$(CHECK_TOP_CLOCK_DB)" $(CHECK_BUILD)/targets \
 	    "$(if $(filter %6_final.odb,$(CHECK_TILE_CLOCK_DB)),$(CHECK_TILE_SPEF))" \
 	    "$(if $(filter %6_final.odb,$(CHECK_TOP_CLOCK_DB)),$(CHECK_TOP_SPEF))"

@@ -240,7 +240,7 @@ gcr-gds: $(GCR_FINAL)/6_final.gds
 
 gcr: gcr-gds
 
-# Floorplan and scan targets on the placed top and the tile's floorplan
-gcr-check-floorplan: $(GCR_RESULTS)/3_place.odb build/gcr_tile/results/2_floorplan.odb
-	GCR_DB=$(GCR_RESULTS)/3_place.odb TILE_DB=build/gcr_tile/results/2_floorplan.odb \
+# Floorplan and scan targets on the placed top and the placed tile
+gcr-check-floorplan: $(GCR_RESULTS)/3_place.odb build/gcr_tile/results/3_place.odb
+	GCR_DB=$(GCR_RESULTS)/3_place.odb TILE_DB=build/gcr_tile/results/3_place.odb \
 	    openroad -threads 4 -exit -no_init -no_splash flow/check_floorplan.tcl

@@ -2,11 +2,11 @@
 # Targets that sign-off does not measure: tile utilization, outline,
 # pass-through stages, the routed top before its repair stage, and the clock
 # trees of both levels
-# Usage: check_targets.sh TILE_FLOORPLAN_DB TOP_DB TILE_CLOCK_DB TOP_CLOCK_DB OUT_DIR [TILE_SPEF TOP_SPEF]
+# Usage: check_targets.sh TILE_FINAL_DB TOP_DB TILE_CLOCK_DB TOP_CLOCK_DB OUT_DIR [TILE_SPEF TOP_SPEF]
 # A SPEF path may hold the word CORNER, which is replaced by slow or fast.
 set -u
 
-tile_floorplan=$1
+tile_final=$1
 top_db=$2
 tile_clock_db=$3
 top_clock_db=$4
@@ -26,10 +26,10 @@ fail() {
 for tool in openroad sta timeout; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
-for file in $cell_liberty $platform/setRC.tcl flow/gcr/settings.tcl flow/gcr/back_end.tcl; do
+for file in $cell_liberty $platform/setRC.tcl flow/gcr/settings.tcl flow/gcr/back_end.tcl signoff/pending; do
     [ -f "$file" ] || fail "$file does not exist"
 done
-for database in "$tile_floorplan" "$top_db"; do
+for database in "$tile_final" "$top_db"; do
     [ -f "$database" ] || fail "database $database does not exist"
 done
 
@@ -39,7 +39,7 @@ failed=0
 
 # Utilization, outline and pass-through
 status=0
-TARGET_TILE_FLOORPLAN=$tile_floorplan TARGET_TOP_DB=$top_db \
+TARGET_TILE_DB=$tile_final TARGET_TOP_DB=$top_db \
     timeout 900 openroad -threads "$threads" -exit -no_init -no_splash scripts/targets_layout.tcl \
     > "$out/layout.log" 2>&1 || status=$?
 grep '^TARGET' "$out/layout.log"
@@ -133,4 +133,9 @@ for corner in slow fast; do
 done
 
 [ $failed -eq 0 ] || fail "see the logs in $out"
-echo "check-targets: PASS"
+listed=$(grep -h '^TARGET LISTED' "$out"/*.log | awk '{print $3}' | sort -u | tr '\n' ' ')
+if [ -n "$listed" ]; then
+    echo "check-targets: OPEN, every miss is listed in signoff/pending: ${listed% }"
+else
+    echo "check-targets: PASS"
+fi

@@ -15,29 +15,50 @@ proc microns {block value} {
     return [expr {double($value) / [$block getDbUnitsPerMicron]}]
 }
 
-# Tile utilization
-# Cell area over core area in the tile's floorplan, where the core was sized.
-# The target and its tolerance are the ones the floorplan check uses.
-source flow/gcr/settings.tcl
-set utilization_target $tile_utilization
-set utilization_tolerance $tile_utilization_tolerance
-
-set tile_db [odb::dbDatabase_create]
-odb::read_db $tile_db $::env(TARGET_TILE_FLOORPLAN)
-set tile [[$tile_db getChip] getBlock]
-set cell_area 0.0
-foreach inst [$tile getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+# Listed misses
+source scripts/pending.tcl
+set listed [pending_items check-targets]
+foreach item [dict keys $listed] {
+    if {$item ni {tile_utilization}} {
+        fail "signoff/pending lists check-targets item $item, which this check does not have"
     }
 }
-set core [$tile getCoreArea]
-set utilization [expr {$cell_area / (double([$core dx]) * [$core dy])}]
-puts [format "TARGET tile utilization %.4f in %s (target %.2f +/- %.2f)" \
-    $utilization $::env(TARGET_TILE_FLOORPLAN) $utilization_target $utilization_tolerance]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-    fail [format "tile utilization %.4f is more than %.2f from %.2f" $utilization $utilization_tolerance $utilization_target]
+
+# Tile utilization
+# Cell area over core area of the final tile. The cell area leaves out fill,
+# decap and tap cells, as sign-off's cell_area_um2 does.
+source flow/gcr/settings.tcl
+set tile_final $::env(TARGET_TILE_DB)
+if {[file tail $tile_final] ne "6_final.odb"} {
+    fail "tile utilization is judged on the final tile, not on $tile_final"
+} else {
+    set tile_db [odb::dbDatabase_create]
+    odb::read_db $tile_db $tile_final
+    set tile [[$tile_db getChip] getBlock]
+    set cell_area 0.0
+    foreach inst [$tile getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+    }
+    set units [$tile getDbUnitsPerMicron]
+    set core [$tile getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy]}]
+    set utilization [expr {$cell_area / $core_area}]
+    set figure [format "%.4f, %.0f um2 of cells in %.0f um2 of core (target %.2f +/- %.2f)" \
+        $utilization [expr {$cell_area / $units / $units}] [expr {$core_area / $units / $units}] \
+        $tile_utilization $tile_utilization_tolerance]
+    if {abs($utilization - $tile_utilization) <= $tile_utilization_tolerance} {
+        puts "TARGET tile utilization $figure"
+        if {[dict exists $listed tile_utilization]} {
+            fail "tile utilization holds, so its row in signoff/pending must be removed"
+        }
+    } elseif {[dict exists $listed tile_utilization]} {
+        puts "TARGET LISTED tile_utilization $figure, listed in signoff/pending"
+    } else {
+        fail "tile utilization $figure"
+    }
 }
 
 # Top

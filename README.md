@@ -32,7 +32,9 @@ and holds release 1.6's sign-off figures of both levels.
 ## Status
 
 **Release 1.6 (commit `d21cecc`) builds release 1.5's function as new base
-layers, and is signed off at both levels.** Its tiles share their tie cells (390 a tile, where
+layers. It passes sign-off at both levels, but its tile misses the
+specification's 58% utilization (67.3% on the final tile), so it is not
+signed off in full.** Its tiles share their tie cells (390 a tile, where
 release 1.5 had 2,373) and are 655.20 x 714.42 um, both levels carry spare
 cells for a metal-only ECO, every tile input carries a diode, and hold is
 repaired in the shift mode too. The die, the pins and the pass-through pin
@@ -43,8 +45,20 @@ build folder (run `top-release-16-r1`, started at `c013d5e`, 2026-12-25
     SIGNOFF PASS gcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS gcr: 31 passed; not applicable: frozen, rebuilt, faults
 
-with `check-xprop`, `check-scan`, `check-flat` and `check-targets` passing and
-`signoff/pending` empty.
+with `check-xprop`, `check-scan` and `check-flat` passing. `check-targets`
+holds the final tile to the utilization target. On a build of this release
+from `6b6e96a` in a fresh clone (runs `tile-rebuild-16` and
+`top-rebuild-16`, whose sign-off figures equal the release's) it ends with
+
+    check-targets: OPEN, every miss is listed in signoff/pending: tile_utilization
+
+`signoff/pending` lists the final tile's 67.3% under `check-targets`, and the
+placed tile's 60.9% (against at most 59%) under `check-floorplan`, the floorplan
+check that CI runs. The outline is sized at 58% from the cells at the
+floorplan, and placement, the clock tree, hold cells and routed repair add
+42,959 um2. Within the frozen area of 0.496 mm2 the tile can hold at most
+286,355 um2 of cells at 59%, and the best trial at that outline, with a
+leaner clock tree, reached 61.7% (`runs/tile-utilization.rst`).
 
 The clone was moved on to `d21cecc` while its top was in the repair stage. That
 commit adds only the top's rows of `runs/signoff.csv`, written by `signoff run
@@ -53,7 +67,9 @@ commit adds only the top's rows of `runs/signoff.csv`, written by `signoff run
 changes no input of any build stage. The commits after `d21cecc` change only
 documents.
 
-Release 1.5 (commit `d2d1dab`) stays signed off as it was. CI runs the
+Release 1.5 (commit `d2d1dab`) passed sign-off as it was. Its tile
+(672.96 x 737.10 um) is at 64.9% by its recorded sign-off figures, which the
+corrected check has not measured. CI runs the
 RTL-level checks (lock, design, bench, coverage and mutants at both levels)
 and the flow through global placement at both levels with the spares, the
 shared tie cells and the early sign-off.
@@ -62,10 +78,10 @@ shared tie cells and the early sign-off.
 
 | Release | Commit | Record | Signed off |
 |---|---|---|---|
-| 1.6, new base layers: shared tie cells, smaller tiles, spare cells | `d21cecc` | `runs/release-1.6.rst` | yes, `tile-release-16-r1`, `top-release-16-r1` |
-| 1.5, ECO 1 of 1.4: SLVERR, `ID` 0x47435202 | `d2d1dab` | `runs/eco1.rst`, `doc/eco.rst` | yes, `top-release-15-r1` |
-| 1.4 | `77a558a` | `runs/release-1.4.rst` | yes, `tile-release-14-r3`, `top-release-14-r3` |
-| 1.3 | `84a613e` | `runs/release-1.3.rst` | yes |
+| 1.6, new base layers: shared tie cells, smaller tiles, spare cells | `d21cecc` | `runs/release-1.6.rst` | `SIGNOFF PASS` at both levels (`tile-release-16-r1`, `top-release-16-r1`); tile utilization missed, 67.3% |
+| 1.5, ECO 1 of 1.4: SLVERR, `ID` 0x47435202 | `d2d1dab` | `runs/eco1.rst`, `doc/eco.rst` | `SIGNOFF PASS` (`top-release-15-r1`); tile at 64.9% by its recorded figures |
+| 1.4 | `77a558a` | `runs/release-1.4.rst` | `SIGNOFF PASS` (`tile-release-14-r3`, `top-release-14-r3`); tile at 64.9% by its recorded figures |
+| 1.3 | `84a613e` | `runs/release-1.3.rst` | `SIGNOFF PASS`; tile at 64.9% by its recorded figures |
 | 1.2 | `72e1bce` | `runs/gcr-route-10.rst` | no |
 | 1.1 | `dfe5561` | `runs/gcr-route-9.rst` | no |
 | 1.0 | `4cdd3f1` | `runs/release-1.0.rst` | no |
@@ -87,11 +103,11 @@ unless a row names another run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off of both levels, one clean `make signoff` | exit 0, `SIGNOFF PASS` for `gcr_tile` and `gcr`, own checks PASS, no row in `signoff/pending` | exit 0; both `SIGNOFF PASS`; own checks PASS; `signoff/pending` empty | `top-release-16-r1` |
+| Sign-off of both levels, one clean `make signoff` | exit 0, `SIGNOFF PASS` for `gcr_tile` and `gcr`, own checks PASS, no row in `signoff/pending` | **not met**: exit 0 and both `SIGNOFF PASS` (`top-release-16-r1`); `check-xprop`, `check-scan` and `check-flat` PASS; `check-targets` OPEN with the tile utilization listed in `signoff/pending` (`top-rebuild-16`) | both |
 | Setup at slow (1.08 V, 125 C), 5% OCV | 0 ns or more at both levels; `check-flat` PASS | tile +0.180 ns; top +0.614 ns (shift +27.292 ns); `check-flat` PASS | both |
 | Hold at fast, functional and shift | +0.05 ns or more at both levels in each mode | tile +0.080 / +0.080 ns; top +0.089 / +0.088 ns | both |
 | Tie cells per tile | at most 500 | 390 (2,373 in release 1.5) | tile placement log |
-| Tile utilization (`check-targets`) | 58% within 1 point | 57.9% (655.20 x 714.42 um) | `check-targets` |
+| Tile utilization: final tile (`check-targets`), placed tile (floorplan check) | 58% within 1 point on the final tile, so at most 59% on the placed tile | **missed**: final 67.3% (308,023 um2 of cells in a core of 457,706 um2, tile 655.20 x 714.42 um); placed 60.9%; listed in `signoff/pending` | `tile-rebuild-16` |
 | Placed cells, four tiles and the top, fill left out, spares counted | at most 92,000 (release 1.5: 97,611) | 91,482 (4 x 17,865 + 20,022) | sign-off's `placed_cells` |
 | Spare cells | about 1% of each level's cells | tile 160 of 17,865 (0.9%) in 16 groups, every cell within 131 um; top 420 of 20,022 (2.1%) in 70 groups, every cell within 150 um | placement logs, `doc/spares_*.rst` |
 | Top die, pins, pass-through pin order | as in release 1.5 | 2,960.96 x 1,479.08 um; every pin from release 1.5's table; the pin order tables equal release 1.5's | floorplan log, `make pin-order` |
@@ -107,6 +123,15 @@ took 19 min (release 1.4: 2 h 08 min), and the routed top before it read
 
 ## Open
 
+- **Tile utilization: 67.3% on the final tile, against 58% within 1 point.**
+  The outline is sized at 58% from the cells at the floorplan, before the
+  spares, port buffers, diodes, clock tree, hold cells and repair buffers
+  (42,959 um2 in all). At the largest outline within the frozen 0.496 mm2 the
+  placed cells alone take 57.6%, and two trials of the tile there reached
+  61.7% (a clock tree of `sg13g2_buf_4` every 200 um in place of
+  `sg13g2_buf_8` every 100 um, setup +0.243 ns at sign-off) and 61.5% (with
+  flat synthesis too, setup -0.147 ns). Neither was built into the top.
+  Details in `runs/tile-utilization.rst`.
 - **Detailed-routing passes after the top's main route: four, against at
   most two.** Each repair routing leaves a few nets over the antenna limit,
   and the diodes take a round of routing each. Three placements of the diodes
