@@ -896,18 +896,21 @@ that plan, and ran nothing. Its findings:
      - risk
      - A net counts as touched when any of its pins changed cell, place or
        orientation, and routed cells stay locked while new ones are
-       legalized. Antenna diodes go in on the global routes before the
-       pass's detailed routing. A leftover antenna gets one more round, which
-       the log counts as a routing pass.
+       legalized. Antenna diodes go in after the pass's detailed routing,
+       because on the global routes they took a flop's ``SCD`` pin access
+       (``DRT-1231``). Each round of diodes counts as a routing pass.
      - ``eco_*`` logs (routing passes); ``drc``, ``lvs``, ``antenna``
    * - R10
      - Sizing the outline without the spares and extra tie cells puts the
        tile above 58% once they are in.
      - risk
-     - The outline comes from the cells at the floorplan, where
-       ``check-targets`` measures 58%. Spares (about 1.5% of the area) are
-       placed later, like the repair buffers.
-     - ``check-targets``
+     - Confirmed, and more than the spares. The outline comes from the cells
+       at the floorplan, and the spares, port buffers, diodes, clock tree,
+       hold cells and repair buffers bring the final tile to 67.3% (placed
+       60.9%). ``check-targets`` measures the final tile and the floorplan
+       check the placed one, and the miss is listed in ``signoff/pending``
+       (run record *Tile utilization on the final tile*).
+     - ``check-targets``, ``gcr-check-floorplan``
    * - R11
      - The cell total has about 850 cells of headroom against 92,000.
      - risk

@@ -120,6 +120,10 @@ itself. A few lines of ``check-targets``:
    TARGET clock cells: 2022 routed, 2022 final, 0 added, 0 moved or resized, 0 removed after routing
    TARGET top delay cells: 282 (at most 400)
 
+The utilization line read the tile's floorplan database, where the outline
+had just been sized at 58%. On the final tile the figure is 67.3%, which
+misses the target (run record *Tile utilization on the final tile*).
+
 .. image:: pictures/gcr-release-1.6.png
    :width: 900
 

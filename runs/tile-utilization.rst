@@ -90,15 +90,14 @@ The tree builder makes an H-tree for each of the 21 clock nets (``clk`` and
 the 20 gated clocks). In the release it placed 869 ``sg13g2_buf_8``
 (20,500 um2), most of which drive two to five loads. The tree of
 ``tile-util-a`` has 665 ``sg13g2_buf_4`` (9,700 um2) and closes timing with
-more setup slack than the release.
-Flat synthesis saves 7,900 um2 of logic, but the placement and routed repair
+more setup slack than the release. Flat synthesis saves 7,900 um2 of logic, but the placement and routed repair
 take back all but 900 um2 of it and setup fails at sign-off.
 
 At 59% the frozen outline holds at most 286,355 um2 of cells. The placed
 trials already carry 274,600 to 279,400 um2, which leaves 7,000 to 11,700 um2
 for the clock tree, the hold cells and the repair on routed wires, and the
-trials spent 20,100 and 24,000 um2 there. The target is therefore
-missed at 67.3% and listed in ``signoff/pending`` under ``check-targets`` and
+trials spent 20,100 and 24,000 um2 there. The target is therefore missed
+at 67.3% and listed in ``signoff/pending`` under ``check-targets`` and
 ``check-floorplan``. The best figure within the frozen area is
 ``tile-util-a``'s 61.7%.
 
