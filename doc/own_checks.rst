@@ -443,11 +443,20 @@ row in place on the placed tile of trial ``tile-util-a`` (57.6%):
          build/gcr_tile/views/gcr_tile_CORNER.spef build/gcr/views/gcr_CORNER.spef
    TARGET FAIL tile utilization 0.6730, 308023 um2 of cells in 457706 um2 of core (target 0.58 +/- 0.01)
    ...
+   check-targets: layout targets failed or did not finish, see build/checks/targets/layout.log
    check-targets: FAIL, see the logs in build/checks/targets
 
-   $ echo "check-targets    tile_area 1% over" >> signoff/pending
+   $ echo "check-targets    tile_area 1% over" > signoff/pending
    $ sh scripts/check_targets.sh ...
    TARGET FAIL signoff/pending lists check-targets item tile_area, which this check does not have
+   TARGET FAIL tile utilization 0.6730, 308023 um2 of cells in 457706 um2 of core (target 0.58 +/- 0.01)
+   ...
+   check-targets: FAIL, see the logs in build/checks/targets
+
+With the two rows of ``signoff/pending`` in place the same build gives
+``TARGET LISTED tile_utilization 0.6730, ...`` and ends with
+``check-targets: OPEN, every miss is listed in signoff/pending:
+tile_utilization`` and exit status 0.
 
    $ GCR_DB=build/gcr/results/3_place.odb TILE_DB=<tile-util-a>/gcr_tile/results/3_place.odb \
          openroad -exit -no_init -no_splash flow/check_floorplan.tcl

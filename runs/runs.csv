@@ -131,3 +131,5 @@ tile-release-16-r1,gcr_tile,signoff,0.1805,0,0.0799,0,0,308020,release-1.6.rst,t
 top-release-16-r1,gcr,signoff,0.6139,0,0.0876,0,0,394389,release-1.6.rst,clean make signoff from c013d5e (moved to d21cecc in the repair stage) 16:41 to 18:11 UTC exit 0: SIGNOFF PASS gcr (31 passed) and gcr_tile; own checks PASS; hold +0.089 func +0.088 shift; 154.81 mW; 91482 placed cells with four tiles; four detailed-routing passes after the main route
 tile-util-a,gcr_tile,route,0.2426,0,0.0781,0,0,299525,tile-utilization.rst,tile alone at 672.96 x 737.10 um with a clock tree of sg13g2_buf_4 every 200 um (665 buffers in place of 869 sg13g2_buf_8): placed 57.6% final 61.7%; slack from signoff --only timing
 tile-util-b,gcr_tile,route,-0.1475,-0.4548,0.0706,0,0,298587,tile-utilization.rst,as tile-util-a with synthesis without hierarchy: 7924 um2 less logic at the floorplan; placed 56.6% final 61.5%; setup fails at sign-off (5 endpoints)
+tile-rebuild-16,gcr_tile,signoff,0.1805,0,0.0799,0,0,308023,tile-utilization.rst,make signoff of 6b6e96a (release 1.6) in a fresh clone: SIGNOFF PASS gcr_tile; every sign-off figure equals release 1.6's; corrected check-targets: tile utilization 0.6730 (FAIL without its row in signoff/pending)
+top-rebuild-16,gcr,signoff,0.6139,0,0.0876,0,0,394389,tile-utilization.rst,same run 03:04 to 04:44 UTC: SIGNOFF PASS gcr; own checks of 6b6e96a PASS; corrected check-targets OPEN with tile_utilization listed; corrected floorplan check on the placed tile 0.6092 (MISS without its row)
