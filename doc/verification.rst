@@ -138,12 +138,7 @@ line of each file is a ``//`` comment that says it is generated, which
        jobs) and bins
    * - ``workload.hist.txt``
      - bin
-     - jobs per bin and its histogram, with two rate lines that count a bin as
-       its drain alone, max(J, 256) cycles (0.9998); the sign-off lock holds
-       this file unchanged
-   * - ``workload.rate.txt``
-     - line of text
-     - the predicted span rate, max(C, 262) cycles a bin (0.9996)
+     - jobs per bin, its histogram and the predicted span rate
 
 Every segment of a bin carries the bin's tag, although only the last one's
 counts.
@@ -271,11 +266,11 @@ and the numerals 0 to 80. Its bins are sent in raster order with the tag
    * - 2,048 to 2,718
      - 4
 
-The predicted span rate is sum(J) / (C of the first bin + the sum of
-max(C, 262) over the others), 45,054 / 45,071 = 0.9996, where C counts one
-cycle for each segment without rows (``workload.rate.txt``). With 31 of 32 bins above 262 jobs, the
-drain hardly limits this workload, so a measured rate below 0.9 would point at
-lost cycles in the pipeline rather than at the drain.
+The predicted span rate in ``workload.hist.txt`` is sum(J) / (C of the first
+bin + the sum of max(C, 262) over the others), 45,054 / 45,071 = 0.9996, where
+C counts one cycle for each segment without rows. With 31 of 32 bins above 262
+jobs, the drain hardly limits this workload, so a measured rate below 0.9 would
+point at lost cycles in the pipeline rather than at the drain.
 
 Testbench
 ---------

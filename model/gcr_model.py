@@ -11,8 +11,7 @@ ROWS = 32
 WORDS = ROWS * SPANS
 WINDING_MIN = -128
 WINDING_MAX = 127
-# A drain takes 256 cycles; bins at full rate are drained every 256 + 6 cycles.
-DRAIN_CYCLES = 256
+# Bins at full rate are drained every 256 + 6 cycles.
 BIN_CYCLES_MIN = 262
 
 

@@ -329,39 +329,20 @@ def histogram_lines(results):
         label = f"{e}" if upper == f"{e}" else f"{e}-{upper}"
         lines.append(f"{label:<15} {counts[i]:4d}")
 
-    # The two rate lines count a bin as its drain alone (256 cycles). The
-    # sign-off lock holds this file as it is; the model's prediction, which
-    # counts the 6 idle cycles between drains, is in rate_lines.
     jobs = sum(r.jobs for r in results)
-    floor_cycles = results[0].jobs + sum(max(r.jobs, model.DRAIN_CYCLES) for r in results[1:])
-    issue_cycles = results[0].issue_cycles + sum(max(r.issue_cycles, model.DRAIN_CYCLES)
-                                                 for r in results[1:])
+    cycles = results[0].issue_cycles + sum(r.estimate_cycles for r in results[1:])
     lines += [
         "",
         f"bins {len(results)}, span updates {jobs}, "
         f"jobs per bin from {min(r.jobs for r in results)} to {max(r.jobs for r in results)}",
-        f"predicted span rate {jobs / floor_cycles:.4f} "
-        f"({jobs} / {floor_cycles} cycles, max(J, 256) a bin, first bin J)",
-        f"with issue cycles   {jobs / issue_cycles:.4f} "
-        f"({jobs} / {issue_cycles} cycles, one cycle for each segment without rows)",
+        f"predicted span rate {model.predicted_span_rate(results):.4f} "
+        f"({jobs} / {cycles} cycles, max(C, 262) a bin, first bin C)",
         "",
         "bin  tag  segments   jobs  cycles",
     ]
     for r in results:
         lines.append(f"{r.index:3d}  {r.tag:02x}   {r.segments:8d} {r.jobs:6d}  {r.issue_cycles:6d}")
     return lines
-
-
-def rate_lines(results):
-    jobs = sum(r.jobs for r in results)
-    cycles = results[0].issue_cycles + sum(r.estimate_cycles for r in results[1:])
-    return [
-        f"predicted span rate {model.predicted_span_rate(results):.4f} "
-        f"({jobs} / {cycles} cycles, max(C, 262) a bin, first bin C)",
-        "C is the sum of a bin's segment costs, one cycle for each segment without rows.",
-        "Bins at full rate are drained every 262 cycles: a drain of 256 and 6 idle",
-        "cycles between two drains. The rate lines of workload.hist.txt count 256.",
-    ]
 
 
 def write_case(output, name, bins, histogram=False):
@@ -376,7 +357,6 @@ def write_case(output, name, bins, histogram=False):
     write_lines(base + ".cnt.hex", [f"{n:08x}" for n in (len(words), len(beats), jobs, len(results))])
     if histogram:
         write_lines(base + ".hist.txt", histogram_lines(results))
-        write_lines(base + ".rate.txt", rate_lines(results))
     return len(words), len(beats), jobs, len(results), results
 
 

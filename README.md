@@ -66,8 +66,8 @@ commit adds only the top's rows of `runs/signoff.csv`, written by `signoff run
 (`top-trial-16d`), so the top's `record` check had figures to compare; it
 changes no input of any build stage. The commits after `d21cecc` change no
 input of a layout stage either. They change documents, the reference model's
-throughput figure (whose workload prediction is in `tests/cases/workload.rate.txt`),
-the own checks and `signoff/pending`, so `make signoff` on main builds release
+throughput figure and the workload's predicted rate, the own checks and
+`signoff/pending`, so `make signoff` on main builds release
 1.6's layout and judges it with the corrected checks.
 
 Release 1.5 (commit `d2d1dab`) passed sign-off as it was. Its tile
