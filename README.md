@@ -118,7 +118,7 @@ unless a row names another run.
 | Power, sustained workload, typical corner | at most 156.6 mW | 154.81 mW (tile alone 26.5 mW) | top sign-off |
 | Static IR drop, port skew, clock slew | within the locked limits (1.8% top, 1.2% tile, 0.5 ns, 150 ps) | top 0.23%, 0.134 ns, 67.4 ps; tile 0.05%, 0.086 ns, 46.6 ps | both |
 | Detailed-routing passes at the top after its main route | at most two | four: one in the first repair pass, one in the second and two rounds of antenna diodes after it | `eco_*` logs |
-| CI on the final commit | green within its budget | passed at `26e128b` in 15 min (local `.ci/run` in a clone where `signoff lock` compares the locked files, empty HOME); later commits change only the README | local `.ci/run` |
+| CI on the final commit | green within its budget | passed at `621c0a0` in 14 min (local `.ci/run` in a clone where `signoff lock` compares the locked files, empty HOME); later commits change only the README | local `.ci/run` |
 
 The stages' run times are in the release record. The routed top's repair
 took 19 min (release 1.4: 2 h 08 min), and the routed top before it read
