@@ -49,7 +49,7 @@ early: early-tile early-gcr
 # Everything that CI runs on each landing
 # The top is placed in a folder of its own against the placed tile's views,
 # so that CI needs no routed tile.
-ci: model cases function function-tile gcr_tile-place early-tile
+ci: model cases function function-tile check-antenna-selftest gcr_tile-place early-tile
 	$(MAKE) GCR_BUILD=build/gcr-early GCR_TILE_ABSTRACT=build/gcr_tile/abstract_place \
 	    gcr-global-place early-gcr gcr-check-floorplan
 

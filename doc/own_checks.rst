@@ -2,8 +2,9 @@ Own checks
 ==========
 
 Sign-off does not simulate the scan chains, start the RTL from an unknown
-state, time the two levels together or measure the floorplan and clock targets
-that the specification adds. Four short scripts cover these. Each prints its
+state, time the two levels together, measure the floorplan and clock targets
+that the specification adds, or measure antenna ratios with the metal and
+gates inside the macros. Five scripts cover these. Each prints its
 figures, ends with a ``PASS`` or ``FAIL`` line and exits with 1 on a failure,
 including when a tool, database, parasitics file or expected report line is
 missing. A check whose only misses are listed in ``signoff/pending`` ends with
@@ -35,6 +36,12 @@ missing. A check whose only misses are listed in ``signoff/pending`` ends with
      - the final tile, the top database, and each level's final or CTS
        database
      - utilization, outline, pass-through and clock balance targets below
+   * - ``check-antenna``
+     - ``scripts/check_antenna.sh``, ``scripts/antenna_report.py``
+     - the top's GDS (``build/gcr/final/6_final.gds``, ``CHECK_TOP_GDS``) and
+       the kit's KLayout antenna deck
+     - no net above an antenna ratio of 220 and no marker of another rule
+       (*Antenna ratios in the GDS* below)
 
 The databases default to ``build/gcr_tile`` and ``build/gcr`` and can be
 overridden (``CHECK_TILE_DB``, ``CHECK_TOP_DB`` and the same with
@@ -48,7 +55,7 @@ own, with the slow corner at 1.12 and the fast corner at 0.88 times the
 nominal capacitance, and a check fails when one of them is missing. Any other
 database gets parasitics estimated from its placement, and the check then
 says that its figures are an estimate.
-``make check-own`` runs all four and fails if any of them failed.
+``make check-own`` runs all five and fails if any of them failed.
 
 Four-state start
 ----------------
@@ -179,6 +186,40 @@ The floorplan check in CI (*Implementation*, *Floorplan check*) measures the
 placed tile in the same way and holds it to at most 59%, the upper end of
 that window, because the clock tree, hold cells and routed repair only add
 cells after placement.
+
+Antenna ratios in the GDS
+-------------------------
+
+Sign-off's antenna check runs OpenROAD's ``check_antennas`` on the routed
+database, which sees of a tile or an SRAM only what its LEF states. In the
+streamed GDS a top wire into a macro pin also carries the macro's own metal
+and gates, and a diode or driver inside the macro protects the top's wire
+only from the metal on which it joins the net. ``check-antenna`` runs the
+kit's KLayout antenna deck on the top's GDS, which holds the tiles' and the
+SRAMs' layouts, in a stricter form made from the kit's deck at run time with
+three edits (``sed`` in the script, which checks that each took):
+
+* the diode flag, which the kit's deck sets for the whole net when any
+  diffusion joins it on any metal, is never set, so the rules with a diode
+  (``Ant.e``, ``Ant.f``) never apply;
+* each layer's ratio is evaluated with the diffusion joined up to that
+  layer, and is 0 where a diode or driver (source or drain area above
+  0.16 um2, the kit deck's own test) is joined there;
+* the deck reads its rule values from the kit's folder.
+
+The form is the one that the sign-off tool's notes for this kit give
+(``signoff help closing``, *ihp-sg13g2*). The deck marks every gate of a net
+whose cumulative metal area up to a layer exceeds 200 times the net's gate
+area (``Ant.b``), on that layer and each layer above it.
+``scripts/antenna_report.py`` takes markers with equal per-layer figures in
+one cell as one net, names it by the lowest layer over the limit and its
+cumulative ratio there, and lists every net in
+``build/checks/antenna/markers.txt``, the worst first. The same notes let a
+ratio of up to 220 stand against the limit of 200; a net above 220, any
+marker of another rule, a report that can't be read or a marker without its
+figures fails the check, and so do a deck that doesn't reach its last rule
+and a run longer than ``ANTENNA_TIMEOUT`` (7,200 s by default). The deck runs
+with ``CHECK_THREADS`` threads.
 
 Listed misses
 -------------
@@ -323,6 +364,24 @@ clock tree and its repair brought the slack to 0.703 ns.
 
 Seen to fail
 ------------
+
+Antenna ratios in the GDS: ``make check-antenna-selftest``, which CI runs,
+writes three small layouts with ``scripts/antenna_test_gds.py``, each a gate
+of 0.065 um2 whose poly reaches a Metal3 plate of 20 um2, and runs
+``check-antenna`` on each. With no diode, and with a diode joined to the net
+only by a Metal4 bridge above the plate, the check must fail on the ratio
+(315.4 on Metal3); with the diode joined on Metal1 it must pass. The kit's
+own deck passes the second layout, which is the case that the stricter form
+exists for:
+
+.. code-block:: console
+
+   $ make check-antenna-selftest
+   check-antenna-selftest: bare.gds: check-antenna: FAIL, 1 nets over 220 and 0 markers of other rules, ...
+   check-antenna-selftest: late.gds: check-antenna: FAIL, 1 nets over 220 and 0 markers of other rules, ...
+   check-antenna-selftest: joined.gds: check-antenna: PASS, no net over the antenna ratio
+   check-antenna-selftest: PASS
+
 
 ``scripts/break_copy.tcl`` writes a broken copy of a database
 (``BREAK_KIND`` is ``scan_enable``, ``stall`` or ``passthru``). Each check
@@ -520,6 +579,12 @@ parasitics, a CTS database that is only placed, ``PDK_ROOT`` unset and a
 
 What the checks leave out
 -------------------------
+
+* ``check-antenna`` reads only the top's GDS, and with it the tiles' and
+  SRAMs' layouts as placed there; the tile's own GDS is not run alone. The
+  deck's gate and metal areas are the GDS's, which can differ from the LEF
+  figures that ``check_antennas`` uses. The run takes tens of minutes, so CI
+  runs only its self-test.
 
 * The four-state run covers reset and one short case. It does not hunt for X
   in data paths while valid is low, nor after a reset of one domain alone.

@@ -1,4 +1,5 @@
-# Own checks that sign-off does not make: scan shift, four-state start, flat timing, other targets
+# Own checks that sign-off does not make: scan shift, four-state start, flat timing, other targets,
+# antenna ratios with the macros' insides
 
 CHECK_BUILD ?= build/checks
 export CHECK_THREADS ?= 2
@@ -18,10 +19,11 @@ CHECK_TOP_TIMING_DB ?= $(firstword $(wildcard $(CHECK_TOP_FINAL) build/gcr/resul
 CHECK_TILE_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TILE_FINAL) build/gcr_tile/results/4_cts.odb))
 CHECK_TOP_CLOCK_DB ?= $(firstword $(wildcard $(CHECK_TOP_FINAL) build/gcr/results/4_cts.odb))
 CHECK_RTL ?= rtl
+CHECK_TOP_GDS ?= build/gcr/final/6_final.gds
 CHECK_TILE_SPEF ?= $(TILE_VIEW_DIR)/gcr_tile_CORNER.spef
 CHECK_TOP_SPEF ?= $(GCR_VIEW_DIR)/gcr_CORNER.spef
 
-.PHONY: check-scan check-xprop check-flat check-targets check-own
+.PHONY: check-scan check-xprop check-flat check-targets check-antenna check-antenna-selftest check-own
 
 check-xprop:
 	sh scripts/check_xprop.sh $(CHECK_RTL) $(CHECK_BUILD)/xprop
@@ -40,11 +42,19 @@ check-targets:
 	    "$(if $(filter %6_final.odb,$(CHECK_TILE_CLOCK_DB)),$(CHECK_TILE_SPEF))" \
 	    "$(if $(filter %6_final.odb,$(CHECK_TOP_CLOCK_DB)),$(CHECK_TOP_SPEF))"
 
-# All four run, so that one miss does not hide another, and the target
+# The top's GDS through the kit's antenna deck in its stricter form, and the
+# same check on three small layouts on which it must fail, fail and pass
+check-antenna:
+	sh scripts/check_antenna.sh $(CHECK_TOP_GDS) gcr $(CHECK_BUILD)/antenna
+
+check-antenna-selftest:
+	sh scripts/check_antenna_selftest.sh $(CHECK_BUILD)/antenna-selftest
+
+# All five run, so that one miss does not hide another, and the target
 # fails when any of them failed.
 check-own:
 	@status=0; \
-	for check in check-xprop check-scan check-flat check-targets; do \
+	for check in check-xprop check-scan check-flat check-targets check-antenna; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { status=1; echo "$$check: FAILED"; }; \
 	done; \
 	exit $$status
