@@ -136,7 +136,7 @@ gcr-hold: $(GCR_RESULTS)/4_cts.odb
 
 # Antenna cells, global and detailed routing
 $(GCR_STAMPS)/route: $(GCR_RESULTS)/4_cts.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/route.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< flow/gcr/route.tcl flow/gcr/edge_diodes.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_RESULTS)/5_route.odb: $(GCR_STAMPS)/route
 	rm -f $@
@@ -150,7 +150,7 @@ gcr-route: $(GCR_RESULTS)/5_route.odb
 # and the third routes them. The second pass repairs only what the first
 # leaves (flow/gcr/eco.tcl). The routed top is extracted at both corners
 # first (flow/gcr/extract.tcl).
-GCR_ECO_TCL = flow/gcr/eco.tcl flow/gcr/parasitics.tcl flow/gcr/flow_shift.sdc constraints/gcr_shift.sdc
+GCR_ECO_TCL = flow/gcr/eco.tcl flow/gcr/edge_diodes.tcl flow/gcr/parasitics.tcl flow/gcr/flow_shift.sdc constraints/gcr_shift.sdc
 
 $(GCR_STAMPS)/eco_slow: $(GCR_RESULTS)/5_route.odb stamp-force
 	@sh flow/common/stamp.sh $@ $< $(GCR_ECO_TCL) flow/gcr/extract.tcl $(GCR_BACK_INPUTS)
@@ -201,7 +201,7 @@ gcr-eco: $(GCR_RESULTS)/5_7_eco_hold_shift.odb
 
 # Filler, final database, netlist, parasitics and IR drop
 $(GCR_STAMPS)/finish: $(GCR_RESULTS)/5_7_eco_hold_shift.odb stamp-force
-	@sh flow/common/stamp.sh $@ $< flow/gcr/finish.tcl $(GCR_BACK_INPUTS)
+	@sh flow/common/stamp.sh $@ $< flow/gcr/finish.tcl flow/gcr/edge_diodes.tcl $(GCR_BACK_INPUTS)
 
 $(GCR_FINAL)/6_final.odb: $(GCR_STAMPS)/finish
 	rm -f $@ $(GCR_FINAL)/6_final.def $(GCR_FINAL)/6_final.v

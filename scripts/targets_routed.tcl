@@ -124,16 +124,20 @@ if {$::env(TARGET_KIND) eq "slack"} {
     # Delay cells and antenna diodes of the final top
     set delay_cells 0
     set diodes 0
+    set edge_diodes 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[string match sg13g2_dlygate* [$master getName]]} {
             incr delay_cells
         } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
             incr diodes
+            if {[string match edge_diode_* [plain [$inst getName]]]} {
+                incr edge_diodes
+            }
         }
     }
     puts "TARGET top delay cells: $delay_cells (at most $delay_cell_limit)"
-    puts "TARGET top antenna diodes: $diodes, all from repair_antennas on the router's violations"
+    puts "TARGET top antenna diodes: $diodes, $edge_diodes of them beside the macros' pins and the rest from repair_antennas on the router's violations"
     if {$delay_cells > $delay_cell_limit} {
         target_fail "$delay_cells delay cells in the top, more than $delay_cell_limit"
     }

@@ -16,6 +16,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
 source [file join $flow_dir parasitics.tcl]
+source [file join $flow_dir edge_diodes.tcl]
 
 # Margins of the slow repair
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that
@@ -678,6 +679,9 @@ if {$step eq "slow"} {
     puts "$label: SRAM input drivers buffered: [buffer_sram_inputs $eco_sram_slew_fraction $eco_sram_buffer]"
     unset_case_analysis [get_ports scan_en]
 }
+# Antenna diodes beside the gates that this session put on the tiles' output
+# nets (edge_diodes.tcl)
+puts "$label: edge diodes added: [add_edge_diodes]"
 legalize_new_cells
 global_connect
 if {[catch {check_placement -verbose -report_file_name $reports/${label}_legality.rpt} message]} {
@@ -800,6 +804,7 @@ if {$open_nets > 0} {
 puts "router violations: [drt::detailed_route_num_drvs]"
 check_antennas -report_file $reports/${label}_antenna.rpt
 puts "antenna violations: [ant::antenna_violation_count]"
+edge_diode_misses
 global_connect
 check_clock_fanout
 check_macros

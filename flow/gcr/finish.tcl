@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
+source [file join $flow_dir edge_diodes.tcl]
 
 read_db $::env(GCR_RESULTS)/5_7_eco_hold_shift.odb
 read_corner_views typ
@@ -42,6 +43,7 @@ foreach {net voltage} {VDD 1.2 VSS 0.0} {
 report_power -corner typ > $reports/finish_power_typ.rpt
 
 # Checks
+check_edge_diodes
 check_clock_fanout
 check_macros
 check_supply_connections

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join $flow_dir back_end.tcl]
+source [file join $flow_dir edge_diodes.tcl]
 
 read_db $::env(GCR_RESULTS)/4_cts.odb
 
@@ -15,6 +16,15 @@ read_tile_clock_latency
 read_tree_constraints
 set block [ord::get_db_block]
 set reports $::env(GCR_REPORTS)
+
+# Antenna diodes at the macros' edges (edge_diodes.tcl)
+puts "edge diodes added before global routing: [add_edge_diodes]"
+global_connect
+detailed_placement
+if {[catch {check_placement -verbose -report_file_name $reports/route_legality.rpt} message]} {
+    fail "check_placement: $message"
+}
+edge_diode_misses
 
 # Global route
 # Signals use Metal2 to Metal5 in the global router, and the detailed router
@@ -67,6 +77,7 @@ unset_dont_touch $clock_gates
 repair_design
 set_dont_touch $clock_gates
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts "edge diodes added after the repair: [add_edge_diodes]"
 
 global_route -start_incremental
 detailed_placement
@@ -125,6 +136,7 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
 puts "router violations: [drt::detailed_route_num_drvs]"
 check_antennas -report_file $reports/route_antenna.rpt
 puts "antenna violations: [ant::antenna_violation_count]"
+edge_diode_misses
 global_connect
 check_clock_fanout
 check_macros
