@@ -32,6 +32,10 @@ done
 
 rm -rf "$out"
 mkdir -p "$out"
+# KLayout takes a relative report path from the layout's folder, so every
+# path is made absolute.
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 
 # The stricter deck
 # 1. The diode flag that the kit's deck takes from the whole net is never set.
