@@ -637,8 +637,12 @@ release run, are below. The trial's figures are in the release 1.4 record.
      - serious
      - Confirmed by reading. The diffusion area is now stated on the highest
        layer that the net's own wires use, and the gate area on the pin's
-       layer. The kit's stricter antenna deck was not run.
-     - ``antenna``
+       layer. The kit's deck in its stricter form, run from release 1.7 on as
+       ``check-antenna``, found 33 nets over 220 at the tiles' pins on
+       release 1.6's top built again (``top-rebuild-16-ant``), which
+       ``check_antennas`` passes with these figures; release 1.7 puts a diode
+       beside every pin at a macro's edge, and has none over 200.
+     - ``antenna``; ``check-antenna``
    * - E20
      - The gate to detailed routing scales a path's hold slack, already in
        ns, by 1e9.

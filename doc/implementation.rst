@@ -917,13 +917,31 @@ the clock stage's leaf splits the router left 31 overflow on Metal5 in one
 column of gcells across the channel under tile 2, each one track over (sixth
 pass record).
 
-Antenna diodes go only where the router finds a violation. The tile's
-abstract now carries its pins' antenna figures (see Hand-off views), so
-``repair_antennas`` on the global routes sees the gates behind the tile's
-inputs and the drivers behind its outputs, and release 1.3's 1,044 diodes
-placed by rule beside every tile pin are gone. The pass-through's dont_touch
-nets are freed while ``repair_antennas`` runs, because it stops when it puts a
-diode on one (``ODB-0373``).
+Antenna diodes are added in two ways. First, before global routing, every
+pin at a macro's edge gets an ``sg13g2_antennanp`` of its own beside it
+(``flow/gcr/edge_diodes.tcl``): each signal input of a tile, each SRAM input
+that logic drives, and each top gate that a tile output drives: in release
+1.7, 1,337 pins with 1,322 diodes, since pins of one net within 20 um of each
+other share one. A diode goes just outside the macro's edge at a macro pin, or at the
+gate's own cell, and ``detailed_placement`` legalizes it. OpenROAD's
+``check_antennas``, which the flow and sign-off run, sees of a macro only
+what its LEF states, and in the GDS a wire into such a pin also counts the
+metal and gates inside the macro, while a diode or driver inside counts only
+from the metal on which it joins the net. ``check-antenna`` measures that
+(*Own checks*, *Antenna ratios in the GDS*). A tied SRAM pin gets no diode,
+because its own tie cell stands beside it from the floorplan. The same step
+runs again after the repair on the router's estimates, for the gates that
+the repair put on a tile's output nets, and in each session of the repair on
+the routed top. The finish stage fails if a pin has no diode on its net
+within 20 um.
+
+Second, ``repair_antennas`` adds diodes where ``check_antennas`` finds a
+violation on the global routes and after detailed routing. The tile's
+abstract carries its pins' antenna figures (see Hand-off views), so it sees
+the gates behind the tile's inputs and the drivers behind its outputs as the
+LEF states them. The pass-through's dont_touch nets are freed while
+``repair_antennas`` runs, because it stops when it puts a diode on one
+(``ODB-0373``), and the edge diodes free them in the same way.
 
 Slew, capacitance and setup are then repaired on the router's estimates, with
 the changes routed incrementally. Detailed routing starts only when the
@@ -953,8 +971,9 @@ moved, and write their database without routing. Each session reads the
 parasitics extracted from the last routed database at its corner, estimates
 every net without wires from placement, and the third reconnects those nets
 once after starting the incremental global router, so that it routes them
-with its own. Antenna diodes are added on the global routes, and the
-detailed router then runs once for the pass. A leftover antenna gets one more
+with its own. Each session, after its repair, gives an edge diode to every
+gate that it put on a tile's output net (*Routing* above). Antenna diodes are added on the
+global routes, and the detailed router then runs once for the pass. A leftover antenna gets one more
 round of diodes and routing, which the log counts as a routing pass. The
 routed database is written and then extracted at both corners, with the
 kit's via resistances and at 1.12 times the nominal capacitance for the slow

@@ -502,6 +502,44 @@ its RTL for the next base layers. That RTL is not built or signed off yet,
 and ECO 1's build (``make eco1``, ``make views-eco1``) is only in
 ``d2d1dab``, because its patches no longer apply to main's RTL.
 
+Release 1.7 (antenna diodes at the macros' edges)
+-------------------------------------------------
+
+Release 1.7 (commit ``967281b``, run record *Release 1.7: antenna diodes at
+the macros' edges*) is release 1.6's design with an antenna diode beside
+every pin at a tile's or an SRAM's edge inside the top. Release 1.6's GDS has
+nets over the antenna limit where the top's wires meet the tiles' pins
+(``check-antenna`` on that top built again); release 1.7's has none.
+
+The outline, the pins (layer, shape and place) and the pin order tables are
+release 1.6's. Against release 1.6's top built again from ``cba62a2``, the
+LEF view differs only in the antenna figures of the top's own pins, whose
+routes inside changed, and the timing views at three corners have the same
+arcs with new values. The tile is release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - setup at slow, hold at fast (functional, shift)
+     - +0.614 ns; +0.089 ns, +0.088 ns
+     - +0.606 ns; +0.086 ns, +0.084 ns
+   * - power, sustained workload, typical corner
+     - 154.810 mW
+     - 154.805 mW
+   * - static IR drop, port skew, clock slew
+     - 0.23%, 0.134 ns, 67.4 ps
+     - 0.20%, 0.154 ns, 70.3 ps
+   * - antenna ratios in the GDS (``check-antenna``)
+     - 33 nets over 220 (release 1.6's top built again)
+     - none over 200
+
+Release 1.7 passes sign-off at both levels from one ``make signoff``
+(``top-release-17-r1``), and its views are the ones ``make views`` writes at
+its commit. It is the release to hand off.
+
 Release 1.6 (new base layers)
 -----------------------------
 
@@ -546,8 +584,8 @@ connection to the block does not see this.
 
 Release 1.6 is signed off at both levels from one ``make signoff``
 (``top-release-16-r1``), and its views are the ones ``make views`` writes at
-its commit. It is the release to hand off; the open items below were written
-for releases 1.4 and 1.5.
+its commit. Its GDS breaks the antenna rule at the tiles' pins (release 1.7
+above); the open items below were written for releases 1.4 and 1.5.
 
 Open items
 ----------

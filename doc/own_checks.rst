@@ -221,6 +221,14 @@ figures fails the check, and so do a deck that doesn't reach its last rule
 and a run longer than ``ANTENNA_TIMEOUT`` (7,200 s by default). The deck runs
 with ``CHECK_THREADS`` threads.
 
+On release 1.6's top built again from ``cba62a2`` (``top-rebuild-16-ant``)
+the check fails with 39 nets over 200, 33 of them over 220 (worst 1,401.0 on
+Metal3), where ``check_antennas`` found none; on release 1.7's top
+(``top-release-17-r1``), which has a diode beside every pin at a macro's edge
+(*Implementation*, *Routing*), it passes with no net over 200. The tile's
+GDS alone gave no net over 200 (``tile-trial-17a``). The run record
+*Release 1.7: antenna diodes at the macros' edges* has the details.
+
 Listed misses
 -------------
 
@@ -583,8 +591,9 @@ What the checks leave out
 * ``check-antenna`` reads only the top's GDS, and with it the tiles' and
   SRAMs' layouts as placed there; the tile's own GDS is not run alone. The
   deck's gate and metal areas are the GDS's, which can differ from the LEF
-  figures that ``check_antennas`` uses. The run takes tens of minutes, so CI
-  runs only its self-test.
+  figures that ``check_antennas`` uses. The deck took 530 to 712 s on the
+  top at two threads (``top-release-17-r1``, ``top-trial-17a``), so CI runs
+  only its self-test.
 
 * The four-state run covers reset and one short case. It does not hunt for X
   in data paths while valid is low, nor after a reset of one domain alone.

@@ -133,3 +133,9 @@ tile-util-a,gcr_tile,route,0.2426,0,0.0781,0,0,299525,tile-utilization.rst,tile 
 tile-util-b,gcr_tile,route,-0.1475,-0.4548,0.0706,0,0,298587,tile-utilization.rst,as tile-util-a with synthesis without hierarchy: 7924 um2 less logic at the floorplan; placed 56.6% final 61.5%; setup fails at sign-off (5 endpoints)
 tile-rebuild-16,gcr_tile,signoff,0.1805,0,0.0799,0,0,308023,tile-utilization.rst,make signoff of 6b6e96a (release 1.6) in a fresh clone: SIGNOFF PASS gcr_tile; every sign-off figure equals release 1.6's; corrected check-targets: tile utilization 0.6730 (FAIL without its row in signoff/pending)
 top-rebuild-16,gcr,signoff,0.6139,0,0.0876,0,0,394389,tile-utilization.rst,same run 03:04 to 04:44 UTC: SIGNOFF PASS gcr; own checks of 6b6e96a PASS; corrected check-targets OPEN with tile_utilization listed; corrected floorplan check on the placed tile 0.6092 (MISS without its row)
+top-rebuild-16-ant,gcr,gds,,,,0,,,release-1.7.rst,make gcr of cba62a2 (release 1.6's layout inputs) in a fresh clone with tile-trial-17a's tile: check-antenna FAIL with 39 nets over 200 and 33 over 220 (worst 1401.0 on Metal3) where check_antennas found none; 143 antenna diodes
+tile-trial-17a,gcr_tile,signoff,0.1805,0,0.0799,0,0,308023,release-1.7.rst,make gcr_tile views-gcr_tile then make signoff in an empty build folder on the content of 2186fec: SIGNOFF PASS gcr_tile; every sign-off figure equals release 1.6's
+top-trial-17a,gcr,signoff,0.6064,0,0.0839,0,0,401349,release-1.7.rst,same run 17:07 UTC: SIGNOFF PASS gcr (31 passed); 1322 edge diodes; 92756 placed cells with four tiles; two detailed-routing passes after the main route; make signoff exit 2 because check-antenna at 2186fec passed the deck a relative report path; the same GDS gave no net over 200
+top-record-17a,gcr,signoff,0.6064,0,0.0839,0,0,401349,release-1.7.rst,signoff run signoff/gcr.toml -j 4 --record on top-trial-17a's build: SIGNOFF PASS gcr (30 passed; record not applicable while it records); runs/signoff.csv holds release 1.7's top figures
+tile-release-17-r1,gcr_tile,signoff,0.1805,0,0.0799,0,0,308023,release-1.7.rst,clean make signoff from 967281b in a fresh clone 18:36 to 20:28 UTC exit 0: SIGNOFF PASS gcr_tile; figures equal tile-trial-17a's and release 1.6's
+top-release-17-r1,gcr,signoff,0.6064,0,0.0839,0,0,401349,release-1.7.rst,same run: SIGNOFF PASS gcr (31 passed); own checks PASS but check-targets OPEN with tile_utilization listed; check-antenna PASS with no net over 200; 1322 edge diodes; 92756 placed cells with four tiles; two detailed-routing passes after the main route

@@ -1,17 +1,17 @@
 name,figure,value
 gcr,bench_span_rate,0.999
-gcr,cell_area_um2,394389
+gcr,cell_area_um2,401349
 gcr,core_area_um2,4.19544e+06
 gcr,die_area_um2,4.3795e+06
 gcr,excepted_endpoints,0
 gcr,exceptions,2
-gcr,hold_slack_ns,0.087607
+gcr,hold_slack_ns,0.083929
 gcr,period_ns,7.5
-gcr,power_mw,154.81
-gcr,setup_slack_ns,0.613937
+gcr,power_mw,154.805
+gcr,setup_slack_ns,0.606397
 gcr,synth_cells,13720
 gcr,timed_endpoints,16940
-gcr,wire_length_um,2.22674e+06
+gcr,wire_length_um,2.23029e+06
 gcr_eco1,bench_span_rate,0.999
 gcr_eco1,cell_area_um2,386881
 gcr_eco1,core_area_um2,4.19544e+06
